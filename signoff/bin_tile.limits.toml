@@ -1,0 +1,41 @@
+# ============================================================================
+# bin_tile.limits.toml    Sign-off limits of the rasterizer tile
+# ============================================================================
+
+kind = "block"
+kit  = "asap7"
+
+# Planned size is 25,000 cells; the ceiling is twice that
+cells = 50000
+
+# ----------------------------------------------------------------------------
+# Static IR drop
+# ----------------------------------------------------------------------------
+# The tile's share of the 2.4% (3% at 1.25 times power-virus power)
+[limits]
+ir_drop_pct = 0.6
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# M7 and above belong to the top
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+# Core clock, 1.06 GHz
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["func", "capture"]
+period_ns      = 0.9434
+uncertainty_ns = [0.008, 0.028]
+
+# Scan shift, 100 MHz
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.028]
