@@ -202,19 +202,19 @@ position in the bin only.
 The fields of a primitive packet are listed below. Coefficients are signed
 two's complement, 24 bits, with 8 fractional bits.
 
-=============== ==========================================================
-Bits            Field
-=============== ==========================================================
-[19:4]          primitive ID
-[24:20]         first bin x
-[28:25]         first bin y
-[33:29]         last bin x (inclusive)
-[37:34]         last bin y (inclusive)
-[39:38]         ignored
-[40+72e+23:40+72e]    edge e coefficient A (e = 0, 1, 2)
-[40+72e+47:40+72e+24] edge e coefficient B
-[40+72e+71:40+72e+48] edge e coefficient C
-=============== ==========================================================
+======================== ========================================
+Bits                     Field
+======================== ========================================
+[19:4]                   primitive ID
+[24:20]                  first bin x
+[28:25]                  first bin y
+[33:29]                  last bin x (inclusive)
+[37:34]                  last bin y (inclusive)
+[39:38]                  ignored
+[40+72e+23:40+72e]       edge e coefficient A (e = 0, 1, 2)
+[40+72e+47:40+72e+24]    edge e coefficient B
+[40+72e+71:40+72e+48]    edge e coefficient C
+======================== ========================================
 
 The bin range is clamped to the grid (last x at most width minus one, last
 y at most height minus one). A primitive whose range is empty after

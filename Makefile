@@ -1,0 +1,48 @@
+# ============================================================================
+# Makefile    Build, check and sign-off targets of Heartsease-BIN
+# ============================================================================
+
+SHELL := /bin/bash
+
+include tools/tools.mk
+include flow/tile.mk
+include flow/top.mk
+
+.PHONY: all ci lint bench signoff signoff-tile signoff-top clean
+
+all: tile-place top-place
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# The landing checks: sign-off's lock, design and bench groups on both levels,
+# the tile's flow to global placement with its own checks and equivalence,
+# and sign-off's early checks on both levels.
+
+ci:
+	bash scripts/ci_steps.sh
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		--top-module bin_top $(shell python3 -c "import json;print(' '.join(json.load(open('designs/bin_top.json'))['files']))")
+
+bench:
+	signoff run signoff/bin_top.toml --only lock,design,bench --out build/signoff/bench_top
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Each level from a clean checkout to its layout, then the whole command.
+# The tile is signed off before the top, which reads its run.
+
+signoff-tile: tile-place
+	signoff run signoff/bin_tile.toml
+
+signoff-top: signoff-tile top-place
+	signoff run signoff/bin_top.toml
+
+signoff: signoff-top
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,90 @@
+.. ===========================================================================
+.. design_review.rst    Findings against the plan and their cover
+.. ===========================================================================
+
+=============================
+Heartsease-BIN design review
+=============================
+
+The plan was reviewed twice against the requirements by readers who had no
+part in it. Each finding below is a concrete case that failed on the plan,
+its severity, the change made to the plan or the reason for none, and the
+testbench run or layout run that covers it. Runs are named by their
+``+test=`` argument of the top-level testbench.
+
+1 First review
+==============
+
+The findings of the first review are listed in the table below.
+
+==== ============================================== ======== ============================================== ==========================
+Id   Failing case                                   Severity Fix                                            Covered by
+==== ============================================== ======== ============================================== ==========================
+R1   After a header the drainer cannot tell a       high     ``rec_last`` marks the trailer, and a          ``mixed``
+     trailer from payload, because the stream and            16-entry FIFO of segment lengths beside each
+     buffer carry no framing.                                buffer crosses by Gray pointer.
+R2   The next bin's header leaves before the        high     The packer holds a header in a register        ``mixed``, ``sustained``
+     previous bin's trailer, so segments                     until the previous trailer has gone.
+     interleave in the buffer.
+R3   An end of pass right after a full-screen       high     End of pass and fabric-side configuration      ``end_after_full``,
+     primitive reaches the fabric side before the            travel in band as marker segments, applied     ``pool_change``
+     pass's records, and a pool change misplaces             when all eight lanes reach them.
+     buffered records.
+R4   A fabric reset alone in the middle of a burst  high     ``axi_rst_n`` is the AXI interface reset       ``axi_reset``
+     leaves L2 expecting beats that never come.              shared with L2, and it resets the core side
+                                                             through a synchronizer.
+R5   A core reset alone moves the write pointer     high     The core reset leaves the buffer pointers      ``core_reset``
+     by many Gray codes at once, so stale words              alone. The fabric side drains issued bursts
+     are drained.                                            and clears both pointers by handshake.
+R6   ``prim_ready`` is still high at the first      high     Both resets are synchronized on assertion      ready assertion in every
+     edge after reset, so a packet is accepted               and release, all flops reset synchronously,    run; ``core_reset``,
+     and lost.                                               and both ready outputs are gated by the        ``axi_reset``
+                                                             synchronized reset.
+R7   More than 32 evaluators gains nothing, and     high     ``EVALUATORS`` is 16, 32 or 48, blocks are 8   ``sustained``
+     most counts do not tile a bin.                          samples wide, and throughput is normalized
+                                                             to the cycles of a full bin.
+R8   Two updates of a shared pointer word one       medium   A second update of a word waits until the      ``collision``
+     cycle apart overwrite each other.                       first is written.
+R9   The AXI outputs seemed to miss their budget    medium   None, because budgets count from the mean      placed timing of
+     once clock insertion is charged.                        arrival, and the port flops are LVT beside     ``m_axi_*`` at SS
+                                                             their pins.
+R10  ``prim_*`` on the long arm's east edge needs   medium   The stream enters on the notch's south edge    floorplan check in CI
+     horizontal layers that the tiles block.                 on M5, next to the inner corner.               (pin sides)
+R11  The tile's unit estimates do not hold.         medium   Fixed sample offsets, a FIFO sized to the      first synthesis, cells
+                                                             credit loop, and the first synthesis sets      per unit in the run
+                                                             ``EVALUATORS``.                                records
+R12  SRAM inputs need about 50 ps of hold, which    low      ``wmask_in`` is tied high and room for hold    fast-corner hold at the
+     puts many hold buffers at the inner corner.             buffers is kept at the macros' west edges.     first routed top
+R13  The sign-off adds 5 mW to a write buffer's     medium   The power analysis reads copies of the SRAM    the top's power report,
+     own placeholder power of about 6 mW.                    views without the placeholder internal         each SRAM about 5.1 mW
+                                                             power.
+==== ============================================== ======== ============================================== ==========================
+
+2 Second review
+===============
+
+The cases of the second review are listed below. Each held for the plan as
+it then stood.
+
+==== ============================================== ======== ============================================== ==========================
+Id   Failing case                                   Severity Fix                                            Covered by
+==== ============================================== ======== ============================================== ==========================
+S1   With L2 stalled and full bins arriving, the    high     Each record credit reserves one word and one   ``stalls``
+     16-entry length FIFO fills while the tile               length entry, and a word without ``rec_last``
+     still holds word credits, so segment 17 is              gives its entry back.
+     lost.
+S2   List pointers of a pass ended by a reset       high     Every pointer SRAM word is cleared after a     ``core_reset``,
+     survive in the SRAM, so the next pass                   reset of either side and after the table of    ``axi_reset``
+     appends to chunks that it later hands out               each pass is read; the drainer waits until
+     again.                                                  the clearing is done.
+S3   After a fabric reset the rest of the           medium   After any reset, primitive and end packets     ``axi_reset``
+     interrupted pass is processed with reset                are discarded until a start packet. An
+     configuration, and a done word reports a                interrupted pass writes no done word, and
+     clean pass.                                             configuration must be sent again.
+S4   A core reset zeroes segment lengths that the   high     The length entries are kept out of the core    ``core_reset``
+     fabric side still reads, so a burst never               reset, like the buffer pointers, until the
+     ends and ``prim_ready`` stays low.                      pointer-clear handshake has finished.
+S5   The sample pattern is undefined for 16 or      medium   The offset is defined by the sample's          ``mixed`` (non-uniform
+     48 evaluators.                                          position in the bin, for every evaluator       pattern)
+                                                             count.
+==== ============================================== ======== ============================================== ==========================

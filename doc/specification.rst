@@ -1,0 +1,312 @@
+.. ===========================================================================
+.. specification.rst    Heartsease-BIN design specification
+.. ===========================================================================
+
+================================
+Heartsease-BIN specification
+================================
+
+Heartsease-BIN is the coverage-mask binning unit of a tile-based mobile GPU.
+It takes set-up primitives from the primitive setup unit, finds for each
+bin of the screen which samples every primitive covers, and writes per-bin
+coverage lists to L2. A GPU carries two of these units, one for each
+geometry front end. The unit is built in ASAP7 as two hardened levels:
+``bin_tile``, the rasterizer tile, hardened once and placed eight times,
+and ``bin_top``, which holds the tiles, the distributor, ten SRAMs and a
+256-bit AXI4 write master. Ports, packet and record formats, L2 formats and
+the outcome of every reset are given in the Heartsease-BIN interface
+document.
+
+1 Operation
+===========
+
+1.1 Data flow
+-------------
+
+A packet enters on ``prim_*`` (256 bits, valid and ready) and is registered
+and decoded by ``bin_input``, which also keeps track of passes. The
+distributor broadcasts every kept packet to all eight tiles under per-tile
+credits. Bin ``(bx, by)`` belongs to tile ``(bx mod 4) + 4·(by mod 2)``, so
+a large primitive spreads its bins evenly over the tiles.
+
+Each tile walks the bins of a primitive that it owns and, inside each bin,
+the blocks of 8 samples by ``EVALUATORS``/8 rows. The evaluators test all
+three edges for every sample of a block in one cycle, and the coverage is
+written into the filling half of a double-buffered 512-bit mask. The other
+half is encoded one row a cycle, and the packer writes one segment for each
+primitive and bin onto the 64-bit record stream: a header, the payload and
+a trailer marked by ``rec_last``.
+
+At the top each record stream fills its own write buffer, a 128 x 64
+two-clock SRAM written on ``core_clk`` and read on ``axi_clk``, beside a
+16-entry FIFO of segment lengths. The drainer takes complete segments from
+the eight lanes, merges each trailer into its header, drops segments whose
+rows are all empty, and appends the rest to their bins' lists in L2. Two
+128 x 64 pointer SRAMs hold each bin's head chunk and tail word. At the end
+of a pass the drainer writes the pointer table and then the done word.
+
+1.2 Passes and configuration
+----------------------------
+
+A pass runs from a start packet to an end packet. Grid and sample-pattern
+packets are held in every tile and apply to later primitives. Pool and table
+packets, and the start and end of a pass, concern the fabric side. Each tile
+turns such a packet into a one-word marker segment behind its earlier
+segments, and the drainer acts on a marker only when all eight lanes have
+reached it. A marker therefore never overtakes a record of an earlier
+packet, and the table of a pass always follows its records in L2. Pool and
+table settings are staged and become the pass's own at the next start.
+
+1.3 Evaluator count
+-------------------
+
+``EVALUATORS`` sets the number of samples a tile tests in a cycle. It is
+16, 32 or 48, and blocks are 8 samples wide and 2, 4 or 6 rows tall, so a
+fully covered bin takes 32, 16 or 12 cycles. At 48 the last block row of a
+bin is partly outside it, and the encoder takes two rows a cycle. The
+sample offset of the pattern is defined by the sample's position in the
+bin, so coverage does not depend on the evaluator count. The count chosen
+after the first synthesis is given in section 6.
+
+2 Units
+=======
+
+Every unit is a module of its own. The units of each level are listed
+below.
+
+======== ==================== ==========================================================
+Level    Unit                 Contents
+======== ==================== ==========================================================
+tile     ``tile_input``       input register, 6-entry packet FIFO, credit return,
+                              grid and pattern registers
+tile     ``tile_setup``       bin-range clamp, first owned bin, per-sample edge offsets
+tile     ``tile_stepper``     bin and block walk, edge values at block origins
+tile     ``tile_evaluators``  ``EVALUATORS`` samples, three sign tests each
+tile     ``tile_mask``        two 512-bit banks, a clock gate for each
+tile     ``tile_encoder``     row classifier and run finder
+tile     ``tile_packer``      segment assembly, header register, output register
+top      ``bin_input``        port register, packet decode, pass control
+top      ``bin_distributor``  broadcast, per-tile credits, stage in the long arm
+top      ``bin_return``       record stream and credit pipelines
+top      ``bin_wbuf``         write and read pointers, segment-length FIFO, Gray
+                              synchronizers, one for each tile
+top      ``bin_drainer``      lane selection, record assembly, AXI4 write master
+top      ``bin_lists``        pointer SRAM read-modify-write, chunk allocator, table
+top      ``bin_resets``       reset synchronizers and the pointer-clear handshake
+======== ==================== ==========================================================
+
+SRAMs, clock gates and synchronizers stand behind the wrappers
+``bin_wbuf_ram``, ``bin_ptr_ram``, ``cell_clock_gate`` and ``cell_sync``.
+
+3 Memories
+==========
+
+The ten SRAMs are the kit's abstract macros, whose timing exists at the
+typical corner only. Every figure that rests on them is an estimate. The
+instances are listed below.
+
+====================================== ====================== ==================================== ============================
+Instance                               Macro                  Clocks                               Use
+====================================== ====================== ==================================== ============================
+``u_wbuf0/u_ram`` to ``u_wbuf7/u_ram`` ``fakeregfile_128x64`` write ``core_clk``, read ``axi_clk`` write buffer of one tile
+``u_drainer/u_lists/u_ptr0``           ``fakeram7_128x64``    ``axi_clk``                          pointers of bins with even x
+``u_drainer/u_lists/u_ptr1``           ``fakeram7_128x64``    ``axi_clk``                          pointers of bins with odd x
+====================================== ====================== ==================================== ============================
+
+Read data leaves a macro 218 ps after its clock at the typical corner, and
+the 10% derate of a typical-only view makes that 240 ps, so every read is
+registered before any further logic. The macros have all their pins on the
+west edge (M4) and need about 50 ps of hold at every corner. ``wmask_in``
+is tied high, because records are written as whole words.
+
+A pointer word holds two bins, and the macro has no write mask, so an
+update is a read, a merge and a write of the whole word. A second update of
+the same word waits until the first is written, which costs three cycles an
+update. Bins with even x use ``u_ptr0`` and odd x ``u_ptr1``, and the word
+address is ``{by, bx[4:2]}``.
+
+4 Clocks, modes and resets
+==========================
+
+4.1 Clocks and modes
+--------------------
+
+The design has two asynchronous clocks. ``core_clk`` runs at 1.06 GHz
+(943.4 ps) and clocks the tiles, the distributor and the write side of the
+buffers. ``axi_clk`` runs at 1.2 GHz (833.3 ps) and clocks the drainer, the
+pointer SRAMs and the AXI port. The SDC defines three modes, given below,
+with the same clock names in each.
+
+========== ============= =========== ======================================
+Mode       ``scan_mode`` ``scan_en`` Clock periods
+========== ============= =========== ======================================
+func       0             0           943.4 ps and 833.3 ps
+shift      1             1           10 ns on both
+capture    1             0           943.4 ps and 833.3 ps (at-speed)
+========== ============= =========== ======================================
+
+Uncertainty is 28 ps on ``core_clk`` and 30 ps on ``axi_clk`` for setup and
+8 ps for hold. Timing is signed off at SS (0.63 V, 100 C) with 5% on-chip
+variation, and hold also at FF.
+
+4.2 Crossings
+-------------
+
+Every crossing is one of the schemes below. Each is bounded by a
+set_max_delay of one fabric period (833.3 ps), as are both reset inputs.
+
+================================ ====================================================
+Crossing                         Scheme
+================================ ====================================================
+write-buffer pointers            Gray code through a two-flop synchronizer
+segment-length pointers          Gray code through a two-flop synchronizer
+buffer words and lengths         qualified, read only after the synchronized
+                                 pointer has published them
+fabric-side configuration        in band, as marker segments in the buffers
+reset inputs                     two-flop synchronizer in each domain
+fabric reset into the core side  two-flop synchronizer
+pointer-clear handshake          request and acknowledge, each through a two-flop
+                                 synchronizer
+================================ ====================================================
+
+4.3 Resets
+----------
+
+``core_rst_n`` and ``axi_rst_n`` each pass a two-flop synchronizer in their
+own domain, which synchronizes assertion and release. Every other flop
+resets synchronously from it, because no ASAP7 scan flop has an
+asynchronous reset and a synchronous assertion keeps the reset off every D
+pin's setup window. In the shift and capture modes ``scan_mode`` bypasses
+the synchronizers, so the reset ports control the logic directly.
+
+``axi_rst_n`` is the AXI interface reset that the unit shares with L2. It
+resets the whole unit, the core side through a synchronizer, and every
+outstanding transaction is abandoned on both sides. A reset of the core side
+alone leaves the buffer pointers and the segment-length entries untouched.
+The fabric side stops starting segments, completes every burst whose
+address it has issued, collects the responses, clears the read and write
+pointers of every buffer together by a two-way handshake, and clears every
+pointer SRAM word. ``prim_ready`` rises only after that. Either reset ends
+the current pass, which then writes no table and no done word. After a
+reset, primitive and end packets are discarded until the next start.
+
+5 Budgets
+=========
+
+5.1 Latency
+-----------
+
+The latency from a primitive accepted at ``prim_*`` to its first record in
+a write buffer, for a primitive inside one block and without contention,
+must not exceed 16 core cycles. The plan for the farthest tile is given
+below.
+
+============================================== ========
+Step                                           Cycles
+============================================== ========
+port register and decode                       1
+distributor register and long-arm stage        2
+tile input register and FIFO bypass            1
+setup                                          2
+walk enters the bin, header formed             1
+packer and tile output register                1
+long-arm return stage and top register         2
+write-buffer write                             1
+total                                          11
+============================================== ========
+
+5.2 Throughput
+--------------
+
+A fully covered bin takes 16 cycles in a tile at 32 evaluators, so eight
+tiles sustain one bin every two core cycles. The testbench figure is
+normalized to a 16-cycle bin, so that it follows the evaluator count. The
+resources on the way are budgeted below.
+
+=========================== ====================================== ==========================
+Resource                    Need at one full bin every 2 cycles    Capacity
+=========================== ====================================== ==========================
+tile walk                   16 cycles a bin                        16 cycles a bin
+record stream               2 words a full bin, 10 a raw bin       1 word a cycle
+write-buffer read           0.11 words a fabric cycle a tile       1 word a fabric cycle
+AXI W beats                 0.44 a fabric cycle (full bins),       1 a fabric cycle
+                            1.33 (raw bins)
+pointer SRAM                0.44 accesses a fabric cycle each      1 access a cycle
+=========================== ====================================== ==========================
+
+Raw bins need more than the 307 Gb/s that the AXI port carries, so under a
+workload of raw rows the write buffers fill and the tiles stall. This is
+expected, and the power-virus window is taken before it happens.
+
+5.3 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the block's registers,
+so clock insertion delay is not spent from them. The budgets outside the
+block are given below.
+
+==================== ========== ===================================
+Interface            Clock      Delay outside the block
+==================== ========== ===================================
+``prim_*``           core_clk   40% of the period, in and out
+``m_axi_*``          axi_clk    55% of the period, in and out
+``scan_*``           both       40% of the 10 ns shift period
+tile ports           core_clk   60% of the period (tile SDC)
+==================== ========== ===================================
+
+The AXI port keeps 45% of 833.3 ps, less uncertainty and derate, which is
+about 330 ps for clock-to-output, logic and wire. The AXI port flops are
+therefore LVT, sit in the register-slice strip beside their pins, and drive
+or sample the ports directly.
+
+6 Physical design
+=================
+
+6.1 Floorplan
+-------------
+
+The outline of ``bin_top`` is an L wrapped around the primitive setup unit,
+which sits in the notch. ASAP7 routes M7 vertically and the tiles use M1 to
+M6, so M7 is the only top-level layer that crosses a tile. The long arm
+therefore runs north and south and carries the tiles in two columns of four,
+all in R0 with their pins on the south edge, and every long bus runs on M7
+over them. The short arm along the south edge is the hub, with the eight
+write-buffer SRAMs in a row at the inner corner, where the record streams
+converge, and the distributor, drainer and pointer SRAMs beside them.
+
+The primitive stream enters on the hub's north edge, which is the notch's
+south edge, just east of the inner corner, on M5. The AXI4 port sits on the
+north edge of the long arm, next to the L2 router, with the AXI register
+slice in a strip beside it. The scan ports are on the short arm's outer
+(south) edge. Channels between tiles are at most 10 um wide, and the
+pipeline registers of the broadcast and the record streams sit in them.
+
+6.2 Power
+---------
+
+Bumps stand on a 50 um grid over the whole L, with VDD and VSS alternating
+in a checkerboard. Each bump's 16 um landing pad on M9 feeds the sign-off
+analysis. The top grid is an M8/M9 mesh, with M7 straps over the tiles down
+to the tiles' M6 pins. A tile's grid is M1/M2 rails with M5/M6 straps,
+denser over the evaluator array.
+
+The static drop limit is 3% per rail at 1.25 times power-virus power.
+Static drop scales with current, so the limit at the measured power is
+3% / 1.25 = 2.4%. It is shared as 0.6% inside a tile, fed only where the
+top's M7 straps cross its M6 pins, and 1.8% from the bumps to the tile pins
+and the top's own cells, because the drops of the two levels add. Each
+SRAM is taken at 5 mW (an estimate on an abstract model). The power
+analysis reads copies of the SRAM views with the placeholder internal power
+removed and timing unchanged, so that each SRAM counts 5 mW plus its stated
+leakage.
+
+6.3 Scan
+--------
+
+Full scan covers both levels. A chain never mixes ``core_clk`` and
+``axi_clk`` flops, so no lockup latch is needed, and no chain begins or
+ends on a synchronizer. A tile has four chains, which run to the top-level
+ports 4t to 4t+3 without joining others. The top's own flops form four
+``core_clk`` chains (ports 32 to 35) and four ``axi_clk`` chains (ports 36
+to 39). Every chain is at most 1,500 flops, which is 15 us of shift at
+100 MHz. Clock gates take ``scan_en`` on their test enable.

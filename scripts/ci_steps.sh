@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_steps.sh    Landing checks, one line of result each
+# ============================================================================
+# Every step runs even after a failure, so one landing shows all that is
+# wrong. A step that cannot run counts as failed.
+
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s)"
+    tail -n 40 "$log" | sed 's/^/      /'
+  fi
+  grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1 | sed 's/^/      /' || true
+}
+
+# Sign-off verdicts print OPEN or PARTIAL on success, FAIL or ERROR otherwise
+signoff_step() {
+  signoff run "$@" && true
+  local status=$?
+  return $status
+}
+
+# Locked limits
+step lock signoff lock
+
+# RTL, testbench and mutants
+step top_function signoff_step signoff/bin_top.toml --only lock,design,bench,mutants -j 8 --out "$out/top_function"
+step tile_function signoff_step signoff/bin_tile.toml --only lock,design -j 8 --out "$out/tile_function"
+
+# Tile flow to global placement, its checks and equivalence
+step tile_flow make --no-print-directory tile-synth tile-gp
+step tile_checks make --no-print-directory tile-checks
+step tile_eqcheck make --no-print-directory tile-eqcheck
+
+# Early sign-off of each level's constraints
+step tile_early signoff_step signoff/bin_tile.toml --early build/bin_tile/bin_tile_gp.def --out "$out/tile_early"
+step top_synth make --no-print-directory top-synth-ci
+step top_early signoff_step signoff/bin_top.toml --early build/bin_top/synth.v --out "$out/top_early"
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
