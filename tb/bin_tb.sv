@@ -1,0 +1,1302 @@
+// ============================================================================
+// bin_tb.sv    Self-checking top-level testbench of bin_top
+// ============================================================================
+
+module bin_tb;
+
+  import bin_ref_pkg::*;
+  import bin_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  core_period_ns = 0.9434;
+  real  axi_period_ns  = 0.8333;
+
+  logic core_clk   = 1'b0;
+  logic axi_clk    = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic axi_rst_n  = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    #(0.1);
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(0.27);
+    forever begin
+      #(axi_period_ns / 2.0);
+      axi_clk = ~axi_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Design and L2
+  // ==========================================================================
+
+  logic         prim_valid = 1'b0;
+  logic         prim_ready;
+  logic [255:0] prim_data  = '0;
+
+  logic [3:0]   m_axi_awid;
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awlock;
+  logic [3:0]   m_axi_awcache;
+  logic [2:0]   m_axi_awprot;
+  logic [3:0]   m_axi_awqos;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+
+  logic [39:0]  scan_out;
+
+  bin_top dut (
+    .core_clk      (core_clk),
+    .axi_clk       (axi_clk),
+    .core_rst_n    (core_rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .prim_valid    (prim_valid),
+    .prim_ready    (prim_ready),
+    .prim_data     (prim_data),
+    .m_axi_awid    (m_axi_awid),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_awsize  (m_axi_awsize),
+    .m_axi_awburst (m_axi_awburst),
+    .m_axi_awlock  (m_axi_awlock),
+    .m_axi_awcache (m_axi_awcache),
+    .m_axi_awprot  (m_axi_awprot),
+    .m_axi_awqos   (m_axi_awqos),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_bid     (m_axi_bid),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (40'd0),
+    .scan_out      (scan_out)
+  );
+
+  bin_axi_l2 l2 (
+    .axi_clk   (axi_clk),
+    .axi_rst_n (axi_rst_n),
+    .awid      (m_axi_awid),
+    .awaddr    (m_axi_awaddr),
+    .awlen     (m_axi_awlen),
+    .awsize    (m_axi_awsize),
+    .awburst   (m_axi_awburst),
+    .awlock    (m_axi_awlock),
+    .awcache   (m_axi_awcache),
+    .awprot    (m_axi_awprot),
+    .awqos     (m_axi_awqos),
+    .awvalid   (m_axi_awvalid),
+    .awready   (m_axi_awready),
+    .wdata     (m_axi_wdata),
+    .wstrb     (m_axi_wstrb),
+    .wlast     (m_axi_wlast),
+    .wvalid    (m_axi_wvalid),
+    .wready    (m_axi_wready),
+    .bid       (m_axi_bid),
+    .bresp     (m_axi_bresp),
+    .bvalid    (m_axi_bvalid),
+    .bready    (m_axi_bready)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  bin_ref_model model;
+  string        test_name;
+  longint       core_cycle  = 0;
+  longint       cycle_limit = 20000;
+
+  // Pass bookkeeping beside the model
+  typedef struct {
+    int pass;
+    int tag;
+  } ended_pass_t;
+
+  ended_pass_t  pending_passes [$];
+  int           passes_checked   = 0;
+  bit           in_pass          = 1'b0;
+  int           current_tag      = -1;
+  int           staged_pool_tag  = -1;
+  int           staged_table_tag = -1;
+  int           next_id          = 1;
+  bit           core_reset_done  = 1'b0;
+
+  // Figures, printed before the verdict
+  string        figure_lines [$];
+
+  // ==========================================================================
+  // Packet sender
+  // ==========================================================================
+  // Packets leave in queue order. A valid stays high until it is accepted,
+  // and gap_percent of the idle cycles between packets are left empty.
+
+  packet_t      send_queue [$];
+  bit           sender_hold      = 1'b0;
+  int           gap_percent      = 0;
+  longint       packets_accepted = 0;
+  longint       last_accept_cycle = -1;
+
+  function automatic void send(packet_t p);
+    send_queue.push_back(p);
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+
+    if (prim_valid && prim_ready === 1'b1) begin
+      if (send_queue.size() == 0)
+        fail("bench: accepted a packet that the sender does not hold");
+      else
+        void'(send_queue.pop_front());
+      take_packet(prim_data);
+      packets_accepted++;
+      last_accept_cycle = core_cycle;
+    end
+
+    if (prim_valid && prim_ready !== 1'b1) begin
+      // Hold the offered packet
+    end else if (!sender_hold && send_queue.size() > 0 && stimulus_range(1, 100) > gap_percent) begin
+      prim_valid <= 1'b1;
+      prim_data  <= send_queue[0];
+    end else begin
+      prim_valid <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Packets against the model
+  // ==========================================================================
+
+  function automatic void take_packet(packet_t p);
+    int ended_before;
+
+    // After a core reset, the unit accepts only once the aborted pass's
+    // bursts are complete and answered
+    if (core_reset_done) begin
+      core_reset_done = 1'b0;
+      if (bursts_open != 0)
+        fail($sformatf("prim_ready rose after a core reset with %0d bursts unanswered", bursts_open));
+      for (int t = 0; t < TAGS; t++) begin
+        if (tag_state[t] == TAG_ABORTED)
+          tag_state[t] = TAG_RETIRED;
+      end
+    end
+
+    ended_before = model.passes_ended();
+    case (int'(p[3:0]))
+      TYPE_POOL: begin
+        staged_pool_tag = tag_of_pool(longint'(p[34:4]) << 9);
+      end
+
+      TYPE_TABLE: begin
+        staged_table_tag = tag_of_table(longint'(p[31:4]) << 12);
+      end
+
+      TYPE_START: begin
+        if (!in_pass) begin
+          in_pass = 1'b1;
+          if (staged_pool_tag < 0 || staged_pool_tag != staged_table_tag)
+            fail($sformatf("bench: pass started with pool tag %0d and table tag %0d", staged_pool_tag, staged_table_tag));
+          current_tag = staged_pool_tag;
+          if (current_tag >= 0) begin
+            tag_state[current_tag] = TAG_RUNNING;
+            tag_order[current_tag] = start_counter++;
+          end
+        end
+      end
+
+      default: begin
+      end
+    endcase
+
+    model.packet(p);
+
+    if (int'(p[3:0]) == TYPE_END && in_pass) begin
+      in_pass = 1'b0;
+      if (model.passes_ended() != ended_before + 1)
+        fail("bench: the model did not end a pass at an end packet inside a pass");
+      else if (current_tag >= 0) begin
+        pending_passes.push_back('{pass: ended_before, tag: current_tag});
+        tag_state[current_tag] = TAG_ENDED;
+        if (model.done_address(ended_before) != tag_table_base[current_tag] + 2048)
+          fail($sformatf("bench: model done address %h, tag %0d table at %h",
+                         model.done_address(ended_before), current_tag, tag_table_base[current_tag]));
+      end
+      current_tag = -1;
+    end else if (model.passes_ended() != ended_before) begin
+      fail("bench: the model ended a pass outside a pass");
+    end
+  endfunction
+
+  // Reset of the packet side, at the moment that no packet can be accepted
+  function automatic void take_reset(bit fabric);
+    model.reset(fabric);
+    core_reset_done  = !fabric;
+    in_pass          = 1'b0;
+    staged_pool_tag  = -1;
+    staged_table_tag = -1;
+    current_tag      = -1;
+    for (int t = 0; t < TAGS; t++) begin
+      if (tag_state[t] == TAG_RUNNING || tag_state[t] == TAG_ENDED)
+        tag_state[t] = fabric ? TAG_RETIRED : TAG_ABORTED;
+    end
+    pending_passes.delete();
+  endfunction
+
+  // ==========================================================================
+  // Pass checks
+  // ==========================================================================
+
+  function automatic void check_passes();
+    ended_pass_t entry;
+    logic [63:0] expected;
+    bit          overflow;
+    bit          error;
+    int          mismatches;
+
+    for (int i = 0; i < pending_passes.size(); i++) begin
+      entry = pending_passes[i];
+      if (!tag_done_seen[entry.tag])
+        continue;
+
+      overflow = model.expected_overflow(entry.pass);
+      error    = tag_error_response[entry.tag];
+      expected = model.expected_done_word(entry.pass, overflow, error);
+      if (tag_done_word[entry.tag] !== expected)
+        fail($sformatf("pass %0d: done word %h, expected %h (overflow %b, error %b)",
+                       entry.pass, tag_done_word[entry.tag], expected, overflow, error));
+
+      mismatches = model.check_pass(entry.pass, memory, tag_allow_drops[entry.tag]);
+      if (mismatches != 0)
+        fail($sformatf("pass %0d: %0d list mismatches in L2", entry.pass, mismatches));
+
+      $display("INFO %0.1f ns: pass %0d checked, %0d record words, %0d chunks of %0d, done word %h",
+               $realtime, entry.pass, model.expected_record_words(entry.pass), model.expected_chunks(entry.pass),
+               tag_pool_chunks[entry.tag], tag_done_word[entry.tag]);
+      passes_checked++;
+      pending_passes.delete(i);
+      i--;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    check_passes();
+  end
+
+  // ==========================================================================
+  // Ports in reset
+  // ==========================================================================
+  // From the third edge after a reset input falls until it rises, no
+  // handshake may be offered on the ports behind it.
+
+  int core_edges_in_core_reset = 0;
+  int core_edges_in_axi_reset  = 0;
+  int axi_edges_in_axi_reset   = 0;
+
+  always @(posedge core_clk) begin
+    core_edges_in_core_reset = core_rst_n ? 0 : core_edges_in_core_reset + 1;
+    core_edges_in_axi_reset  = axi_rst_n  ? 0 : core_edges_in_axi_reset + 1;
+    if ((core_edges_in_core_reset >= 3 || core_edges_in_axi_reset >= 3) && prim_ready !== 1'b0)
+      fail($sformatf("prim_ready is %b at core edge %0d of core reset, %0d of AXI reset",
+                     prim_ready, core_edges_in_core_reset, core_edges_in_axi_reset));
+  end
+
+  always @(posedge axi_clk) begin
+    axi_edges_in_axi_reset = axi_rst_n ? 0 : axi_edges_in_axi_reset + 1;
+    if (axi_edges_in_axi_reset >= 3 && (m_axi_bready !== 1'b0 || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0))
+      fail($sformatf("AXI edge %0d of AXI reset: bready %b awvalid %b wvalid %b",
+                     axi_edges_in_axi_reset, m_axi_bready, m_axi_awvalid, m_axi_wvalid));
+  end
+
+  // ==========================================================================
+  // Write-buffer activity
+  // ==========================================================================
+  // The buffer models count words on their write edge, so the counts read at
+  // the falling edge belong to the rising edge just passed.
+
+  longint lane_words  [8];
+  longint total_words = 0;
+  longint last_write_cycle = 0;
+
+  always @(negedge core_clk) begin
+    longint total;
+    total = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_words[lane] = longint'(bin_probe_pkg::wbuf_write_count[lane]);
+      total += lane_words[lane];
+    end
+    if (total != total_words)
+      last_write_cycle = core_cycle;
+    total_words = total;
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  always @(posedge core_clk) begin
+    if (core_cycle == cycle_limit) begin
+      fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, cycle_limit));
+      $display("BENCH FAIL (watchdog)");
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic axi_cycles(int count);
+    repeat (count) @(posedge axi_clk);
+  endtask
+
+  // All queued packets accepted
+  task automatic wait_sent(int limit);
+    int waited;
+    waited = 0;
+    while ((send_queue.size() > 0 || prim_valid) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%0d packets still unaccepted after %0d core cycles", send_queue.size(), limit));
+  endtask
+
+  // Every ended pass has its done word and was checked
+  task automatic wait_passes(int limit);
+    int waited;
+    waited = 0;
+    while ((send_queue.size() > 0 || pending_passes.size() > 0) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      foreach (pending_passes[i])
+        fail($sformatf("pass %0d (tag %0d): no done word after %0d core cycles, %0d pool words written",
+                       pending_passes[i].pass, pending_passes[i].tag, limit, tag_pool_writes[pending_passes[i].tag]));
+    end
+  endtask
+
+  // No buffer write and no AXI traffic for a while
+  task automatic wait_idle(int quiet, int limit);
+    int     waited;
+    longint bursts;
+    longint bursts_cycle;
+    waited       = 0;
+    bursts       = bursts_accepted;
+    bursts_cycle = core_cycle;
+    while (waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+      if (bursts_accepted != bursts || bursts_open != 0) begin
+        bursts       = bursts_accepted;
+        bursts_cycle = core_cycle;
+      end
+      if (core_cycle - last_write_cycle > longint'(quiet) && core_cycle - bursts_cycle > longint'(quiet) && !prim_valid)
+        break;
+    end
+    if (waited >= limit)
+      fail($sformatf("unit not idle after %0d core cycles", limit));
+  endtask
+
+  function automatic void figure(string name, real value);
+    figure_lines.push_back($sformatf("FIGURE %s %0.1f", name, value));
+  endfunction
+
+  // ==========================================================================
+  // Configuration and passes
+  // ==========================================================================
+
+  function automatic void centred_pattern(output logic [3:0] offsets[32]);
+    foreach (offsets[k])
+      offsets[k] = 4'b1010;
+  endfunction
+
+  // Odd columns sit 3/4 sample low and x offsets step along the row, so a
+  // near-horizontal edge leaves every other sample of its row uncovered.
+  function automatic void jitter_pattern(output logic [3:0] offsets[32]);
+    for (int k = 0; k < 32; k++) begin
+      offsets[k][3:2] = (k % 2 == 1) ? 2'd3 : 2'd0;
+      offsets[k][1:0] = 2'((k + k / 8) % 4);
+    end
+  endfunction
+
+  function automatic void random_pattern(output logic [3:0] offsets[32]);
+    foreach (offsets[k])
+      offsets[k] = 4'(stimulus_range(0, 15));
+  endfunction
+
+  function automatic void configure(int tag, int width, int height, logic [3:0] offsets[32],
+                                    int pool_chunks, bit allow_drops);
+    define_tag(tag, pool_chunks, allow_drops);
+    send(model.make_grid(width, height));
+    send(model.make_pattern(offsets));
+    send(model.make_pool(tag_pool_base[tag], pool_chunks));
+    send(model.make_table(tag_table_base[tag]));
+  endfunction
+
+  // Pool and table only, staged for the next start
+  function automatic void stage(int tag, int pool_chunks, bit allow_drops);
+    define_tag(tag, pool_chunks, allow_drops);
+    send(model.make_pool(tag_pool_base[tag], pool_chunks));
+    send(model.make_table(tag_table_base[tag]));
+  endfunction
+
+  function automatic void start_pass();
+    send(model.make_start());
+  endfunction
+
+  function automatic void end_pass();
+    send(model.make_end());
+  endfunction
+
+  // ==========================================================================
+  // Primitives
+  // ==========================================================================
+
+  function automatic longint round_real(real value);
+    return (value >= 0.0) ? longint'($rtoi(value + 0.5)) : -longint'($rtoi(0.5 - value));
+  endfunction
+
+  function automatic int clamp(int value, int low, int high);
+    return (value < low) ? low : (value > high) ? high : value;
+  endfunction
+
+  // A triangle around the whole grid, so every edge passes at every sample
+  function automatic packet_t full_primitive(int x0, int y0, int x1, int y1);
+    longint a [3];
+    longint b [3];
+    longint c [3];
+    a = '{256, 0, -256};
+    b = '{0, 256, -256};
+    c = '{64 * 256, 64 * 256, 2048 * 256};
+    return model.make_primitive(next_id++, x0, y0, x1, y1, a, b, c);
+  endfunction
+
+  // Edges through three vertices (samples), interior positive. Coefficients
+  // are scaled so that the larger of A and B is 8, which keeps C inside 24
+  // bits for vertices up to about 1,500 samples from the origin.
+  function automatic packet_t triangle(real vx[3], real vy[3], int x0, int y0, int x1, int y1);
+    longint a [3];
+    longint b [3];
+    longint c [3];
+    real    ea;
+    real    eb;
+    real    ec;
+    real    scale;
+    real    centre_x;
+    real    centre_y;
+    int     j;
+
+    centre_x = (vx[0] + vx[1] + vx[2]) / 3.0;
+    centre_y = (vy[0] + vy[1] + vy[2]) / 3.0;
+    for (int e = 0; e < 3; e++) begin
+      j     = (e + 1) % 3;
+      ea    = vy[e] - vy[j];
+      eb    = vx[j] - vx[e];
+      ec    = vx[e] * vy[j] - vx[j] * vy[e];
+      scale = (ea < 0.0 ? -ea : ea) > (eb < 0.0 ? -eb : eb) ? (ea < 0.0 ? -ea : ea) : (eb < 0.0 ? -eb : eb);
+      if (scale < 1.0e-6)
+        scale = 1.0;
+      if (ea * centre_x + eb * centre_y + ec < 0.0) begin
+        ea = -ea;
+        eb = -eb;
+        ec = -ec;
+      end
+      a[e] = round_real(2048.0 * ea / scale);
+      b[e] = round_real(2048.0 * eb / scale);
+      c[e] = round_real(2048.0 * ec / scale);
+    end
+    return model.make_primitive(next_id++, x0, y0, x1, y1, a, b, c);
+  endfunction
+
+  // Triangle with its bin range from its bounding box
+  function automatic packet_t bounded_triangle(real vx[3], real vy[3]);
+    real min_x;
+    real max_x;
+    real min_y;
+    real max_y;
+    min_x = vx[0];
+    max_x = vx[0];
+    min_y = vy[0];
+    max_y = vy[0];
+    for (int i = 1; i < 3; i++) begin
+      if (vx[i] < min_x) min_x = vx[i];
+      if (vx[i] > max_x) max_x = vx[i];
+      if (vy[i] < min_y) min_y = vy[i];
+      if (vy[i] > max_y) max_y = vy[i];
+    end
+    return triangle(vx, vy,
+                    clamp($rtoi(min_x / 32.0), 0, 31), clamp($rtoi(min_y / 16.0), 0, 15),
+                    clamp($rtoi(max_x / 32.0), 0, 31), clamp($rtoi(max_y / 16.0), 0, 15));
+  endfunction
+
+  // Random triangle of size 0 (inside one 8x4 block), 1 (inside a bin),
+  // 2 (a few bins) or 3 (a large part of the screen)
+  function automatic packet_t random_triangle(int size, int width, int height);
+    real vx [3];
+    real vy [3];
+    real origin_x;
+    real origin_y;
+    real span_x;
+    real span_y;
+
+    case (size)
+      0: begin
+        origin_x = 32.0 * stimulus_range(0, width - 1) + 8.0 * stimulus_range(0, 3);
+        origin_y = 16.0 * stimulus_range(0, height - 1) + 4.0 * stimulus_range(0, 3);
+        span_x   = 7.5;
+        span_y   = 3.5;
+      end
+      1: begin
+        origin_x = 32.0 * stimulus_range(0, width - 1) + stimulus_range(0, 8);
+        origin_y = 16.0 * stimulus_range(0, height - 1) + stimulus_range(0, 4);
+        span_x   = 24.0;
+        span_y   = 12.0;
+      end
+      2: begin
+        origin_x = stimulus_range(-16, 32 * width - 16);
+        origin_y = stimulus_range(-8, 16 * height - 8);
+        span_x   = 96.0;
+        span_y   = 48.0;
+      end
+      default: begin
+        origin_x = stimulus_range(-64, 32 * width / 2);
+        origin_y = stimulus_range(-32, 16 * height / 2);
+        span_x   = 32.0 * width;
+        span_y   = 16.0 * height;
+      end
+    endcase
+    for (int i = 0; i < 3; i++) begin
+      vx[i] = origin_x + span_x * stimulus_range(0, 1024) / 1024.0;
+      vy[i] = origin_y + span_y * stimulus_range(0, 1024) / 1024.0;
+    end
+    return bounded_triangle(vx, vy);
+  endfunction
+
+  // Triangle that makes every row of bin (bx, by) a runs or raw row under
+  // the jitter pattern, so each bin gives a ten-word segment. The right edge
+  // is near vertical and crosses every row. The two long edges are nearly
+  // flat and meet far to the left, so the rows that they cross alternate
+  // with the jittered y offsets and encode raw.
+  function automatic packet_t dense_primitive(int bx, int by, int x0, int y0, int x1, int y1, int variant);
+    longint a [3];
+    longint b [3];
+    longint c [3];
+    real    shift;
+    shift = 0.25 * (variant % 3);
+    a[0] = -256;
+    b[0] = 64;
+    c[0] = round_real(256.0 * (32.0 * bx - 4.0 * by + 20.0 + shift));
+    a[1] = 16;
+    b[1] = 256;
+    c[1] = round_real(-256.0 * (2.0 * bx + 16.0 * by + 1.6 + shift / 4.0));
+    a[2] = 16;
+    b[2] = -256;
+    c[2] = round_real(256.0 * (13.6 - 2.0 * bx + 16.0 * by - shift / 4.0));
+    return model.make_primitive(next_id++, x0, y0, x1, y1, a, b, c);
+  endfunction
+
+  // ==========================================================================
+  // Resets in mid-traffic
+  // ==========================================================================
+  // The sender is held with its valid low before a reset falls. At the
+  // third edge the unit can no longer accept, so the tests reset the model
+  // there and offer their next packet, which is held through the reset.
+
+  task automatic settle_sender(int limit);
+    int waited;
+    sender_hold = 1'b1;
+    waited      = 0;
+    while (prim_valid && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    @(posedge core_clk);
+    if (prim_valid)
+      fail("sender: packet not accepted before the reset");
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // sustained
+  // --------------------------------------------------------------------------
+
+  // Core cycles between two write counts of one lane, and the words that all
+  // lanes wrote in that window
+  task automatic lane_window(int lane, longint from_words, longint to_words,
+                             output longint cycles, output longint words);
+    longint start_cycle;
+    longint start_total;
+    int     waited;
+    waited = 0;
+    while (lane_words[lane] < from_words && waited < 8000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    start_cycle = core_cycle;
+    start_total = total_words;
+    while (lane_words[lane] < to_words && waited < 8000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    cycles = core_cycle - start_cycle;
+    words  = total_words - start_total;
+    if (waited >= 8000 || lane_words[lane] != to_words)
+      fail($sformatf("lane %0d: window from %0d to %0d words not seen (at %0d)", lane, from_words, to_words, lane_words[lane]));
+  endtask
+
+  task automatic test_sustained();
+    logic [3:0] offsets [32];
+    longint     base;
+    longint     cycles;
+    longint     words;
+    real        per_kbin;
+    real        per_bin;
+
+    cycle_limit = 9000;
+    centred_pattern(offsets);
+    configure(0, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    wait_sent(200);
+    wait_idle(40, 1000);
+
+    // Whole grid, 64 bins a tile, measured over lane 0's bins 8 to 56
+    base = lane_words[0];
+    send(full_primitive(0, 0, 31, 15));
+
+    // Columns 0 to 4, where lanes 0 and 4 take 16 bins and the others 8
+    send(full_primitive(0, 0, 4, 15));
+    end_pass();
+
+    lane_window(0, base + 16, base + 16 + 96, cycles, words);
+    per_kbin = 1000.0 * cycles / (words / 2.0);
+    $display("INFO: all tiles, %0d core cycles, %0d words (%0d bins)", cycles, words, words / 2);
+    lane_window(0, base + 128 + 6, base + 128 + 26, cycles, words);
+    per_bin = cycles / 10.0;
+    $display("INFO: lane 0 alone, %0d core cycles for 10 bins", cycles);
+    figure("cycles_per_kbin", per_kbin);
+    figure("full_bin_cycles", per_bin);
+    wait_passes(6000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // latency
+  // --------------------------------------------------------------------------
+
+  task automatic test_latency();
+    logic [3:0] offsets [32];
+    real        vx [3];
+    real        vy [3];
+    longint     accepted;
+    longint     words_before [8];
+    int         bx;
+    int         by;
+    int         worst;
+    int         latency;
+    int         lane_seen;
+    int         waited;
+
+    cycle_limit = 6000;
+    centred_pattern(offsets);
+    configure(0, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    wait_sent(200);
+    wait_idle(40, 1000);
+
+    worst = 0;
+    for (int tile = 0; tile < 8; tile++) begin
+      // Far bin of this tile, triangle inside its first block
+      bx = 4 * (7 - tile % 4) + tile % 4;
+      by = 2 * (7 - tile / 4) + tile / 4;
+      vx = '{32.0 * bx + 1.0, 32.0 * bx + 6.5, 32.0 * bx + 2.0};
+      vy = '{16.0 * by + 0.5, 16.0 * by + 1.0, 16.0 * by + 3.5};
+      for (int lane = 0; lane < 8; lane++)
+        words_before[lane] = lane_words[lane];
+      send(triangle(vx, vy, bx, by, bx, by));
+      wait_sent(100);
+      accepted  = last_accept_cycle;
+      lane_seen = -1;
+      waited    = 0;
+      while (lane_seen < 0 && waited < 200) begin
+        @(negedge core_clk);
+        waited++;
+        for (int lane = 0; lane < 8; lane++) begin
+          if (lane_seen < 0 && lane_words[lane] != words_before[lane])
+            lane_seen = lane;
+        end
+      end
+      latency = int'(core_cycle - accepted);
+      if (lane_seen != tile)
+        fail($sformatf("latency: first record of bin (%0d,%0d) in lane %0d, expected lane %0d", bx, by, lane_seen, tile));
+      $display("INFO: tile %0d, bin (%0d,%0d): first record %0d core cycles after acceptance", tile, bx, by, latency);
+      if (latency > worst)
+        worst = latency;
+      wait_idle(40, 1000);
+    end
+    figure("first_record_cycles", worst);
+    end_pass();
+    wait_passes(2000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // virus
+  // --------------------------------------------------------------------------
+
+  task automatic test_virus();
+    logic [3:0] offsets [32];
+    longint     base [8];
+    longint     history [8][$];
+    longint     started;
+    real        start_ns;
+    real        end_ns;
+    int         rows_raw;
+    int         rows_runs;
+    logic [511:0] mask;
+    packet_t    p;
+    bit         all_busy;
+    bit         slowed;
+    int         bx;
+    int         by;
+
+    cycle_limit = 9000;
+    jitter_pattern(offsets);
+    configure(0, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    wait_sent(200);
+    wait_idle(40, 1000);
+
+    // One dense primitive a bin, in an order that feeds all eight tiles in turn
+    rows_raw  = 0;
+    rows_runs = 0;
+    for (int i = 0; i < 768; i++) begin
+      bx = (i % 4) + 4 * ((i / 8) % 8);
+      by = ((i / 4) % 2) + 2 * ((i / 64) % 8);
+      p  = dense_primitive(bx, by, bx, by, bx, by, i);
+      if (i < 8) begin
+        mask = model.bin_mask(p, bx, by);
+        for (int r = 0; r < 16; r++) begin
+          if (model.row_kind(mask[32*r +: 32]) == 2'd3)
+            rows_raw++;
+          else if (model.row_kind(mask[32*r +: 32]) == 2'd2)
+            rows_runs++;
+        end
+      end
+      send(p);
+    end
+    end_pass();
+    $display("INFO: first 8 bins hold %0d raw and %0d runs rows of 128", rows_raw, rows_runs);
+
+    // Window: every lane writing, until one lane falls below 85% of ten
+    // words per 16 cycles over the last 64 cycles
+    for (int lane = 0; lane < 8; lane++)
+      base[lane] = lane_words[lane];
+    all_busy = 1'b0;
+    started  = 0;
+    start_ns = 0.0;
+    while (!all_busy && core_cycle < cycle_limit - 10) begin
+      @(negedge core_clk);
+      all_busy = 1'b1;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lane_words[lane] == base[lane])
+          all_busy = 1'b0;
+      end
+    end
+    started  = core_cycle;
+    start_ns = $realtime;
+    slowed   = 1'b0;
+    end_ns   = 0.0;
+    core_cycles(48);
+    while (!slowed && core_cycle < cycle_limit - 10) begin
+      @(negedge core_clk);
+      for (int lane = 0; lane < 8; lane++) begin
+        history[lane].push_back(lane_words[lane]);
+        if (history[lane].size() > 64) begin
+          if (history[lane][64] - history[lane][0] < 34)
+            slowed = 1'b1;
+          void'(history[lane].pop_front());
+        end
+      end
+    end
+    end_ns = $realtime - 64.0 * core_period_ns;
+    $display("INFO: full rate from core cycle %0d for %0d cycles", started, core_cycle - 64 - started);
+    if (end_ns <= start_ns + 100.0 * core_period_ns)
+      fail($sformatf("virus: full-rate window of %0.1f ns is too short", end_ns - start_ns));
+    figure("virus_start_ns", start_ns);
+    figure("virus_end_ns", end_ns);
+    wait_passes(8000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // mixed
+  // --------------------------------------------------------------------------
+
+  task automatic test_mixed();
+    logic [3:0] offsets [32];
+    packet_t    odd;
+    real        vx [3];
+    real        vy [3];
+
+    cycle_limit = 16000;
+    gap_percent = 20;
+    aw_ready_percent = 80;
+    w_ready_percent  = 80;
+    b_delay_max      = 12;
+
+    // Discarded outside a pass
+    odd = '0;
+    odd[3:0] = 4'd9;
+    send(odd);
+    send(full_primitive(0, 0, 31, 15));
+    end_pass();
+    odd[3:0] = 4'd0;
+    send(odd);
+
+    // Pass on a 23 x 11 grid with a random pattern
+    random_pattern(offsets);
+    configure(0, 23, 11, offsets, 4096, 1'b0);
+    start_pass();
+    start_pass();
+    for (int i = 0; i < 36; i++) begin
+      send(random_triangle(i % 3, 23, 11));
+      if (i % 9 == 4) begin
+        odd = '0;
+        odd[3:0] = 4'(8 + i % 8);
+        odd[255:4] = {63{4'(i)}};
+        send(odd);
+      end
+    end
+
+    // Back-to-back primitives in one bin
+    for (int i = 0; i < 6; i++) begin
+      vx = '{165.0 + i, 190.0 - i, 170.0 + 2 * i};
+      vy = '{49.0 + i, 52.0 + i, 62.0 - i};
+      send(triangle(vx, vy, 5, 3, 5, 3));
+    end
+
+    // Large primitives over consecutive owned bins, ranges past the grid
+    send(random_triangle(3, 23, 11));
+    vx = '{-40.0, 900.0, 300.0};
+    vy = '{20.0, 60.5, 170.0};
+    send(triangle(vx, vy, 0, 0, 31, 15));
+    send(full_primitive(20, 9, 31, 15));
+    send(full_primitive(25, 0, 31, 15));
+    end_pass();
+
+    // Discarded between passes
+    send(random_triangle(2, 32, 16));
+    end_pass();
+
+    // Pass on the whole grid with the jitter pattern and dense bins
+    jitter_pattern(offsets);
+    configure(1, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    for (int i = 0; i < 24; i++)
+      send(random_triangle(i % 4, 32, 16));
+    for (int i = 0; i < 16; i++)
+      send(dense_primitive(3 + i % 2, 5, 3 + i % 2, 5, 3 + i % 2, 5, i));
+    send(dense_primitive(6, 2, 4, 2, 11, 3, 0));
+    end_pass();
+    wait_passes(14000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // core_reset
+  // --------------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    logic [3:0] offsets [32];
+    longint     released;
+    longint     outstanding;
+
+    cycle_limit = 12000;
+    jitter_pattern(offsets);
+    configure(0, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    w_ready_percent = 35;
+    b_delay_max     = 60;
+    for (int i = 0; i < 400; i++)
+      send(dense_primitive(i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i));
+
+    // Reset once bursts are outstanding and the lanes hold segments
+    core_cycles(400);
+    settle_sender(50);
+    outstanding = bursts_accepted - responses_sent;
+    if (outstanding == 0)
+      fail("core_reset: no burst outstanding at the reset");
+    if (send_queue.size() == 0)
+      fail("core_reset: the whole pass was accepted before the reset");
+    #(0.31);
+    core_rst_n = 1'b0;
+    core_cycles(3);
+    take_reset(1'b0);
+    send_queue.delete();
+    $display("INFO %0.1f ns: core_rst_n low with %0d bursts outstanding", $realtime, outstanding);
+
+    // New pass on the same bins, its first packet held through the reset
+    centred_pattern(offsets);
+    configure(1, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    sender_hold = 1'b0;
+    core_cycles(6);
+    #(0.23);
+    core_rst_n = 1'b1;
+    released   = core_cycle;
+    w_ready_percent = 90;
+    b_delay_max     = 8;
+
+    while (packets_accepted == 0 || last_accept_cycle <= released) begin
+      @(posedge core_clk);
+      if (core_cycle - released > 3000) begin
+        fail("core_reset: prim_ready did not rise after the reset");
+        break;
+      end
+    end
+    $display("INFO: first packet accepted %0d core cycles after core_rst_n rose", last_accept_cycle - released);
+
+    for (int i = 0; i < 40; i++)
+      send(dense_primitive(i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i + 1));
+    send(full_primitive(0, 0, 7, 3));
+    end_pass();
+    wait_passes(6000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // axi_reset
+  // --------------------------------------------------------------------------
+
+  task automatic test_axi_reset();
+    logic [3:0] offsets [32];
+    longint     released;
+    longint     accepted_at_release;
+    longint     bursts_after;
+
+    cycle_limit = 12000;
+    jitter_pattern(offsets);
+    configure(0, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    w_ready_percent = 50;
+    b_delay_max     = 40;
+    for (int i = 0; i < 400; i++)
+      send(dense_primitive(i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i));
+    send(full_primitive(0, 0, 31, 15));
+    end_pass();
+
+    // Reset in mid-traffic with the rest of the pass still queued
+    core_cycles(400);
+    settle_sender(50);
+    if (send_queue.size() == 0)
+      fail("axi_reset: the whole pass was accepted before the reset");
+    $display("INFO %0.1f ns: axi_rst_n low with %0d bursts outstanding, %0d packets still queued",
+             $realtime, bursts_accepted - responses_sent, send_queue.size());
+    #(0.19);
+    axi_rst_n = 1'b0;
+    core_cycles(3);
+    take_reset(1'b1);
+    sender_hold = 1'b0;
+    axi_cycles(8);
+    #(0.21);
+    axi_rst_n = 1'b1;
+    released            = core_cycle;
+    accepted_at_release = packets_accepted;
+    bursts_after        = bursts_accepted;
+
+    while (packets_accepted == accepted_at_release) begin
+      @(posedge core_clk);
+      if (core_cycle - released > 3000) begin
+        fail("axi_reset: prim_ready did not rise after the reset");
+        break;
+      end
+    end
+    $display("INFO: first packet accepted %0d core cycles after axi_rst_n rose", last_accept_cycle - released);
+
+    // The rest of the interrupted pass is discarded, so nothing is written
+    wait_sent(4000);
+    core_cycles(300);
+    if (bursts_accepted != bursts_after)
+      fail($sformatf("axi_reset: %0d bursts after the reset without a pass", bursts_accepted - bursts_after));
+
+    // Clean pass
+    centred_pattern(offsets);
+    configure(1, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    for (int i = 0; i < 40; i++)
+      send(dense_primitive(i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i + 1));
+    send(full_primitive(0, 0, 31, 15));
+    end_pass();
+    wait_passes(5000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // end_after_full
+  // --------------------------------------------------------------------------
+
+  task automatic test_end_after_full();
+    logic [3:0] offsets [32];
+
+    cycle_limit = 8000;
+    centred_pattern(offsets);
+    configure(0, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    send(full_primitive(0, 0, 31, 15));
+    end_pass();
+
+    // The next pass follows at once
+    jitter_pattern(offsets);
+    configure(1, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    for (int i = 0; i < 16; i++)
+      send(random_triangle(i % 3, 32, 16));
+    send(full_primitive(0, 0, 31, 15));
+    end_pass();
+    wait_passes(7000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // pool_change
+  // --------------------------------------------------------------------------
+
+  task automatic test_pool_change();
+    logic [3:0] offsets [32];
+
+    cycle_limit = 8000;
+    aw_ready_percent = 70;
+    b_delay_max      = 10;
+    random_pattern(offsets);
+    configure(0, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    send(full_primitive(0, 0, 31, 7));
+    for (int i = 0; i < 10; i++)
+      send(random_triangle(i % 3, 32, 16));
+
+    // Staged for the next pass while this one runs
+    stage(1, 600, 1'b0);
+    for (int i = 0; i < 10; i++)
+      send(random_triangle(i % 3, 32, 16));
+    send(full_primitive(0, 8, 31, 15));
+    end_pass();
+
+    start_pass();
+    for (int i = 0; i < 12; i++)
+      send(random_triangle(i % 3, 32, 16));
+    stage(2, 4096, 1'b0);
+    end_pass();
+    start_pass();
+    send(full_primitive(0, 0, 15, 7));
+    end_pass();
+    wait_passes(7000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // collision
+  // --------------------------------------------------------------------------
+
+  task automatic test_collision();
+    logic [3:0] offsets [32];
+
+    cycle_limit = 8000;
+    centred_pattern(offsets);
+    configure(0, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+
+    // Bins bx and bx xor 2 of a row finish together in tiles 0 and 2, 1 and 3
+    for (int i = 0; i < 72; i++) begin
+      case (i % 4)
+        0: send(full_primitive(0, 0, 3, 0));
+        1: send(full_primitive(0, 0, 3, 1));
+        2: send(full_primitive(4, 3, 7, 3));
+        default: send(full_primitive(8, 6, 11, 7));
+      endcase
+    end
+    end_pass();
+    wait_passes(7000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // overflow
+  // --------------------------------------------------------------------------
+
+  task automatic test_overflow();
+    logic [3:0] offsets [32];
+
+    cycle_limit = 10000;
+    centred_pattern(offsets);
+    configure(0, 32, 16, offsets, 7, 1'b1);
+    start_pass();
+    send(full_primitive(0, 0, 31, 15));
+    for (int i = 0; i < 70; i++)
+      send(full_primitive(0, 0, 1, 0));
+    end_pass();
+
+    // Empty pool: every record dropped
+    stage(1, 0, 1'b1);
+    start_pass();
+    send(full_primitive(0, 0, 7, 3));
+    end_pass();
+
+    // Clean pass with the largest pool
+    jitter_pattern(offsets);
+    configure(2, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    send(full_primitive(0, 0, 31, 15));
+    for (int i = 0; i < 8; i++)
+      send(random_triangle(i % 3, 32, 16));
+    end_pass();
+    wait_passes(9000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // axi_error
+  // --------------------------------------------------------------------------
+
+  task automatic test_axi_error();
+    logic [3:0] offsets [32];
+
+    cycle_limit = 8000;
+    centred_pattern(offsets);
+    configure(0, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    wait_sent(200);
+    error_burst = bursts_accepted + 37;
+    send(full_primitive(0, 0, 31, 15));
+    for (int i = 0; i < 8; i++)
+      send(random_triangle(i % 3, 32, 16));
+    end_pass();
+    wait_passes(4000);
+    if (!tag_error_response[0])
+      fail("axi_error: the chosen burst was not in the first pass");
+
+    configure(1, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    send(full_primitive(0, 0, 31, 7));
+    end_pass();
+    wait_passes(3000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // stalls
+  // --------------------------------------------------------------------------
+
+  task automatic test_stalls();
+    logic [3:0] offsets [32];
+
+    cycle_limit = 16000;
+    aw_ready_percent = 60;
+    w_ready_percent  = 60;
+    b_delay_max      = 30;
+    centred_pattern(offsets);
+    configure(0, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    send(full_primitive(0, 0, 31, 15));
+    send(full_primitive(0, 0, 31, 15));
+    for (int i = 0; i < 10; i++)
+      send(random_triangle(i % 3, 32, 16));
+    end_pass();
+
+    // Long stretches with no address or no data accepted
+    for (int round = 0; round < 3; round++) begin
+      core_cycles(150);
+      aw_hold = 1'b1;
+      w_hold  = (round != 1);
+      axi_cycles(350);
+      aw_hold = 1'b0;
+      w_hold  = 1'b0;
+    end
+    wait_passes(12000);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  task automatic finish_run();
+    core_cycles(20);
+    foreach (pending_passes[i])
+      fail($sformatf("pass %0d (tag %0d) ended but was never checked", pending_passes[i].pass, pending_passes[i].tag));
+    if (in_pass)
+      fail("bench: test left a pass open");
+    foreach (figure_lines[i])
+      $display("%s", figure_lines[i]);
+    $display("INFO: %0d passes checked, %0d packets, %0d bursts, %0d core cycles",
+             passes_checked, packets_accepted, bursts_accepted, core_cycle);
+    if (errors == 0 && passes_checked > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors, %0d passes checked)", errors, passes_checked);
+    $finish;
+  endtask
+
+  initial begin
+    int unsigned seed;
+
+    seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "sustained";
+    void'($value$plusargs("seed=%d", seed));
+    seed_all(seed);
+    clear_tags();
+    memory = new();
+    model  = new();
+    $display("INFO: test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period_ns);
+
+    core_cycles(12);
+    #(0.13);
+    axi_rst_n  = 1'b1;
+    core_rst_n = 1'b1;
+
+    case (test_name)
+      "sustained":      test_sustained();
+      "latency":        test_latency();
+      "virus":          test_virus();
+      "mixed":          test_mixed();
+      "core_reset":     test_core_reset();
+      "axi_reset":      test_axi_reset();
+      "end_after_full": test_end_after_full();
+      "pool_change":    test_pool_change();
+      "collision":      test_collision();
+      "overflow":       test_overflow();
+      "axi_error":      test_axi_error();
+      "stalls":         test_stalls();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
