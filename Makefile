@@ -8,9 +8,23 @@ include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
 
-.PHONY: all ci lint bench signoff signoff-tile signoff-top clean
+.PHONY: all ci lint bench sram-views signoff signoff-tile signoff-top clean
 
 all: tile-place top-place
+
+# ============================================================================
+# SRAM power views
+# ============================================================================
+# Run-time copies of the kit's SRAM Liberty without the placeholder internal
+# power, so that each SRAM counts the specification's 5 mW plus its leakage
+
+SRAM_VIEWS := build/sram/fakeregfile_128x64.lib build/sram/fakeram7_128x64.lib
+
+sram-views: $(SRAM_VIEWS)
+
+build/sram/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/strip_macro_power.py
+	mkdir -p build/sram
+	python3 scripts/strip_macro_power.py $< $@
 
 # ============================================================================
 # Continuous integration
@@ -27,7 +41,7 @@ lint:
 		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 		--top-module bin_top $(shell python3 -c "import json;print(' '.join(json.load(open('designs/bin_top.json'))['files']))")
 
-bench:
+bench: sram-views
 	signoff run signoff/bin_top.toml --only lock,design,bench --out build/signoff/bench_top
 
 # ============================================================================
@@ -39,7 +53,7 @@ bench:
 signoff-tile: tile-place
 	signoff run signoff/bin_tile.toml
 
-signoff-top: signoff-tile top-place
+signoff-top: signoff-tile top-place sram-views
 	signoff run signoff/bin_top.toml
 
 signoff: signoff-top

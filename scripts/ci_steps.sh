@@ -38,7 +38,8 @@ signoff_step() {
   return $status
 }
 
-# Locked limits
+# Locked limits and run-time views
+step sram_views make --no-print-directory sram-views
 step lock signoff lock
 
 # RTL, testbench and mutants

@@ -1,0 +1,201 @@
+# ============================================================================
+# bin_top.sdc    Top-level constraints for every mode
+# ============================================================================
+# Times in ps, capacitances in fF.
+
+# ============================================================================
+# Mode
+# ============================================================================
+# func, shift and capture are the sign-off modes, taken from SIGNOFF_MODE,
+# and hold scan_mode and scan_en by case analysis. With no mode given the
+# file is the flow's own SDC (flow), which leaves both free so that the shift
+# paths get hold repair. bin_top_views.sdc selects views, for the timing
+# models.
+
+if {[info exists ::SIGNOFF_MODE]} {
+  set sdc_mode $::SIGNOFF_MODE
+} elseif {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+if {$sdc_mode ni {func shift capture flow views}} {
+  error "bin_top.sdc: unknown mode $sdc_mode"
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+if {$sdc_mode eq "shift"} {
+  set core_period 10000.0
+  set axi_period  10000.0
+} else {
+  set core_period 943.4
+  set axi_period  833.3
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 28.0 [get_clocks core_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks core_clk]
+
+create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
+set_clock_uncertainty -setup 30.0 [get_clocks axi_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks axi_clk]
+
+# ============================================================================
+# On-chip variation
+# ============================================================================
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only
+set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# ============================================================================
+# Test mode
+# ============================================================================
+
+# Chains 0 to 35 hold core_clk flops (the tiles' and the top's), 36 to 39
+# the top's axi_clk flops
+set core_scan_in  {}
+set core_scan_out {}
+set axi_scan_in   {}
+set axi_scan_out  {}
+for {set chain 0} {$chain < 40} {incr chain} {
+  set domain [expr {$chain < 36 ? "core" : "axi"}]
+  lappend ${domain}_scan_in  {*}[get_ports "scan_in\[$chain\]"]
+  lappend ${domain}_scan_out {*}[get_ports "scan_out\[$chain\]"]
+}
+set scan_inputs  [concat $core_scan_in $axi_scan_in]
+set scan_outputs [concat $core_scan_out $axi_scan_out]
+
+if {$sdc_mode eq "func"} {
+  # Functional mode uses the reset synchronizers and the D inputs
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  # scan_in reaches only scan inputs, which every scan mux ignores here
+  set_case_analysis 0 $scan_inputs
+} elseif {$sdc_mode eq "shift"} {
+  # Shift bypasses the reset synchronizers and holds every scan mux and
+  # clock gate on its test input
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {$sdc_mode eq "capture"} {
+  # Capture cycles run at speed on the D inputs, with the reset ports
+  # driving the logic directly
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  # scan_in reaches only scan inputs, which every scan mux ignores here
+  set_case_analysis 0 $scan_inputs
+}
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set axi_outputs [get_ports {
+  m_axi_awid m_axi_awaddr m_axi_awlen m_axi_awsize m_axi_awburst m_axi_awlock
+  m_axi_awcache m_axi_awprot m_axi_awqos m_axi_awvalid
+  m_axi_wdata m_axi_wstrb m_axi_wlast m_axi_wvalid
+  m_axi_bready
+}]
+
+# The timing views leave the clock ports undriven, because the model would
+# otherwise carry this buffer's delay into every arc.
+if {$sdc_mode ne "views"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk axi_clk}]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5.0 [all_outputs]
+set_load 10.0 $axi_outputs
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set axi_outside  [at_mean_arrival axi_clk]
+
+# ============================================================================
+# Primitive stream (core_clk)
+# ============================================================================
+
+set prim_inputs [get_ports {prim_valid prim_data}]
+set prim_delay  [expr {0.40 * $core_period}]
+
+set_input_delay {*}$core_outside -max $prim_delay $prim_inputs
+set_input_delay {*}$core_outside -min 0.0 $prim_inputs
+set_output_delay {*}$core_outside -max $prim_delay [get_ports prim_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports prim_ready]
+
+# ============================================================================
+# AXI4 write master (axi_clk)
+# ============================================================================
+
+set axi_inputs [get_ports {m_axi_awready m_axi_wready m_axi_bid m_axi_bresp m_axi_bvalid}]
+set axi_delay  [expr {0.55 * $axi_period}]
+
+set_input_delay {*}$axi_outside -max $axi_delay $axi_inputs
+set_input_delay {*}$axi_outside -min 0.0 $axi_inputs
+set_output_delay {*}$axi_outside -max $axi_delay $axi_outputs
+set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set core_scan_delay [expr {0.40 * $core_period}]
+set axi_scan_delay  [expr {0.40 * $axi_period}]
+
+set_input_delay {*}$core_outside -max $core_scan_delay $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max $core_scan_delay $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+
+set_input_delay {*}$axi_outside -max $axi_scan_delay $axi_scan_in
+set_input_delay {*}$axi_outside -min 0.0 $axi_scan_in
+set_output_delay {*}$axi_outside -max $axi_scan_delay $axi_scan_out
+set_output_delay {*}$axi_outside -min 0.0 $axi_scan_out
+
+# scan_en and scan_mode reach flops of both clocks
+set scan_controls [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -max $core_scan_delay $scan_controls
+set_input_delay {*}$core_outside -min 0.0 $scan_controls
+set_input_delay {*}$axi_outside -max $axi_scan_delay -add_delay $scan_controls
+set_input_delay {*}$axi_outside -min 0.0 -add_delay $scan_controls
+
+if {$sdc_mode in {func capture}} {
+  # scan_out is read only by the shift that follows a capture, at 100 MHz
+  set_false_path -to $scan_outputs
+} elseif {$sdc_mode eq "flow"} {
+  # The flow times the test ports at functional speed only to repair shift
+  # hold. Their setup counts at 100 MHz, so it is left out here, which keeps
+  # repair off the scan_en tree and the chain ends.
+  set_false_path -setup -from [concat $scan_controls $scan_inputs]
+  set_false_path -setup -to $scan_outputs
+}
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# Both resets are asynchronous and enter through two-flop synchronizers,
+# which the test modes bypass. One fabric period bounds their spread.
+set reset_inputs [get_ports {core_rst_n axi_rst_n}]
+set_max_delay 833.3 -ignore_clock_latency -from $reset_inputs
+# No hold relation exists with either clock
+set_false_path -hold -from $reset_inputs
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# core_clk and axi_clk are asynchronous, and every path between them is a
+# listed scheme: Gray pointers into synchronizers, length entries read once
+# the synchronized pointer has published them, and the pointer-clear
+# handshake. One fabric period bounds each, so a change reaches its first
+# stage within one cycle of the faster clock.
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks axi_clk] -to [get_clocks core_clk]
+# Hold between unrelated clocks has no meaning
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]

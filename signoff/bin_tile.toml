@@ -1,0 +1,73 @@
+# ============================================================================
+# bin_tile.toml    Sign-off configuration of the rasterizer tile
+# ============================================================================
+
+include = "signoff/bin_tile.limits.toml"
+design  = "designs/bin_tile.json"
+
+[files]
+synth = "build/bin_tile/synth.v"
+def   = "build/bin_tile/final.def"
+gds   = "build/bin_tile/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# One SDC serves every mode and reads the mode from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc  = ["constraints/bin_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bin_tile.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/bin_tile.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every port is registered inside the tile, and the top's wires and pipeline
+# stages take 60% of the period outside it
+[[timing.port]]
+name   = ["core_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the four chains stitched after global placement, so the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# SRAMs of the top, which the bench simulates around the tile
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The top's bench runs the tile where it stands; power is taken over the
+# window in which every tile evaluates and encodes at full rate
+[power]
+workload = "test=virus"
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"

@@ -1,0 +1,99 @@
+# ============================================================================
+# bin_top.toml    Sign-off configuration of the Heartsease-BIN top level
+# ============================================================================
+
+include = "signoff/bin_top.limits.toml"
+design  = "designs/bin_top.json"
+
+[files]
+synth = "build/bin_top/synth.v"
+def   = "build/bin_top/final.def"
+gds   = "build/bin_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# One SDC serves every mode and reads the mode from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc  = ["constraints/bin_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bin_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/bin_top.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The tile is hardened on its own and placed eight times
+[[macro]]
+name = "bin_tile"
+lef  = "build/bin_tile/bin_tile.lef"
+gds  = "build/bin_tile/final.gds"
+lib  = { slow = "build/bin_tile/bin_tile_slow.lib", typical = "build/bin_tile/bin_tile_typical.lib", fast = "build/bin_tile/bin_tile_fast.lib" }
+
+# The SRAM views are copies of the kit's with the placeholder internal power
+# removed and the timing unchanged, so each SRAM counts power.macro_mw plus
+# its stated leakage (scripts/strip_macro_power.py writes them)
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+lib   = "build/sram/fakeregfile_128x64.lib"
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+lib   = "build/sram/fakeram7_128x64.lib"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_wbuf*.length_write_gray", "u_wbuf*.fetch_gray", "u_wbuf*.head_length_gray"]
+reason = "Gray-coded length and read pointers of the write buffers into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_resets.request", "u_resets.acknowledge"]
+reason = "four-phase request and acknowledge of the pointer-clear handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_wbuf*.length_entry"]
+reason = "segment lengths are read only once the synchronized length pointer has published their entry"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "both reset inputs pass through two-flop synchronizers, on assertion and release, in every domain that they reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "axi_rst_n"]
+modes  = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets as data between clock pulses"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the top's eight chains stitched after global placement, so the RTL ties their scan_out low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Power is taken over the window in which every tile evaluates and encodes
+# at full rate, before the write buffers fill
+[power]
+workload = "test=virus"
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"
