@@ -54,7 +54,7 @@ lib   = "build/sram/fakeram7_128x64.lib"
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_wbuf*.length_write_gray", "u_wbuf*.fetch_gray", "u_wbuf*.head_length_gray"]
+from   = ["u_wbuf*.length_write_gray", "u_wbuf*.fetch_gray", "u_wbuf*.fetch_length_gray"]
 reason = "Gray-coded length and read pointers of the write buffers into two-flop synchronizers"
 
 [[crossing]]

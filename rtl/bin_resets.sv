@@ -1,0 +1,202 @@
+// ============================================================================
+// bin_resets.sv    Reset synchronizers and pointer-clear handshake
+// ============================================================================
+
+module bin_resets (
+  input  logic core_clk,
+  input  logic axi_clk,
+  input  logic core_rst_n,
+  input  logic axi_rst_n,
+  input  logic scan_mode,
+
+  // Core side
+  output logic core_reset_n,
+  output logic pointer_reset_n,
+  output logic core_ready,
+
+  // Fabric side
+  output logic axi_reset_n,
+  output logic read_reset_n,
+  output logic fabric_hold,
+  output logic fabric_abort,
+  input  logic fabric_idle
+);
+
+  // ==========================================================================
+  // Reset synchronizers
+  // ==========================================================================
+
+  logic core_port_sync;
+  logic fabric_in_core_sync;
+  logic axi_port_sync;
+  logic core_port_reset_n;
+  logic fabric_reset_core_n;
+
+  cell_sync #(.WIDTH(1)) u_core_reset_sync (
+    .clk     (core_clk),
+    .reset_n (1'b1),
+    .d       (core_rst_n),
+    .q       (core_port_sync)
+  );
+
+  cell_sync #(.WIDTH(1)) u_fabric_reset_core_sync (
+    .clk     (core_clk),
+    .reset_n (1'b1),
+    .d       (axi_rst_n),
+    .q       (fabric_in_core_sync)
+  );
+
+  cell_sync #(.WIDTH(1)) u_axi_reset_sync (
+    .clk     (axi_clk),
+    .reset_n (1'b1),
+    .d       (axi_rst_n),
+    .q       (axi_port_sync)
+  );
+
+  // Test modes take the reset ports directly
+  assign core_port_reset_n   = scan_mode ? core_rst_n : core_port_sync;
+  assign fabric_reset_core_n = scan_mode ? axi_rst_n : fabric_in_core_sync;
+  assign axi_reset_n         = scan_mode ? axi_rst_n : axi_port_sync;
+  assign core_reset_n        = core_port_reset_n & fabric_reset_core_n;
+
+  // ==========================================================================
+  // Core side of the pointer-clear handshake
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    CORE_REQUEST,
+    CORE_CLEAR,
+    CORE_SETTLE,
+    CORE_RELEASE,
+    CORE_READY
+  } core_state_t;
+
+  core_state_t core_state;
+  logic        request;
+  logic        acknowledge;
+  logic        acknowledge_sync;
+  logic        write_clear;
+
+  cell_sync #(.WIDTH(1)) u_acknowledge_sync (
+    .clk     (core_clk),
+    .reset_n (1'b1),
+    .d       (acknowledge),
+    .q       (acknowledge_sync)
+  );
+
+  // Every core reset starts a request. The request falls one cycle after
+  // the write pointers are cleared, so their Gray codes have reached zero
+  // on the fabric side by the time it sees the request fall.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      core_state  <= CORE_REQUEST;
+      request     <= 1'b1;
+      write_clear <= 1'b0;
+      core_ready  <= 1'b0;
+    end else begin
+      case (core_state)
+        CORE_REQUEST: begin
+          if (acknowledge_sync) begin
+            core_state  <= CORE_CLEAR;
+            write_clear <= 1'b1;
+          end
+        end
+        CORE_CLEAR: begin
+          core_state  <= CORE_SETTLE;
+          write_clear <= 1'b0;
+        end
+        CORE_SETTLE: begin
+          core_state <= CORE_RELEASE;
+          request    <= 1'b0;
+        end
+        CORE_RELEASE: begin
+          if (!acknowledge_sync) begin
+            core_state <= CORE_READY;
+            core_ready <= 1'b1;
+          end
+        end
+        // Ready
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign pointer_reset_n = fabric_reset_core_n & ~write_clear;
+
+  // ==========================================================================
+  // Fabric side of the pointer-clear handshake
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    FABRIC_RUN,
+    FABRIC_DRAIN,
+    FABRIC_ABORT,
+    FABRIC_FLUSH,
+    FABRIC_ACKNOWLEDGE
+  } fabric_state_t;
+
+  fabric_state_t fabric_state;
+  logic          request_sync;
+  logic          read_clear;
+
+  cell_sync #(.WIDTH(1)) u_request_sync (
+    .clk     (axi_clk),
+    .reset_n (1'b1),
+    .d       (request),
+    .q       (request_sync)
+  );
+
+  // A fabric reset starts in FABRIC_FLUSH, where the drainer clears the
+  // pointer SRAMs by itself. The acknowledge also waits for the request, in
+  // case the core side has not yet seen the same fabric reset.
+  always_ff @(posedge axi_clk) begin
+    if (!axi_reset_n) begin
+      fabric_state <= FABRIC_FLUSH;
+      fabric_hold  <= 1'b1;
+      fabric_abort <= 1'b0;
+      read_clear   <= 1'b1;
+      acknowledge  <= 1'b0;
+    end else begin
+      case (fabric_state)
+        FABRIC_RUN: begin
+          if (request_sync) begin
+            fabric_state <= FABRIC_DRAIN;
+            fabric_hold  <= 1'b1;
+          end
+        end
+        FABRIC_DRAIN: begin
+          if (fabric_idle) begin
+            fabric_state <= FABRIC_ABORT;
+            fabric_abort <= 1'b1;
+            read_clear   <= 1'b1;
+          end
+        end
+        FABRIC_ABORT: begin
+          fabric_state <= FABRIC_FLUSH;
+          fabric_abort <= 1'b0;
+        end
+        FABRIC_FLUSH: begin
+          if (fabric_idle && request_sync) begin
+            fabric_state <= FABRIC_ACKNOWLEDGE;
+            acknowledge  <= 1'b1;
+          end
+        end
+        // Acknowledge
+        default: begin
+          if (!request_sync) begin
+            fabric_state <= FABRIC_RUN;
+            fabric_hold  <= 1'b0;
+            read_clear   <= 1'b0;
+            acknowledge  <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The read sides stay cleared from the abort until the request falls, so
+  // they never follow the write pointers' jump back to zero.
+  assign read_reset_n = axi_reset_n & ~read_clear;
+
+endmodule
