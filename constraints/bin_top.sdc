@@ -57,14 +57,14 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # Test mode
 # ============================================================================
 
-# Chains 0 to 35 hold core_clk flops (the tiles' and the top's), 36 to 39
+# Chains 0 to 67 hold core_clk flops (the tiles' and the top's), 68 to 71
 # the top's axi_clk flops
 set core_scan_in  {}
 set core_scan_out {}
 set axi_scan_in   {}
 set axi_scan_out  {}
-for {set chain 0} {$chain < 40} {incr chain} {
-  set domain [expr {$chain < 36 ? "core" : "axi"}]
+for {set chain 0} {$chain < 72} {incr chain} {
+  set domain [expr {$chain < 68 ? "core" : "axi"}]
   lappend ${domain}_scan_in  {*}[get_ports "scan_in\[$chain\]"]
   lappend ${domain}_scan_out {*}[get_ports "scan_out\[$chain\]"]
 }

@@ -88,3 +88,18 @@ S5   The sample pattern is undefined for 16 or      medium   The offset is defin
      48 evaluators.                                          position in the bin, for every evaluator       pattern)
                                                              count.
 ==== ============================================== ======== ============================================== ==========================
+
+3 Changes after the reviews
+===========================
+
+The change below altered the plan after the reviews and was reviewed in the
+same way.
+
+==== ============================================== ======== ============================================== ==========================
+Id   Failing case                                   Severity Fix                                            Covered by
+==== ============================================== ======== ============================================== ==========================
+C1   The first synthesis gives a tile about         high     A tile has eight chains (ports 8t to 8t+7),    floorplan and scan check
+     11,100 flops, so four chains would each hold            each at most 1,500 flops. The top's own        in CI (chain count and
+     about 2,800, against the limit of 1,500                 chains move to ports 64 to 71.                 length)
+     flops (15 us of shift).
+==== ============================================== ======== ============================================== ==========================

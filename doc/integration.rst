@@ -58,10 +58,10 @@ because the unit discards primitive and end packets outside a pass.
 
 ``scan_mode`` selects the test modes and bypasses the reset
 synchronizers, so the reset ports then control the logic directly.
-``scan_en`` selects shift. The 40 chains are at most 1,500 flops each and
-shift at 100 MHz. Chains 0 to 31 run through the tiles, 4t to 4t+3 through
-tile t. Chains 32 to 35 hold the top's ``core_clk`` flops and chains 36 to
-39 its ``axi_clk`` flops.
+``scan_en`` selects shift. The 72 chains are at most 1,500 flops each and
+shift at 100 MHz. Chains 0 to 63 run through the tiles, 8t to 8t+7 through
+tile t. Chains 64 to 67 hold the top's ``core_clk`` flops and chains 68 to
+71 its ``axi_clk`` flops.
 
 5 Power
 =======

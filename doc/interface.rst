@@ -51,12 +51,12 @@ m_axi_bvalid       in    1      axi_clk
 m_axi_bready       out   1      axi_clk
 scan_en            in    1      static      scan shift enable
 scan_mode          in    1      static      test mode, bypasses the reset synchronizers
-scan_in            in    40                 scan chain inputs
-scan_out           out   40                 scan chain outputs
+scan_in            in    72                 scan chain inputs
+scan_out           out   72                 scan chain outputs
 ================== ===== ====== =========== ==========================================
 
-Scan chains 4t to 4t+3 belong to tile t (t = 0 to 7). Chains 32 to 35 hold
-the top's ``core_clk`` flops and chains 36 to 39 its ``axi_clk`` flops. In
+Scan chains 8t to 8t+7 belong to tile t (t = 0 to 7). Chains 64 to 67 hold
+the top's ``core_clk`` flops and chains 68 to 71 its ``axi_clk`` flops. In
 the RTL the top's own chain outputs are tied low, and the chains are
 stitched after placement.
 
@@ -80,8 +80,8 @@ rec_data         out   64     record word (section 4)
 rec_last         out   1      last word of a segment
 rec_credit       in    1      one-cycle pulse: one more record word may be sent
 scan_en          in    1      scan shift enable, clock gate test enable
-scan_in          in    4      scan chain inputs
-scan_out         out   4      scan chain outputs
+scan_in          in    8      scan chain inputs
+scan_out         out   8      scan chain outputs
 ================ ===== ====== ===============================================
 
 The broadcast uses credits. After reset the distributor holds six credits

@@ -305,8 +305,14 @@ leakage.
 
 Full scan covers both levels. A chain never mixes ``core_clk`` and
 ``axi_clk`` flops, so no lockup latch is needed, and no chain begins or
-ends on a synchronizer. A tile has four chains, which run to the top-level
-ports 4t to 4t+3 without joining others. The top's own flops form four
-``core_clk`` chains (ports 32 to 35) and four ``axi_clk`` chains (ports 36
-to 39). Every chain is at most 1,500 flops, which is 15 us of shift at
+ends on a synchronizer. A tile has eight chains, which run to the top-level
+ports 8t to 8t+7 without joining others. The top's own flops form four
+``core_clk`` chains (ports 64 to 67) and four ``axi_clk`` chains (ports 68
+to 71). Every chain is at most 1,500 flops, which is 15 us of shift at
 100 MHz. Clock gates take ``scan_en`` on their test enable.
+
+A tile holds about 11,200 flops at 32 evaluators, because the sample
+offsets of the next primitive are prepared beside those of the current one
+so that the walk never waits for setup. Four chains would need about 2,800
+flops each. Eight chains hold at most 12,000 flops, which leaves about 7%
+for growth, and shift in 14 us.

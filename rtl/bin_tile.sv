@@ -19,8 +19,8 @@ module bin_tile #(
   input  logic         rec_credit,
 
   input  logic         scan_en,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out
 );
 
   // A block is 8 samples wide and ROWS tall. At 48 evaluators the last block

@@ -38,8 +38,8 @@ module bin_top (
   // Scan
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out
+  input  logic [71:0]  scan_in,
+  output logic [71:0]  scan_out
 );
 
   // ==========================================================================
@@ -130,8 +130,8 @@ module bin_top (
     .rec_last   (rec_last[0]),
     .rec_credit (rec_credit[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[3:0]),
-    .scan_out   (scan_out[3:0])
+    .scan_in    (scan_in[7:0]),
+    .scan_out   (scan_out[7:0])
   );
 
   bin_tile u_tile1 (
@@ -146,8 +146,8 @@ module bin_top (
     .rec_last   (rec_last[1]),
     .rec_credit (rec_credit[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[7:4]),
-    .scan_out   (scan_out[7:4])
+    .scan_in    (scan_in[15:8]),
+    .scan_out   (scan_out[15:8])
   );
 
   bin_tile u_tile2 (
@@ -162,8 +162,8 @@ module bin_top (
     .rec_last   (rec_last[2]),
     .rec_credit (rec_credit[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[11:8]),
-    .scan_out   (scan_out[11:8])
+    .scan_in    (scan_in[23:16]),
+    .scan_out   (scan_out[23:16])
   );
 
   bin_tile u_tile3 (
@@ -178,8 +178,8 @@ module bin_top (
     .rec_last   (rec_last[3]),
     .rec_credit (rec_credit[3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[15:12]),
-    .scan_out   (scan_out[15:12])
+    .scan_in    (scan_in[31:24]),
+    .scan_out   (scan_out[31:24])
   );
 
   bin_tile u_tile4 (
@@ -194,8 +194,8 @@ module bin_top (
     .rec_last   (rec_last[4]),
     .rec_credit (rec_credit[4]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[19:16]),
-    .scan_out   (scan_out[19:16])
+    .scan_in    (scan_in[39:32]),
+    .scan_out   (scan_out[39:32])
   );
 
   bin_tile u_tile5 (
@@ -210,8 +210,8 @@ module bin_top (
     .rec_last   (rec_last[5]),
     .rec_credit (rec_credit[5]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[23:20]),
-    .scan_out   (scan_out[23:20])
+    .scan_in    (scan_in[47:40]),
+    .scan_out   (scan_out[47:40])
   );
 
   bin_tile u_tile6 (
@@ -226,8 +226,8 @@ module bin_top (
     .rec_last   (rec_last[6]),
     .rec_credit (rec_credit[6]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[27:24]),
-    .scan_out   (scan_out[27:24])
+    .scan_in    (scan_in[55:48]),
+    .scan_out   (scan_out[55:48])
   );
 
   bin_tile u_tile7 (
@@ -242,12 +242,12 @@ module bin_top (
     .rec_last   (rec_last[7]),
     .rec_credit (rec_credit[7]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[31:28]),
-    .scan_out   (scan_out[31:28])
+    .scan_in    (scan_in[63:56]),
+    .scan_out   (scan_out[63:56])
   );
 
   // Chains of the top's own flops are stitched after placement
-  assign scan_out[39:32] = '0;
+  assign scan_out[71:64] = '0;
 
   // ==========================================================================
   // Record return and write buffers
