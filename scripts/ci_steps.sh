@@ -49,7 +49,7 @@ step tile_function signoff_step signoff/bin_tile.toml --only lock,design -j 8 --
 # Tile flow to global placement, its checks and equivalence
 step tile_flow make --no-print-directory tile-synth tile-gp
 step tile_checks make --no-print-directory tile-checks
-step tile_eqcheck make --no-print-directory tile-eqcheck
+step tile_equiv make --no-print-directory tile-equiv
 
 # Early sign-off of each level's constraints
 step tile_early signoff_step signoff/bin_tile.toml --early build/bin_tile/bin_tile_gp.def --out "$out/tile_early"

@@ -1,0 +1,233 @@
+# ============================================================================
+# tile.mk    Rasterizer tile from RTL to placement and views
+# ============================================================================
+# Runs from the repository root. Each stage keeps its database, and a stage
+# is redone only when its inputs change.
+
+ifndef synth_run
+include tools/tools.mk
+endif
+
+TILE_BUILD   := build/bin_tile
+TILE_SCRATCH := build/tile_flow
+TILE_CONFIG  := $(abspath flow/tile/config.mk)
+TILE_ORFS    := $(TILE_BUILD)/orfs
+TILE_RESULTS := $(TILE_ORFS)/results/asap7/bin_tile/base
+
+TILE_RTL    ?= rtl/bin_tile.sv $(wildcard rtl/tile_*.sv) rtl/cell_clock_gate.sv
+TILE_PARAMS ?= EVALUATORS=32
+TILE_SDC    := constraints/bin_tile.sdc
+TILE_VIEWS_SDC := constraints/bin_tile_views.sdc
+
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+TILE_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+# The platform's list is replaced on the command line. DFFHQx4 has no scan
+# twin, RVT is read only for the constraints' port drivers, and flops and
+# clock gates stay LVT through every repair.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R \
+	DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+
+TILE_LIBERTY := $(foreach vt,LVT SLVT RVT,$(foreach kind,AO_$(vt)_SS_nldm_211120.lib.gz \
+	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)))
+
+# Settings that the plain scripts on saved databases read
+tile_env = TILE_RESULTS=$(abspath $(TILE_RESULTS)) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	PLATFORM_DIR=$(PLATFORM_DIR)
+
+tile_orfs = $(orfs_make) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(abspath $(TILE_ORFS)) \
+	PROJECT_DIR=$(CURDIR) DONT_USE_CELLS='$(TILE_DONT_USE)'
+
+.PHONY: tile-synth tile-floorplan tile-gp tile-place tile-abstract tile-ci tile-check-faults \
+	tile-checks tile-equiv tile-early tile-image tile-clean
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+tile-synth: $(TILE_BUILD)/synth.v
+
+# The sources are copied first, so that the netlist and the equivalence
+# reference come from the same text while the RTL is being edited.
+$(TILE_BUILD)/synth.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+	rm -rf $(TILE_BUILD)/rtl $(TILE_BUILD)/stages
+	mkdir -p $(TILE_BUILD)/rtl
+	cp $(TILE_RTL) $(TILE_BUILD)/rtl/
+	printf '%s\n' $(addprefix $(abspath $(TILE_BUILD))/rtl/,$(notdir $(TILE_RTL))) > $(TILE_BUILD)/rtl.f
+	$(call synth_run,bin_tile,$(TILE_BUILD)/rtl.f,$(TILE_SDC),$(TILE_BUILD),$(foreach p,$(TILE_PARAMS),-param $(p)))
+	$(call synth_reference,bin_tile,$(TILE_BUILD)/rtl.f,$(TILE_BUILD)/reference.v,$(TILE_LIBERTY),$(foreach p,$(TILE_PARAMS),-G $(p))) \
+		> $(TILE_BUILD)/reference.log 2>&1
+	python3 scripts/check_vt_mix.py --report $(TILE_BUILD)/synth_vt.txt $@ > /dev/null || true
+	python3 scripts/cell_units.py $@ > $(TILE_BUILD)/synth_units.txt
+
+# ============================================================================
+# Floorplan, power grid and scan swap
+# ============================================================================
+
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_BUILD)/synth.v $(TILE_SDC) flow/tile/config.mk \
+		flow/tile/pins.tcl flow/tile/pdn.tcl flow/tile/floorplan_pre.tcl flow/tile/floorplan_post.tcl \
+		flow/tile/set_rc.tcl flow/tile/regions.tcl flow/scripts/scan_swap.tcl
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_BUILD)/synth.v $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(tile_orfs) do-1_synth do-floorplan
+
+# ============================================================================
+# Global placement and scan stitching
+# ============================================================================
+
+tile-gp: $(TILE_BUILD)/bin_tile_gp.def
+
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb \
+		flow/tile/global_place_post.tcl flow/scripts/scan_stitch.tcl
+	$(tile_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TILE_BUILD)/bin_tile_gp.def: $(TILE_RESULTS)/3_3_place_gp.odb
+	cp $(TILE_RESULTS)/3_3_place_gp.def $@
+	cp $(TILE_RESULTS)/3_3_place_gp.v $(TILE_BUILD)/bin_tile_gp.v
+
+# ============================================================================
+# Repair and detailed placement
+# ============================================================================
+
+tile-place: $(TILE_BUILD)/bin_tile_placed.def
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb flow/tile/detail_place_post.tcl
+	$(tile_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TILE_BUILD)/bin_tile_placed.def: $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/bin_tile_gp.def
+	cp $(TILE_RESULTS)/3_5_place_dp.def $@
+	cp $(TILE_RESULTS)/3_5_place_dp.v $(TILE_BUILD)/bin_tile_placed.v
+	$(tile_env) $(pnr_script) flow/tile/report_place.tcl > $(TILE_BUILD)/place_timing.txt 2>&1
+
+# ============================================================================
+# Views for the top
+# ============================================================================
+# One session a corner, from the views SDC, which leaves the clock port
+# undriven.
+
+TILE_VIEWS := $(TILE_BUILD)/bin_tile.lef \
+	$(foreach corner,slow fast typical,$(TILE_BUILD)/bin_tile_$(corner).lib)
+
+tile-abstract: $(TILE_VIEWS)
+
+$(TILE_BUILD)/bin_tile.lef $(TILE_BUILD)/bin_tile_slow.lib &: $(TILE_RESULTS)/3_place.odb \
+		flow/tile/abstract.tcl $(TILE_VIEWS_SDC)
+	TILE_CORNER=slow TILE_WRITE_LEF=1 $(tile_env) $(pnr_script) flow/tile/abstract.tcl > $(TILE_BUILD)/abstract_slow.log 2>&1
+
+$(TILE_BUILD)/bin_tile_fast.lib $(TILE_BUILD)/bin_tile_typical.lib: $(TILE_BUILD)/bin_tile_%.lib: \
+		$(TILE_RESULTS)/3_place.odb flow/tile/abstract.tcl $(TILE_VIEWS_SDC)
+	TILE_CORNER=$* TILE_WRITE_LEF=0 $(tile_env) $(pnr_script) flow/tile/abstract.tcl > $(TILE_BUILD)/abstract_$*.log 2>&1
+
+# ============================================================================
+# Checks on the placed tile
+# ============================================================================
+
+# All three checks run, and the target fails if any of them fails.
+tile-checks: $(TILE_BUILD)/bin_tile_gp.def
+	status=0; \
+	CHECK_DB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(TILE_SDC) FLOW_HOME=$(FLOW_HOME) \
+		$(pnr_script) scripts/check_placed.tcl > $(TILE_BUILD)/check_placed.txt 2>&1 || status=1; \
+	grep 'check_placed' $(TILE_BUILD)/check_placed.txt || tail -5 $(TILE_BUILD)/check_placed.txt; \
+	python3 scripts/check_floorplan.py --level bin_tile --def $(TILE_BUILD)/bin_tile_gp.def \
+		--config flow/tile/config.mk $(foreach lef,$(TILE_LEFS),--lef $(lef)) || status=1; \
+	python3 scripts/check_vt_mix.py $(TILE_BUILD)/bin_tile_gp.def || status=1; \
+	exit $$status
+
+# ============================================================================
+# Equivalence of the placed netlist with the RTL
+# ============================================================================
+# The scan outputs exist only after stitching, so they are taken off the
+# reference and off a copy of the netlist, and scan_en is held low.
+
+TILE_EQUIV := $(TILE_SCRATCH)/equivalence
+
+tile-equiv: $(TILE_BUILD)/bin_tile_gp.def
+	rm -rf $(TILE_EQUIV)
+	mkdir -p $(TILE_EQUIV)/inputs
+	cp -r $(TILE_BUILD)/stages $(TILE_EQUIV)/inputs/stages
+	cp $(TILE_BUILD)/reference.v $(TILE_BUILD)/reference.v.boxes $(TILE_EQUIV)/inputs/
+	python3 scripts/remove_ports.py --port scan_out $(TILE_BUILD)/bin_tile_gp.v > $(TILE_EQUIV)/inputs/netlist.v
+	$(call equiv_job,bin_tile,core_clk,core_rst_n: 0,$(TILE_LIBERTY),$(TILE_EQUIV)/job.yaml)
+	$(call equiv_run,$(TILE_EQUIV),job.yaml,$(abspath $(TILE_EQUIV))/equivalence.log) \
+		|| { tail -20 $(TILE_EQUIV)/equivalence.log; exit 1; }
+	tail -1 $(TILE_EQUIV)/equivalence.log
+
+# ============================================================================
+# CI: synthesis to global placement, checks and equivalence
+# ============================================================================
+
+tile-ci: tile-synth tile-gp tile-checks tile-equiv
+
+tile-early: $(TILE_BUILD)/bin_tile_placed.def
+	signoff run signoff/bin_tile.toml --early $(TILE_BUILD)/bin_tile_placed.def
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+tile-image: $(TILE_BUILD)/bin_tile_placed.def
+	python3 flow/tile/image.py --def $(TILE_BUILD)/bin_tile_placed.def \
+		$(foreach lef,$(TILE_LEFS),--lef $(lef)) doc/images/bin_tile_placed.png
+
+tile-clean:
+	rm -rf $(TILE_BUILD) $(TILE_SCRATCH)
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+# Each project check must fail on a bad input. The faults are made from the
+# CI build and the deliberate inputs in tests/cases/flow_checks, and this
+# target fails if a check passes on any of them.
+
+TILE_FAULTS := $(TILE_SCRATCH)/faults
+FAULT_CASES := tests/cases/flow_checks
+
+tile-check-faults: tile-equiv
+	rm -rf $(TILE_FAULTS)
+	mkdir -p $(TILE_FAULTS)
+	@echo "== placed check: unconstrained endpoints and a constraint that matches nothing"
+	! CHECK_DB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(FAULT_CASES)/tile_unconstrained.sdc FLOW_HOME=$(FLOW_HOME) \
+		$(pnr_script) scripts/check_placed.tcl > $(TILE_FAULTS)/placed_sdc.txt 2>&1
+	grep -q 'unconstrained endpoints' $(TILE_FAULTS)/placed_sdc.txt
+	grep -q "no_such_port' not found" $(TILE_FAULTS)/placed_sdc.txt
+	@echo "== placed check: unconnected supply pin"
+	FAULT_IN=$(TILE_RESULTS)/3_3_place_gp.odb FAULT_OUT=$(abspath $(TILE_FAULTS))/supply.odb \
+		$(pnr_script) $(FAULT_CASES)/plant_supply.tcl > $(TILE_FAULTS)/plant_supply.log 2>&1
+	! CHECK_DB=$(TILE_FAULTS)/supply.odb CHECK_SDC=$(TILE_SDC) FLOW_HOME=$(FLOW_HOME) \
+		$(pnr_script) scripts/check_placed.tcl > $(TILE_FAULTS)/placed_supply.txt 2>&1
+	grep -q 'supply pins are not connected' $(TILE_FAULTS)/placed_supply.txt
+	@echo "== placed check: illegal macro"
+	FAULT_IN=$(TILE_RESULTS)/3_3_place_gp.odb FAULT_OUT=$(abspath $(TILE_FAULTS))/macro.odb FLOW_HOME=$(FLOW_HOME) \
+		$(pnr_script) $(FAULT_CASES)/plant_macro.tcl > $(TILE_FAULTS)/plant_macro.log 2>&1
+	! CHECK_DB=$(TILE_FAULTS)/macro.odb CHECK_SDC=$(TILE_SDC) FLOW_HOME=$(FLOW_HOME) \
+		$(pnr_script) scripts/check_placed.tcl > $(TILE_FAULTS)/placed_macro.txt 2>&1
+	grep -q 'planted_sram lies outside the die' $(TILE_FAULTS)/placed_macro.txt
+	grep -q 'planted_sram is PLACED' $(TILE_FAULTS)/placed_macro.txt
+	@echo "== floorplan check: pin on the north edge, a plain flop, M7 allowed"
+	awk '/^DIEAREA/ {top = $$8} /^    - bc_data\[0\] / {pin = 1} \
+		pin && /FIXED/ {split($$0, word, " "); sub(/\( [0-9]+ 42 \)/, "( " word[4] " " top - 42 " )"); pin = 0} {print}' \
+		$(TILE_BUILD)/bin_tile_gp.def \
+		| sed '0,/ SDFHx1_ASAP7_75t_L / s// DFFHQNx1_ASAP7_75t_L /' > $(TILE_FAULTS)/moved.def
+	sed 's/^export MAX_ROUTING_LAYER     = M6/export MAX_ROUTING_LAYER     = M7/' flow/tile/config.mk > $(TILE_FAULTS)/config.mk
+	! python3 scripts/check_floorplan.py --level bin_tile --def $(TILE_FAULTS)/moved.def \
+		--config $(TILE_FAULTS)/config.mk $(foreach lef,$(TILE_LEFS),--lef $(lef)) > $(TILE_FAULTS)/floorplan.txt
+	grep -q 'bc_data\[0\] on the north edge' $(TILE_FAULTS)/floorplan.txt
+	grep -q 'flops are not scan flops' $(TILE_FAULTS)/floorplan.txt
+	grep -q "MAX_ROUTING_LAYER is 'M7'" $(TILE_FAULTS)/floorplan.txt
+	@echo "== Vt check: every cell SLVT"
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(TILE_BUILD)/synth.v > $(TILE_FAULTS)/slvt.v
+	! python3 scripts/check_vt_mix.py $(TILE_FAULTS)/slvt.v > $(TILE_FAULTS)/vt.txt
+	grep -q 'check_vt_mix: FAIL, SLVT is' $(TILE_FAULTS)/vt.txt
+	@echo "== equivalence: one AND gate turned into an OR gate"
+	rm -rf $(TILE_FAULTS)/equiv
+	cp -r $(TILE_EQUIV) $(TILE_FAULTS)/equiv
+	sed -i '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(TILE_FAULTS)/equiv/inputs/netlist.v
+	$(call equiv_run,$(TILE_FAULTS)/equiv,job.yaml,$(abspath $(TILE_FAULTS))/equiv/equivalence.log); test $$? -eq 1
+	@echo "tile-check-faults: every check failed on its planted fault"

@@ -1,0 +1,68 @@
+# ============================================================================
+# config.mk    ORFS settings for the rasterizer tile
+# ============================================================================
+
+export PROJECT_DIR     ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TILE_FLOW_DIR    = $(PROJECT_DIR)/flow/tile
+export TILE_SCRIPTS_DIR = $(PROJECT_DIR)/flow/scripts
+
+export DESIGN_NAME     = bin_tile
+export DESIGN_NICKNAME = bin_tile
+export PLATFORM        = asap7
+export WORK_HOME      ?= $(PROJECT_DIR)/build/bin_tile/orfs
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The netlist is made outside the flow and copied in as 1_2_yosys.v.
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/bin_tile/synth.v
+export SDC_FILE             = $(PROJECT_DIR)/constraints/bin_tile.sdc
+
+# LVT first, so flops and clock buffers are LVT. RVT is loaded only because
+# the constraints name its buffers as port drivers, and is barred by the
+# DONT_USE_CELLS that the make fragment passes.
+export ASAP7_USE_VT   = LVT SLVT RVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export ADDER_MAP_FILE =
+
+# Clock wires are estimated on M5, not at the platform's average of all layers
+export LAYER_PARASITICS_FILE = $(TILE_FLOW_DIR)/set_rc.tcl
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+export CORE_UTILIZATION  = 58
+export CORE_ASPECT_RATIO = 1.0
+export CORE_MARGIN       = 1.08
+
+export PRE_FLOORPLAN_TCL  = $(TILE_FLOW_DIR)/floorplan_pre.tcl
+export FOOTPRINT_TCL      = $(TILE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/floorplan_post.tcl
+export PDN_TCL            = $(TILE_FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# Scan: eight chains on core_clk, ports scan_in[n] and scan_out[n]
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS      = core_clk:0,1,2,3,4,5,6,7
+export SCAN_MAX_LENGTH  = 1500
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.66
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/detail_place_post.tcl
+
+export SKIP_REPORT_METRICS = 1

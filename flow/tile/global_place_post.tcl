@@ -1,0 +1,8 @@
+# ============================================================================
+# global_place_post.tcl    Scan stitching and global placement views
+# ============================================================================
+
+source $::env(TILE_SCRIPTS_DIR)/scan_stitch.tcl
+
+write_def $::env(RESULTS_DIR)/3_3_place_gp.def
+write_verilog $::env(RESULTS_DIR)/3_3_place_gp.v

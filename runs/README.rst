@@ -1,0 +1,31 @@
+.. ===========================================================================
+.. README.rst    Table of implementation runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a short record in this folder. The
+table below gives the stage that each reached and its main figures. Slack
+is at the slow corner with 5% derates, in ps, and hold at the fast corner.
+A dash marks a figure that the stage does not give.
+
+===== ============================= ============ ======== ======= ======= ========== ===== ============
+Run   Subject                       Stage        WNS      TNS     Hold    Overflow   DRC   Area (um2)
+===== ============================= ============ ======== ======= ======= ========== ===== ============
+001   top floorplan, fabric clock   placement    -483.3   -59,600 --      --         --    --
+002   top power grid                floorplan    --       --      --      --         --    --
+003   tile synthesis, 32 evaluators synthesis    +5 [1]_  0       --      --         --    5,201
+004   tile, free placement          placement    +38.6    0       -0.3    0.100      --    6,291
+004   tile, evaluator region        placement    +27.1    0       -0.4    0.098      --    6,289
+004   tile, four chains, LVT flops  placement    +23.2    0       -0.4    0.097      --    6,280
+004   tile, eight chains            placement    +24.2    0       -0.3    0.097      --    6,280
+005   tile CI flow and checks       global place --       --      --      0.097      --    --
+===== ============================= ============ ======== ======= ======= ========== ===== ============
+
+.. [1] The synthesis estimate of the layout, not a timing report.
+
+Run 001 gives the fabric clock, the worse of the two, and the core clock
+meets setup there. Area is the cell area that placement reports. Hold
+before the clock tree is shown for completeness and is repaired after it.
