@@ -14,7 +14,7 @@ A dash marks a figure that the stage does not give.
 ===== ============================= ============ ======== ======= ======= ========== ===== ============
 Run   Subject                       Stage        WNS      TNS     Hold    Overflow   DRC   Area (um2)
 ===== ============================= ============ ======== ======= ======= ========== ===== ============
-001   top floorplan, fabric clock   placement    -483.3   -59,600 --      --         --    --
+001   top floorplan, fabric clock   placement    -436.2   -101172 --      0.095      --    6,448
 002   top power grid                floorplan    --       --      --      --         --    --
 003   tile synthesis, 32 evaluators synthesis    +5 [1]_  0       --      --         --    5,201
 004   tile, free placement          placement    +38.6    0       -0.3    0.100      --    6,291

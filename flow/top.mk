@@ -1,0 +1,171 @@
+# ============================================================================
+# top.mk    bin_top from RTL to placement
+# ============================================================================
+# Runs from the repository root. The tiles are hardened macros, so every
+# step reads the tile's LEF and Liberty from its own flow.
+
+ifndef synth_run
+include tools/tools.mk
+endif
+
+TOP_BUILD   := build/bin_top
+TOP_CONFIG  := $(abspath flow/top/config.mk)
+TOP_ORFS    := $(TOP_BUILD)/orfs
+TOP_RESULTS := $(TOP_ORFS)/results/asap7/bin_top/base
+
+TOP_RTL ?= $(filter-out rtl/bin_tile.sv,$(wildcard rtl/bin_*.sv)) $(wildcard rtl/cell_*.sv)
+TOP_SDC := constraints/bin_top.sdc
+
+TOP_PLATFORM  := $(FLOW_HOME)/platforms/asap7
+TOP_SRAM_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
+                 $(TOP_PLATFORM)/lib/NLDM/fakeram7_128x64.lib
+
+TILE_VIEW_DIR ?= build/bin_tile
+TOP_TILE_VIEWS := $(TILE_VIEW_DIR)/bin_tile.lef \
+                  $(TILE_VIEW_DIR)/bin_tile_slow.lib \
+                  $(TILE_VIEW_DIR)/bin_tile_fast.lib
+
+# The platform's list is replaced on the command line. DFFHQx4 has no scan
+# twin, and RVT is read only for the constraints' port drivers.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R
+
+top_orfs = $(orfs_make) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP_ORFS)) \
+	PROJECT_DIR=$(CURDIR) TILE_VIEW_DIR=$(abspath $(TILE_VIEW_DIR)) DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+TOP_FLOORPLAN_SCRIPTS := flow/top/config.mk flow/top/floorplan_pre.tcl flow/top/floorplan.tcl \
+	flow/top/macro_place.tcl flow/top/pdn.tcl flow/top/set_rc.tcl flow/scripts/scan_swap.tcl
+
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L SL R,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef \
+            $(TOP_PLATFORM)/lef/fakeram7_128x64.lef \
+            $(TILE_VIEW_DIR)/bin_tile.lef
+TOP_MACRO_LIBS := $(TOP_SRAM_LIBS) $(TILE_VIEW_DIR)/bin_tile_slow.lib
+TOP_LIBERTY := $(foreach vt,LVT SLVT,$(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+               $(TOP_MACRO_LIBS)
+
+.PHONY: top-synth top-floorplan top-gp top-place top-checks top-equiv top-early top-bumps \
+	top-image top-ci top-clean
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The tile is a black box, known by its slow view
+
+top-synth: $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/rtl.f: $(TOP_RTL) flow/top.mk
+	mkdir -p $(TOP_BUILD)
+	printf '%s\n' $(abspath $(TOP_RTL)) > $@
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/rtl.f $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEW_DIR)/bin_tile_slow.lib
+	$(call synth_run,bin_top,$(TOP_BUILD)/rtl.f,$(TOP_SDC),$(TOP_BUILD),$(foreach lib,$(TOP_SRAM_LIBS) $(TILE_VIEW_DIR)/bin_tile_slow.lib,-lib $(lib)))
+
+# ============================================================================
+# Floorplan, macros, pins, power grid and scan swap
+# ============================================================================
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(TOP_TILE_VIEWS)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(top_orfs) do-1_synth do-floorplan
+
+# ============================================================================
+# Global placement and scan stitching
+# ============================================================================
+
+top-gp: $(TOP_BUILD)/bin_top_gp.def
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb \
+		flow/top/global_place.tcl flow/scripts/scan_stitch.tcl
+	$(top_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_BUILD)/bin_top_gp.def: $(TOP_RESULTS)/3_3_place_gp.odb
+	cp $(TOP_RESULTS)/3_3_place_gp.def $@
+	cp $(TOP_RESULTS)/3_3_place_gp.v $(TOP_BUILD)/bin_top_gp.v
+
+# ============================================================================
+# Repair, detailed placement and placed timing
+# ============================================================================
+
+top-place: $(TOP_BUILD)/bin_top_placed.def
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb flow/top/detail_place.tcl
+	$(top_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP_BUILD)/bin_top_placed.def: $(TOP_RESULTS)/3_place.odb flow/top/place_report.tcl
+	cp $(TOP_RESULTS)/3_5_place_dp.def $@
+	cp $(TOP_RESULTS)/3_5_place_dp.v $(TOP_BUILD)/bin_top_placed.v
+	$(top_orfs) run RUN_SCRIPT=$(abspath flow/top/place_report.tcl) > $(TOP_BUILD)/place_timing.txt 2>&1
+	grep '^placed' $(TOP_BUILD)/place_timing.txt
+
+# ============================================================================
+# Checks on the placed top
+# ============================================================================
+
+top-checks: $(TOP_BUILD)/bin_top_gp.def
+	CHECK_DB=$(TOP_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(TOP_SDC) CHECK_LIBS='$(TOP_MACRO_LIBS)' \
+		FLOW_HOME=$(FLOW_HOME) $(pnr_script) scripts/check_placed.tcl > $(TOP_BUILD)/check_placed.txt 2>&1 \
+		|| { grep 'check_placed' $(TOP_BUILD)/check_placed.txt; tail -5 $(TOP_BUILD)/check_placed.txt; exit 1; }
+	grep 'check_placed' $(TOP_BUILD)/check_placed.txt
+	python3 scripts/check_floorplan.py --level bin_top --def $(TOP_BUILD)/bin_top_gp.def \
+		--config flow/top/config.mk $(foreach lef,$(TOP_LEFS),--lef $(lef))
+	python3 scripts/check_vt_mix.py $(TOP_BUILD)/bin_top_gp.def
+
+# ============================================================================
+# Equivalence of the placed netlist with the RTL
+# ============================================================================
+# The tile and the SRAMs are compared at their pins. The top's scan outputs
+# exist only after stitching, so they are taken off the reference and off a
+# copy of the netlist, and scan_en is held low.
+
+top_empty :=
+top_space := $(top_empty) $(top_empty)
+top_comma := ,
+
+TOP_EQUIV := $(TOP_BUILD)/equivalence
+
+top-equiv: $(TOP_BUILD)/bin_top_gp.def
+	rm -rf $(TOP_EQUIV)
+	mkdir -p $(TOP_EQUIV)/inputs
+	cp -r $(TOP_BUILD)/stages $(TOP_EQUIV)/inputs/stages
+	$(call synth_reference,bin_top,$(TOP_BUILD)/rtl.f,$(TOP_EQUIV)/inputs/reference.v,$(TOP_LIBERTY))
+	python3 scripts/remove_ports.py --port scan_out $(TOP_BUILD)/bin_top_gp.v > $(TOP_EQUIV)/inputs/netlist.v
+	$(call equiv_job,bin_top,core_clk$(top_comma) axi_clk,core_rst_n: 0$(top_comma) axi_rst_n: 0,$(TOP_LIBERTY),$(TOP_EQUIV)/job.yaml)
+	$(call equiv_run,$(TOP_EQUIV),job.yaml,$(abspath $(TOP_EQUIV))/equivalence.log) \
+		|| { tail -20 $(abspath $(TOP_EQUIV))/equivalence.log; exit 1; }
+	tail -3 $(TOP_EQUIV)/equivalence.log
+
+top-early: $(TOP_BUILD)/bin_top_placed.def
+	signoff run signoff/bin_top.toml --early $(TOP_BUILD)/bin_top_placed.def
+
+# ============================================================================
+# Bump feed points for the power analysis
+# ============================================================================
+
+top-bumps: $(TOP_BUILD)/bump_sources.toml
+
+$(TOP_BUILD)/bump_sources.toml: $(TOP_BUILD)/bin_top_placed.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< $@
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+top-image: doc/images/bin_top_placed.png
+
+doc/images/bin_top_placed.png: $(TOP_BUILD)/bin_top_placed.def flow/top/image.py
+	mkdir -p doc/images
+	python3 flow/top/image.py --def $< $(foreach lef,$(TOP_LEFS),--lef $(lef)) $@
+
+# ============================================================================
+# CI: synthesis to global placement, checks and equivalence
+# ============================================================================
+
+top-ci: top-synth top-gp top-checks top-equiv
+
+top-clean:
+	rm -rf $(TOP_BUILD)

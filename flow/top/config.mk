@@ -1,0 +1,93 @@
+# ============================================================================
+# config.mk    Layout settings of bin_top by stage
+# ============================================================================
+
+export PROJECT_DIR      ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TOP_FLOW_DIR      = $(PROJECT_DIR)/flow/top
+export SCAN_SCRIPTS_DIR  = $(PROJECT_DIR)/flow/scripts
+export TILE_VIEW_DIR    ?= $(PROJECT_DIR)/build/bin_tile
+
+export DESIGN_NAME     = bin_top
+export DESIGN_NICKNAME = bin_top
+export PLATFORM        = asap7
+export WORK_HOME      ?= $(PROJECT_DIR)/build/bin_top/orfs
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The netlist is made outside the flow and copied in as 1_2_yosys.v.
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/bin_top/synth.v
+export SDC_FILE             = $(PROJECT_DIR)/constraints/bin_top.sdc
+
+# LVT first, so flops and clock buffers are LVT. RVT is loaded for the
+# constraints' port drivers only.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+# The tile's views come from its own flow. The SRAMs have a typical view
+# only, which serves both corners under the constraints' derate.
+export ADDITIONAL_LEFS = $(TILE_VIEW_DIR)/bin_tile.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEW_DIR)/bin_tile_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEW_DIR)/bin_tile_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEW_DIR)/bin_tile_fast.lib
+
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/set_rc.tcl
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# L outline, counter-clockwise from the south-west corner: the hub along the
+# south edge, the long arm up the west side and the notch to the north-east.
+# The core keeps 2.16 um (eight rows) from every edge.
+export DIE_AREA  = 0 0  283.392 0  283.392 48.6  200.88 48.6  200.88 474.12  0 474.12
+export CORE_AREA = 2.16 2.16  281.232 2.16  281.232 46.44  198.72 46.44  198.72 471.96  2.16 471.96
+
+# Tile rows stand 106.65 um apart (tile and a channel under 10 um). The
+# columns stand exactly eight M7 strap periods apart (see pdn.tcl).
+export TILE_ROW_PITCH    = 106.65
+export TILE_COLUMN_PITCH = 99.36
+
+# Rows stop this far from a macro, and cells keep this far in placement.
+# 1.62 um closes the gap between the tile columns to rows.
+export MACRO_ROWS_HALO_X = 1.62
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO  = 1.08 1.08
+
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/floorplan_pre.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Scan: the top's own flops, four chains on each clock
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS      = core_clk:64,65,66,67 axi_clk:68,69,70,71
+export SCAN_MAX_LENGTH  = 1500
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+export HOLD_SLACK_MARGIN   = 10
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,107 @@
+# ============================================================================
+# floorplan.tcl    Scan flops, pins and port regions of bin_top
+# ============================================================================
+
+source $::env(SCAN_SCRIPTS_DIR)/scan_swap.tcl
+
+lassign $::env(DIE_AREA) - - - - - notch_edge arm_edge - - die_top
+lassign $::env(CORE_AREA) core_west - - - - notch_y arm_east - - core_top
+
+proc ports_of {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Pins go on M5 tracks along a horizontal edge, from west to east. The shape
+# is given so that a pin on the notch's edge is not pulled to the die's
+# bounding box; side is 1 for a pin hanging below the edge, -1 above it.
+proc place_along {ports start step edge_y side} {
+  set length 0.096
+  set x $start
+  set y [expr {$edge_y - $side * $length / 2}]
+  foreach port $ports {
+    set track_x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+    place_pin -pin_name $port -layer M5 -location [list $track_x $y] -pin_size [list 0.024 $length]
+    set x [expr {$x + $step}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# AXI4 write master
+# ----------------------------------------------------------------------------
+# North edge of the long arm, toward the L2 router, spread over the arm's
+# width above the register-slice strip
+
+set axi_ports [concat \
+  [ports_of {m_axi_aw*}] \
+  [ports_of {m_axi_w*}] \
+  [ports_of {m_axi_b*}]]
+set axi_step [expr {($arm_east - $core_west) / [llength $axi_ports]}]
+place_along $axi_ports [expr {$core_west + $axi_step / 2}] $axi_step $die_top 1
+
+# ----------------------------------------------------------------------------
+# Primitive stream
+# ----------------------------------------------------------------------------
+# Hub's north edge, the notch's south edge, starting just east of the inner
+# corner, three tracks apart
+
+set prim_ports [concat [ports_of {prim_valid prim_ready}] [ports_of {prim_data*}]]
+place_along $prim_ports [expr {$arm_edge + 1.0}] 0.144 $notch_edge 1
+
+# ----------------------------------------------------------------------------
+# Clocks, resets and scan
+# ----------------------------------------------------------------------------
+# South edge of the hub, east of the write-buffer SRAMs
+
+set south_ports [concat \
+  [ports_of {core_clk core_rst_n axi_clk axi_rst_n}] \
+  [ports_of {scan_en scan_mode}] \
+  [ports_of {scan_in*}] \
+  [ports_of {scan_out*}]]
+place_along $south_ports [expr {$arm_edge + 1.0}] 0.192 0.0 -1
+
+# Every port must have a place on one of the three edges above
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getFirstPinPlacementStatus] eq "NONE"} {
+    error "floorplan: port [$port getName] has no pin"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port regions
+# ----------------------------------------------------------------------------
+# The port registers of both interfaces would otherwise follow their loads up
+# the arm and leave their ports' budgets to long wires. The primitive input
+# stays under its pins in the hub, and the AXI register slice in the strip
+# above the top tile row.
+
+proc confine {name pattern x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+  if {[llength [$group getInsts]] == 0} {
+    error "floorplan: no instance matches $pattern"
+  }
+  puts "floorplan: [llength [$group getInsts]] instances of $pattern in $name"
+}
+
+set prim_end [expr {$arm_edge + 1.0 + 0.144 * [llength $prim_ports]}]
+confine input_region u_input.* $arm_east [expr {$notch_y - 22.0}] [expr {$prim_end + 10.0}] $notch_y
+
+set tile_height [expr {[[[ord::get_db] findMaster bin_tile] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set strip_south [expr {$notch_y + 3 * $::env(TILE_ROW_PITCH) + $tile_height}]
+confine slice_region u_drainer.u_slice.* $core_west $strip_south $arm_east $core_top
