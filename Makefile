@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
+include flow/flat.mk
 
 .PHONY: all ci lint bench sram-views signoff signoff-tile signoff-top clean
 

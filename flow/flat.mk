@@ -1,0 +1,159 @@
+# ============================================================================
+# flat.mk    Flat timing of bin_top across the tiles
+# ============================================================================
+# Runs from the repository root. FLAT_STAGE=placed reads both levels'
+# placed netlists with parasitics estimated from their placement, and
+# FLAT_STAGE=routed reads the sign-off runs' netlists and extraction.
+
+ifndef pnr_script
+include tools/tools.mk
+endif
+
+FLAT_BUILD   := build/flat
+FLAT_STAGE   ?= placed
+FLAT_MODES   := func shift capture
+FLAT_CLOCKS  := core_clk axi_clk
+FLAT_CORNERS := slow fast
+FLAT_THREADS ?= 4
+
+FLAT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLAT_TILES    := $(foreach index,0 1 2 3 4 5 6 7,u_tile$(index))
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# LEFs are read only for the physical cells in the netlists. The SRAMs
+# have a typical view only, which serves both corners under the SDC's
+# derate.
+
+FLAT_LEFS := $(FLAT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L SL R,$(FLAT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(FLAT_PLATFORM)/lef/fakeregfile_128x64.lef \
+             $(FLAT_PLATFORM)/lef/fakeram7_128x64.lef
+FLAT_SRAM_LIBS := $(FLAT_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
+                  $(FLAT_PLATFORM)/lib/NLDM/fakeram7_128x64.lib
+
+# $(call flat_libs,TAG) gives the cell libraries of the kit's corner TAG
+flat_libs = $(foreach vt,LVT SLVT RVT,$(foreach kind,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(FLAT_PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)))
+
+FLAT_LIBS_slow := $(call flat_libs,SS) $(FLAT_SRAM_LIBS)
+FLAT_LIBS_fast := $(call flat_libs,FF) $(FLAT_SRAM_LIBS)
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics of each stage
+# ----------------------------------------------------------------------------
+
+FLAT_SIGNOFF_DIR ?= build/signoff
+
+FLAT_TOP_PLACED  ?= build/bin_top/bin_top_placed
+FLAT_TILE_PLACED ?= build/bin_tile/bin_tile_placed
+FLAT_TILE_LEF    ?= build/bin_tile/bin_tile.lef
+
+ifeq ($(FLAT_STAGE),placed)
+FLAT_TOP_NETLIST  := $(FLAT_TOP_PLACED).v
+FLAT_TILE_NETLIST := $(FLAT_TILE_PLACED).v
+flat_top_spef      = $(FLAT_BUILD)/placed/bin_top.spef
+flat_tile_spef     = $(FLAT_BUILD)/placed/bin_tile.spef
+
+# Each level writes its netlist beside its DEF
+$(FLAT_TOP_NETLIST): $(FLAT_TOP_PLACED).def
+$(FLAT_TILE_NETLIST): $(FLAT_TILE_PLACED).def
+else ifeq ($(FLAT_STAGE),routed)
+FLAT_TOP_NETLIST  := $(FLAT_SIGNOFF_DIR)/bin_top/layout/final.v
+FLAT_TILE_NETLIST := $(FLAT_SIGNOFF_DIR)/bin_tile/layout/final.v
+flat_top_spef      = $(FLAT_SIGNOFF_DIR)/bin_top/parasitics/$(1).spef
+flat_tile_spef     = $(FLAT_SIGNOFF_DIR)/bin_tile/parasitics/$(1).spef
+else
+$(error FLAT_STAGE must be placed or routed)
+endif
+
+# ============================================================================
+# Placement-estimate parasitics
+# ============================================================================
+# Each level's own wire settings price its nets. The estimate does not
+# depend on the corner, so one file serves both.
+
+flat_spef_env = PLATFORM_DIR=$(FLAT_PLATFORM) SPEF_LIBS='$(FLAT_LIBS_slow)' SPEF_OUT=$@
+
+$(FLAT_BUILD)/placed/bin_tile.spef: $(FLAT_TILE_PLACED).def constraints/bin_tile.sdc \
+		flow/tile/set_rc.tcl scripts/placed_spef.tcl
+	mkdir -p $(@D)
+	$(flat_spef_env) SPEF_DEF=$< SPEF_LEFS='$(filter-out %/fake%.lef,$(FLAT_LEFS))' \
+		SPEF_SDC=constraints/bin_tile.sdc SPEF_RC=flow/tile/set_rc.tcl \
+		$(pnr_script) scripts/placed_spef.tcl > $(@:.spef=.log) 2>&1 \
+		|| { tail -5 $(@:.spef=.log); exit 1; }
+
+$(FLAT_BUILD)/placed/bin_top.spef: $(FLAT_TOP_PLACED).def $(FLAT_TILE_LEF) \
+		constraints/bin_top.sdc flow/top/set_rc.tcl scripts/placed_spef.tcl
+	mkdir -p $(@D)
+	$(flat_spef_env) SPEF_DEF=$< SPEF_LEFS='$(FLAT_LEFS) $(FLAT_TILE_LEF)' \
+		SPEF_SDC=constraints/bin_top.sdc SPEF_RC=flow/top/set_rc.tcl \
+		$(pnr_script) scripts/placed_spef.tcl > $(@:.spef=.log) 2>&1 \
+		|| { tail -5 $(@:.spef=.log); exit 1; }
+
+# ============================================================================
+# Flat timing, one session a corner
+# ============================================================================
+# Every tile copy is given the tile's parasitics under its instance path.
+# Each session takes FLAT_THREADS threads.
+
+.PHONY: flat-timing flat-timing-faults flat-clean
+
+# $(call flat_env,CORNER,REPORT) sets the session's inputs
+flat_env = FLAT_STAGE=$(FLAT_STAGE) FLAT_CORNER=$(1) FLAT_MODES='$(FLAT_MODES)' FLAT_CLOCKS='$(FLAT_CLOCKS)' \
+	FLAT_LEFS='$(FLAT_LEFS)' FLAT_LIBS='$(FLAT_LIBS_$(1))' FLAT_SDC=constraints/bin_top.sdc \
+	FLAT_TOP=bin_top FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
+	FLAT_TILE=bin_tile FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	FLAT_TILE_SPEFS='$(foreach tile,$(FLAT_TILES),$(tile) $(call flat_tile_spef,$(1)))' \
+	FLAT_REPORT=$(2)
+
+FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(FLAT_STAGE)/$(corner).rpt)
+
+flat-timing: $(FLAT_REPORTS)
+
+$(FLAT_REPORTS): THREADS = $(FLAT_THREADS)
+$(FLAT_REPORTS): $(FLAT_BUILD)/$(FLAT_STAGE)/%.rpt: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) \
+		constraints/bin_top.sdc scripts/flat_timing.tcl
+	mkdir -p $(@D)
+	$(call flat_env,$*,$@.part) $(pnr_script) scripts/flat_timing.tcl > $(@:.rpt=.log) 2>&1 \
+		|| { grep 'flat_timing' $(@:.rpt=.log) || tail -5 $(@:.rpt=.log); exit 1; }
+	mv $@.part $@
+	grep '^flat_timing' $(@:.rpt=.log)
+
+$(foreach corner,$(FLAT_CORNERS),$(eval $(FLAT_BUILD)/$(FLAT_STAGE)/$(corner).rpt: \
+	$(call flat_top_spef,$(corner)) $(call flat_tile_spef,$(corner))))
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+# Each fault is made from the stage's own inputs at the slow corner, and
+# the target fails unless the session fails with the expected message.
+
+FLAT_FAULTS := $(FLAT_BUILD)/faults
+
+# $(call flat_fault,NAME,OVERRIDES,MESSAGE)
+flat_fault = echo "== $(1)"; \
+	! $(call flat_env,slow,$(FLAT_FAULTS)/$(1).rpt) $(2) $(pnr_script) scripts/flat_timing.tcl \
+		> $(FLAT_FAULTS)/$(1).log 2>&1 \
+	&& grep 'flat_timing: FAIL' $(FLAT_FAULTS)/$(1).log | grep -q '$(3)' \
+	&& grep 'flat_timing: FAIL' $(FLAT_FAULTS)/$(1).log
+
+flat-timing-faults: THREADS = $(FLAT_THREADS)
+flat-timing-faults: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(call flat_top_spef,slow) $(call flat_tile_spef,slow)
+	rm -rf $(FLAT_FAULTS)
+	mkdir -p $(FLAT_FAULTS)
+	awk '/^\*D_NET/ { nets++ } nets <= 1 { print } nets == 1 && /^\*END/ { exit }' \
+		$(call flat_tile_spef,slow) > $(FLAT_FAULTS)/one_net.spef
+	@$(call flat_fault,missing_spef,\
+		FLAT_TILE_SPEFS='$(foreach tile,$(FLAT_TILES),$(tile) $(if $(filter u_tile3,$(tile)),$(FLAT_FAULTS)/absent.spef,$(call flat_tile_spef,slow)))',\
+		missing input $(FLAT_FAULTS)/absent.spef)
+	@$(call flat_fault,tile_without_parasitics,\
+		FLAT_TILE_SPEFS='$(foreach tile,$(FLAT_TILES),$(tile) $(if $(filter u_tile3,$(tile)),$(FLAT_FAULTS)/one_net.spef,$(call flat_tile_spef,slow)))',\
+		drivers without parasitics in u_tile3 )
+	@$(call flat_fault,black_box,FLAT_LIBS='$(call flat_libs,SS)',black boxes after the link)
+	@$(call flat_fault,missing_section,FLAT_CLOCKS='$(FLAT_CLOCKS) fabric_clk',has no figures for fabric_clk)
+
+flat-clean:
+	rm -rf $(FLAT_BUILD)
