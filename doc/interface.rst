@@ -123,7 +123,11 @@ Reset              Outcome
 ================== ==========================================================
 
 Either reset ends the current pass. An interrupted pass writes no pointer
-table and no done word, and the lists that it wrote in L2 are abandoned.
+table and no done word, and the lists that it wrote in L2 are abandoned. A
+pass whose end has been accepted counts as interrupted unless the fabric
+side has started its table. A core reset lets a table that has started
+finish, with its done word, and the pass is counted. A fabric reset
+abandons it.
 After any reset the grid, sample pattern and list configuration return to
 their reset values (section 3.2), so configuration must be sent again.
 

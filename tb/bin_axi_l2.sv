@@ -111,7 +111,7 @@ module bin_axi_l2 (
       if (lane_strobe === 8'hff) begin
         if ($isunknown(beat.data[64*word +: 64]))
           fail($sformatf("W data %h at %h is unknown", beat.data[64*word +: 64], beat_address + 8 * word));
-        l2_write(beat_address + 8 * longint'(word), beat.data[64*word +: 64]);
+        l2_write(beat_address + 8 * longint'(word), beat.data[64*word +: 64], bursts[0].response == 2'b00);
       end else if (lane_strobe !== 8'h00) begin
         fail($sformatf("W strobe %h at %h is not whole 8-byte words", beat.strobe, beat_address));
       end
@@ -144,6 +144,12 @@ module bin_axi_l2 (
       w_waiting    <= 1'b0;
       bursts_open   = 0;
     end else begin
+      // Fixed address-channel fields hold in every cycle, valid or not
+      if (awid !== 4'd0 || awsize !== 3'd5 || awburst !== 2'd1 || awlock !== 1'b0 ||
+          awcache !== 4'b0010 || awprot !== 3'd0 || awqos !== 4'd0)
+        fail($sformatf("AW fixed fields: id %h size %h burst %h lock %b cache %b prot %h qos %h",
+                       awid, awsize, awburst, awlock, awcache, awprot, awqos));
+
       // Valid held with stable payload until ready
       if (aw_waiting) begin
         if (awvalid !== 1'b1)

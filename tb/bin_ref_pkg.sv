@@ -34,9 +34,21 @@ package bin_ref_pkg;
   class bin_l2_memory;
 
     logic [63:0] words [longint unsigned];
+    bit          undefined_words [longint unsigned];
 
     function void write_word(longint unsigned byte_address, logic [63:0] data);
       words[byte_address >> 3] = data;
+      undefined_words.delete(byte_address >> 3);
+    endfunction
+
+    // A word of a burst that got an error response holds undefined data
+    function void write_undefined(longint unsigned byte_address, logic [63:0] data);
+      words[byte_address >> 3]           = data;
+      undefined_words[byte_address >> 3] = 1'b1;
+    endfunction
+
+    function bit undefined(longint unsigned byte_address);
+      return undefined_words.exists(byte_address >> 3) != 0;
     endfunction
 
     function logic [63:0] read_word(longint unsigned byte_address);
@@ -51,6 +63,7 @@ package bin_ref_pkg;
 
     function void clear();
       words.delete();
+      undefined_words.delete();
     endfunction
 
   endclass
@@ -140,6 +153,9 @@ package bin_ref_pkg;
 
     // Mismatches printed by the running check
     int              printed;
+
+    // Words of the last check left unchecked because L2 holds them undefined
+    int              skipped_words;
 
     function new();
       pass_count = 0;
@@ -533,12 +549,16 @@ package bin_ref_pkg;
       return 1 + (items + 1) / 2;
     endfunction
 
-    // Compares one record found in L2 with expected record `index` of the bin
+    // Compares one record found in L2 with expected record `index` of the bin.
+    // Words that L2 holds undefined match anything.
     function bit record_equal(bin_ref_pass expected, int bin, int index, int offset,
-                              const ref logic [63:0] found[$], input int start, int length);
+                              const ref logic [63:0] found[$], const ref bit known[$],
+                              input int start, int length);
       if (expected.record_length[bin][index] != length)
         return 1'b0;
       for (int i = 0; i < length; i++) begin
+        if (!known[start + i])
+          continue;
         if (found[start + i] !== expected.bin_words[bin][offset + i])
           return 1'b0;
       end
@@ -560,7 +580,10 @@ package bin_ref_pkg;
       logic [63:0]     word;
       logic [63:0]     link;
       logic [63:0]     found [$];
+      bit              known [$];
       bit              broken;
+      bit              cut;
+      bit              any_cut;
       int              start;
       int              length;
       int              record;
@@ -571,8 +594,10 @@ package bin_ref_pkg;
       bit              matched;
       longint unsigned address;
 
-      printed    = 0;
-      mismatches = 0;
+      printed       = 0;
+      mismatches    = 0;
+      skipped_words = 0;
+      any_cut       = 1'b0;
       if (pass < 0 || pass >= ended.size()) begin
         $display("MISMATCH pass %0d: no such pass ended (%0d ended)", pass, ended.size());
         return 1;
@@ -593,6 +618,11 @@ package bin_ref_pkg;
         if (!l2.written(address)) begin
           report(pass, bin, 0, $sformatf("table word at %h not written", address));
           mismatches++;
+          continue;
+        end
+        if (l2.undefined(address)) begin
+          skipped_words++;
+          any_cut = 1'b1;
           continue;
         end
         table_word = l2.read_word(address);
@@ -631,9 +661,12 @@ package bin_ref_pkg;
           continue;
         end
 
-        // Walk the chunk chain from head to tail
+        // Walk the chunk chain from head to tail. An undefined link word
+        // ends the walk, and the rest of the list goes unchecked.
         found.delete();
+        known.delete();
         broken = 1'b0;
+        cut    = 1'b0;
         chunk  = head;
         forever begin
           if (chunk >= expected.pool_size) begin
@@ -654,17 +687,25 @@ package bin_ref_pkg;
           for (int i = 0; i < ((chunk == tail) ? tail_word : CHUNK_DATA_WORDS); i++) begin
             address = (expected.pool_base + longint'(CHUNK_BYTES) * chunk + 8 * i) & ADDRESS_MASK;
             word    = l2.read_word(address);
-            if (!l2.written(address) || $isunknown(word)) begin
+            if (!l2.written(address) || ($isunknown(word) && !l2.undefined(address))) begin
               report(pass, bin, 0, $sformatf("chunk %0d word %0d at %h not written", chunk, i, address));
               broken = 1'b1;
               break;
             end
             found.push_back(word);
+            known.push_back(!l2.undefined(address));
+            if (l2.undefined(address))
+              skipped_words++;
           end
           if (broken || chunk == tail)
             break;
 
           address = (expected.pool_base + longint'(CHUNK_BYTES) * chunk + 8 * CHUNK_DATA_WORDS) & ADDRESS_MASK;
+          if (l2.undefined(address)) begin
+            skipped_words++;
+            cut = 1'b1;
+            break;
+          end
           link    = l2.read_word(address);
           if (!l2.written(address) || $isunknown(link) || link[63] !== 1'b1 || link[62:12] !== '0) begin
             report(pass, bin, 0, $sformatf("chunk %0d link word %h malformed", chunk, link));
@@ -690,8 +731,19 @@ package bin_ref_pkg;
         record        = 0;
         next_expected = 0;
         while (start < found.size()) begin
-          length = record_words_of(found[start]);
+          // An undefined header takes the expected record's length
+          if (known[start]) begin
+            length = record_words_of(found[start]);
+          end else if (!allow_drops && record < records_expected) begin
+            length = expected.record_length[bin][record];
+          end else begin
+            skipped_words += found.size() - start;
+            cut = 1'b1;
+            break;
+          end
           if (start + length > found.size()) begin
+            if (cut)
+              break;
             report(pass, bin, record, $sformatf("header %h needs %0d words, list ends after %0d",
                                                 found[start], length, found.size() - start));
             mismatches++;
@@ -702,7 +754,7 @@ package bin_ref_pkg;
             // Search forward, so that dropped records are skipped but order is kept
             matched = 1'b0;
             for (int j = next_expected; j < records_expected && !matched; j++) begin
-              if (record_equal(expected, bin, j, offsets[j], found, start, length)) begin
+              if (record_equal(expected, bin, j, offsets[j], found, known, start, length)) begin
                 matched       = 1'b1;
                 next_expected = j + 1;
               end
@@ -715,7 +767,7 @@ package bin_ref_pkg;
           end else if (record >= records_expected) begin
             report(pass, bin, record, $sformatf("extra record %s", words_text(found, start, length)));
             mismatches++;
-          end else if (!record_equal(expected, bin, record, offsets[record], found, start, length)) begin
+          end else if (!record_equal(expected, bin, record, offsets[record], found, known, start, length)) begin
             report(pass, bin, record, $sformatf("found %s expected %s",
                    words_text(found, start, length),
                    words_text(expected.bin_words[bin], offsets[record], expected.record_length[bin][record])));
@@ -726,14 +778,16 @@ package bin_ref_pkg;
           record++;
         end
 
-        if (!allow_drops && record < records_expected) begin
+        if (cut)
+          any_cut = 1'b1;
+        if (!allow_drops && !cut && record < records_expected) begin
           report(pass, bin, record, $sformatf("list ends after %0d of %0d records", record, records_expected));
           mismatches++;
         end
       end
 
       // Without drops the allocator must have taken exactly chunks 0 to N-1
-      if (!allow_drops && mismatches == 0) begin
+      if (!allow_drops && !any_cut && mismatches == 0) begin
         if (chunks_used != expected.chunks() || highest_chunk != chunks_used - 1) begin
           $display("MISMATCH pass %0d: %0d chunks used up to chunk %0d, expected chunks 0 to %0d",
                    pass, chunks_used, highest_chunk, expected.chunks() - 1);

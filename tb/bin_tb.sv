@@ -18,6 +18,7 @@ module bin_tb;
   logic axi_clk    = 1'b0;
   logic core_rst_n = 1'b0;
   logic axi_rst_n  = 1'b0;
+  logic scan_mode  = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -65,7 +66,7 @@ module bin_tb;
   logic         m_axi_bvalid;
   logic         m_axi_bready;
 
-  logic [39:0]  scan_out;
+  logic [71:0]  scan_out;
 
   bin_top dut (
     .core_clk      (core_clk),
@@ -96,8 +97,8 @@ module bin_tb;
     .m_axi_bvalid  (m_axi_bvalid),
     .m_axi_bready  (m_axi_bready),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
-    .scan_in       (40'd0),
+    .scan_mode     (scan_mode),
+    .scan_in       (72'd0),
     .scan_out      (scan_out)
   );
 
@@ -142,6 +143,7 @@ module bin_tb;
   } ended_pass_t;
 
   ended_pass_t  pending_passes [$];
+  int           pass_skipped_words [int];
   int           passes_checked   = 0;
   bit           in_pass          = 1'b0;
   int           current_tag      = -1;
@@ -149,6 +151,8 @@ module bin_tb;
   int           staged_table_tag = -1;
   int           next_id          = 1;
   bit           core_reset_done  = 1'b0;
+  int           cut_passes_completed = 0;
+  int           cut_passes_dropped   = 0;
 
   // Figures, printed before the verdict
   string        figure_lines [$];
@@ -209,6 +213,7 @@ module bin_tb;
         if (tag_state[t] == TAG_ABORTED)
           tag_state[t] = TAG_RETIRED;
       end
+      resolve_cut_passes();
     end
 
     ended_before = model.passes_ended();
@@ -257,8 +262,46 @@ module bin_tb;
     end
   endfunction
 
+  // A pass that had ended before a core reset is either written out in
+  // full, table and done word included, or not at all, in which case it is
+  // not counted. The fabric side has settled both before it acknowledges.
+  int cut_tags [$];
+
+  function automatic void resolve_cut_passes();
+    bit dropped;
+    int tag;
+    cut_tags.sort() with (tag_order[item]);
+    dropped = 1'b0;
+    foreach (cut_tags[i]) begin
+      tag = cut_tags[i];
+      if (tag_state[tag] == TAG_DONE) begin
+        if (dropped)
+          fail($sformatf("pass of tag %0d completed after an earlier pass was dropped by the core reset", tag));
+        $display("INFO %0.1f ns: the pass of tag %0d, ended before the core reset, was completed", $realtime, tag);
+        cut_passes_completed++;
+      end else if (tag_state[tag] == TAG_CUT) begin
+        if (tag_table_bursts[tag] != 0 || tag_done_addressed[tag])
+          fail($sformatf("pass of tag %0d: %0d table bursts after the core reset but no done word",
+                         tag, tag_table_bursts[tag]));
+        $display("INFO %0.1f ns: the pass of tag %0d, ended before the core reset, was dropped", $realtime, tag);
+        cut_passes_dropped++;
+        dropped          = 1'b1;
+        model.pass_count = (model.pass_count + 65535) % 65536;
+        tag_state[tag]   = TAG_RETIRED;
+        for (int j = 0; j < pending_passes.size(); j++) begin
+          if (pending_passes[j].tag == tag) begin
+            pending_passes.delete(j);
+            j--;
+          end
+        end
+      end
+    end
+    cut_tags.delete();
+  endfunction
+
   // Reset of the packet side, at the moment that no packet can be accepted
   function automatic void take_reset(bit fabric);
+    ended_pass_t kept [$];
     model.reset(fabric);
     core_reset_done  = !fabric;
     in_pass          = 1'b0;
@@ -266,10 +309,23 @@ module bin_tb;
     staged_table_tag = -1;
     current_tag      = -1;
     for (int t = 0; t < TAGS; t++) begin
-      if (tag_state[t] == TAG_RUNNING || tag_state[t] == TAG_ENDED)
-        tag_state[t] = fabric ? TAG_RETIRED : TAG_ABORTED;
+      if (fabric) begin
+        if (tag_open(t))
+          tag_state[t] = TAG_RETIRED;
+      end else if (tag_state[t] == TAG_ENDED) begin
+        tag_state[t] = TAG_CUT;
+        cut_tags.push_back(t);
+      end else if (tag_state[t] == TAG_RUNNING) begin
+        tag_state[t] = TAG_ABORTED;
+      end
     end
-    pending_passes.delete();
+    foreach (pending_passes[i]) begin
+      if (!fabric && (tag_state[pending_passes[i].tag] == TAG_CUT || tag_state[pending_passes[i].tag] == TAG_DONE))
+        kept.push_back(pending_passes[i]);
+    end
+    pending_passes = kept;
+    if (fabric)
+      cut_tags.delete();
   endfunction
 
   // ==========================================================================
@@ -291,7 +347,9 @@ module bin_tb;
       overflow = model.expected_overflow(entry.pass);
       error    = tag_error_response[entry.tag];
       expected = model.expected_done_word(entry.pass, overflow, error);
-      if (tag_done_word[entry.tag] !== expected)
+      if (tag_done_undefined[entry.tag])
+        $display("INFO %0.1f ns: pass %0d done word undefined after an error response", $realtime, entry.pass);
+      else if (tag_done_word[entry.tag] !== expected)
         fail($sformatf("pass %0d: done word %h, expected %h (overflow %b, error %b)",
                        entry.pass, tag_done_word[entry.tag], expected, overflow, error));
 
@@ -299,9 +357,10 @@ module bin_tb;
       if (mismatches != 0)
         fail($sformatf("pass %0d: %0d list mismatches in L2", entry.pass, mismatches));
 
-      $display("INFO %0.1f ns: pass %0d checked, %0d record words, %0d chunks of %0d, done word %h",
+      $display("INFO %0.1f ns: pass %0d checked, %0d record words, %0d chunks of %0d, %0d words undefined, done word %h",
                $realtime, entry.pass, model.expected_record_words(entry.pass), model.expected_chunks(entry.pass),
-               tag_pool_chunks[entry.tag], tag_done_word[entry.tag]);
+               tag_pool_chunks[entry.tag], model.skipped_words, tag_done_word[entry.tag]);
+      pass_skipped_words[entry.pass] = model.skipped_words;
       passes_checked++;
       pending_passes.delete(i);
       i--;
@@ -315,26 +374,62 @@ module bin_tb;
   // ==========================================================================
   // Ports in reset
   // ==========================================================================
-  // From the third edge after a reset input falls until it rises, no
-  // handshake may be offered on the ports behind it.
+  // Each reset input passes a two-flop synchronizer, so the logic behind a
+  // port is in reset from the third edge after the input falls to the
+  // second edge after it rises. With scan_mode high the synchronizers are
+  // bypassed and the window is every edge at which the input is low. No
+  // handshake may be offered in the window.
 
   int core_edges_in_core_reset = 0;
   int core_edges_in_axi_reset  = 0;
   int axi_edges_in_axi_reset   = 0;
+  int core_edges_after_core    = 3;
+  int core_edges_after_axi     = 3;
+  int axi_edges_after_axi      = 3;
+  int reset_windows_checked    = 0;
+
+  // Edges since the input last rose, or 3 once the window is over
+  function automatic void count_edges(logic reset_n, ref int in_reset, ref int after_release);
+    if (!reset_n) begin
+      in_reset++;
+      after_release = 0;
+    end else begin
+      if (after_release < 3)
+        after_release++;
+      if (after_release == 3)
+        in_reset = 0;
+    end
+  endfunction
+
+  function automatic bit behind_reset(int in_reset, int after_release);
+    if (scan_mode)
+      return after_release == 0;
+    return in_reset >= 3 && after_release <= 2;
+  endfunction
 
   always @(posedge core_clk) begin
-    core_edges_in_core_reset = core_rst_n ? 0 : core_edges_in_core_reset + 1;
-    core_edges_in_axi_reset  = axi_rst_n  ? 0 : core_edges_in_axi_reset + 1;
-    if ((core_edges_in_core_reset >= 3 || core_edges_in_axi_reset >= 3) && prim_ready !== 1'b0)
-      fail($sformatf("prim_ready is %b at core edge %0d of core reset, %0d of AXI reset",
-                     prim_ready, core_edges_in_core_reset, core_edges_in_axi_reset));
+    count_edges(core_rst_n, core_edges_in_core_reset, core_edges_after_core);
+    count_edges(axi_rst_n, core_edges_in_axi_reset, core_edges_after_axi);
+    if (behind_reset(core_edges_in_core_reset, core_edges_after_core) ||
+        behind_reset(core_edges_in_axi_reset, core_edges_after_axi)) begin
+      if (core_edges_after_core != 0 || core_edges_after_axi != 0)
+        reset_windows_checked++;
+      if (prim_ready !== 1'b0)
+        fail($sformatf("prim_ready is %b in core reset (core %0d edges low, %0d after release; AXI %0d low, %0d after release)",
+                       prim_ready, core_edges_in_core_reset, core_edges_after_core,
+                       core_edges_in_axi_reset, core_edges_after_axi));
+    end
   end
 
   always @(posedge axi_clk) begin
-    axi_edges_in_axi_reset = axi_rst_n ? 0 : axi_edges_in_axi_reset + 1;
-    if (axi_edges_in_axi_reset >= 3 && (m_axi_bready !== 1'b0 || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0))
-      fail($sformatf("AXI edge %0d of AXI reset: bready %b awvalid %b wvalid %b",
-                     axi_edges_in_axi_reset, m_axi_bready, m_axi_awvalid, m_axi_wvalid));
+    count_edges(axi_rst_n, axi_edges_in_axi_reset, axi_edges_after_axi);
+    if (behind_reset(axi_edges_in_axi_reset, axi_edges_after_axi)) begin
+      if (axi_edges_after_axi != 0)
+        reset_windows_checked++;
+      if (m_axi_bready !== 1'b0 || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0)
+        fail($sformatf("AXI port in reset (%0d edges low, %0d after release): bready %b awvalid %b wvalid %b",
+                       axi_edges_in_axi_reset, axi_edges_after_axi, m_axi_bready, m_axi_awvalid, m_axi_wvalid));
+    end
   end
 
   // ==========================================================================
@@ -607,6 +702,17 @@ module bin_tb;
     return bounded_triangle(vx, vy);
   endfunction
 
+  // Random triangle with its vertices inside bin (bx, by)
+  function automatic packet_t bin_triangle(int bx, int by);
+    real vx [3];
+    real vy [3];
+    for (int i = 0; i < 3; i++) begin
+      vx[i] = 32.0 * bx + 31.0 * stimulus_range(0, 1024) / 1024.0;
+      vy[i] = 16.0 * by + 15.0 * stimulus_range(0, 1024) / 1024.0;
+    end
+    return triangle(vx, vy, bx, by, bx, by);
+  endfunction
+
   // Triangle that makes every row of bin (bx, by) a runs or raw row under
   // the jitter pattern, so each bin gives a ten-word segment. The right edge
   // is near vertical and crosses every row. The two long edges are nearly
@@ -689,8 +795,17 @@ module bin_tb;
     longint     words;
     real        per_kbin;
     real        per_bin;
+    longint     lane_base [8];
+    longint     lane_first [8];
+    longint     lane_last [8];
+    int         waited;
+    bit         done;
+    real        worst;
+    int         tile;
+    int         bx;
+    int         by;
 
-    cycle_limit = 9000;
+    cycle_limit = 16000;
     centred_pattern(offsets);
     configure(0, 32, 16, offsets, 4096, 1'b0);
     start_pass();
@@ -713,6 +828,57 @@ module bin_tb;
     $display("INFO: lane 0 alone, %0d core cycles for 10 bins", cycles);
     figure("cycles_per_kbin", per_kbin);
     figure("full_bin_cycles", per_bin);
+    wait_passes(6000);
+
+    // Raw bins of ten words, one even and one odd lane at a time so that
+    // each fabric reader serves a single lane and keeps up. Each lane starts
+    // with about 128 words of credit, so it is measured over its bins 60 to
+    // 80, when it lives on fresh credits alone.
+    jitter_pattern(offsets);
+    configure(1, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    wait_sent(200);
+    wait_idle(40, 1000);
+    worst = 0.0;
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_base[lane]  = lane_words[lane];
+        lane_first[lane] = -1;
+        lane_last[lane]  = -1;
+      end
+      for (int i = 0; i < 160; i++) begin
+        tile = 2 * pair + i % 2;
+        bx   = tile % 4 + 4 * ((i / 2) % 8);
+        by   = tile / 4 + 2 * ((i / 16) % 8);
+        send(dense_primitive(bx, by, bx, by, bx, by, i));
+      end
+      waited = 0;
+      done   = 1'b0;
+      while (!done && waited < 4000) begin
+        @(negedge core_clk);
+        waited++;
+        done = 1'b1;
+        for (int lane = 2 * pair; lane < 2 * pair + 2; lane++) begin
+          if (lane_first[lane] < 0 && lane_words[lane] >= lane_base[lane] + 600)
+            lane_first[lane] = core_cycle;
+          if (lane_last[lane] < 0 && lane_words[lane] >= lane_base[lane] + 800)
+            lane_last[lane] = core_cycle;
+          if (lane_last[lane] < 0)
+            done = 1'b0;
+        end
+      end
+      for (int lane = 2 * pair; lane < 2 * pair + 2; lane++) begin
+        if (lane_last[lane] < 0 || lane_first[lane] < 0)
+          fail($sformatf("sustained: lane %0d wrote %0d of its raw bins' words", lane, lane_words[lane] - lane_base[lane]));
+        else if ((lane_last[lane] - lane_first[lane]) / 20.0 > worst)
+          worst = (lane_last[lane] - lane_first[lane]) / 20.0;
+      end
+    end
+    end_pass();
+    $display("INFO: raw bins, at most %0.2f core cycles a bin in any lane", worst);
+    if (worst > 16.5)
+      fail($sformatf("sustained: a lane took %0.2f core cycles a raw bin, more than the 16 of its walk", worst));
+    figure("raw_bin_cycles", worst);
     wait_passes(6000);
   endtask
 
@@ -779,6 +945,79 @@ module bin_tb;
   // virus
   // --------------------------------------------------------------------------
 
+  // Sliver lines of bin (0, 0), moved to any bin by adjusting C. Both
+  // orientations close the triangle with a vertical edge outside the bin.
+  typedef struct {
+    longint a;
+    longint b;
+    longint c;
+  } edge_t;
+
+  edge_t lower_lines [2][$];
+  edge_t upper_lines [2][$];
+
+  function automatic packet_t sliver(int id, int orientation, edge_t lower, edge_t upper, int bx, int by);
+    longint a [3];
+    longint b [3];
+    longint c [3];
+    a[0] = lower.a;
+    b[0] = lower.b;
+    c[0] = lower.c;
+    a[1] = upper.a;
+    b[1] = upper.b;
+    c[1] = upper.c;
+    a[2] = (orientation == 0) ? 256 : -256;
+    b[2] = 0;
+    c[2] = (orientation == 0) ? 256 * 64 : 256 * 96;
+    for (int e = 0; e < 3; e++)
+      c[e] = c[e] - a[e] * 32 * bx - b[e] * 16 * by;
+    return model.make_primitive(id, bx, by, bx, by, a, b, c);
+  endfunction
+
+  function automatic int raw_rows(packet_t p, int bx, int by, int first_row, int last_row);
+    logic [511:0] mask;
+    int           count;
+    mask  = model.bin_mask(p, bx, by);
+    count = 0;
+    for (int r = first_row; r <= last_row; r++) begin
+      if (model.row_kind(mask[32*r +: 32]) == 2'd3)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // Lines with slopes near 1/8 cross three or four rows of a bin, each over
+  // about six columns, and under the jitter pattern every such crossing
+  // alternates covered and uncovered samples. Only placements that leave at
+  // least three raw rows in their half of the bin are kept.
+  function automatic void find_sliver_lines();
+    edge_t   line;
+    edge_t   open_edge;
+    packet_t p;
+    open_edge = '{a: 0, b: 0, c: 1};
+    for (int orientation = 0; orientation < 2; orientation++) begin
+      lower_lines[orientation].delete();
+      upper_lines[orientation].delete();
+      for (int slope = 29; slope <= 32; slope++) begin
+        for (int offset = 0; offset < 128; offset++) begin
+          line.a = (orientation == 0) ? -longint'(slope) : longint'(slope);
+          line.b = 256;
+          line.c = -4 * offset - ((orientation == 0) ? 0 : 32 * slope);
+          p = sliver(0, orientation, line, open_edge, 0, 0);
+          if (raw_rows(p, 0, 0, 0, 7) >= 3)
+            lower_lines[orientation].push_back(line);
+          line.b = -256;
+          line.c = 4096 - 4 * offset - ((orientation == 0) ? 0 : 32 * slope);
+          p = sliver(0, orientation, open_edge, line, 0, 0);
+          if (raw_rows(p, 0, 0, 8, 15) >= 3)
+            upper_lines[orientation].push_back(line);
+        end
+      end
+      if (lower_lines[orientation].size() == 0 || upper_lines[orientation].size() == 0)
+        fail($sformatf("virus: no sliver line of orientation %0d gives three raw rows", orientation));
+    end
+  endfunction
+
   task automatic test_virus();
     logic [3:0] offsets [32];
     longint     base [8];
@@ -787,13 +1026,15 @@ module bin_tb;
     real        start_ns;
     real        end_ns;
     int         rows_raw;
-    int         rows_runs;
-    logic [511:0] mask;
+    int         words_sent;
+    int         window_words;
+    logic [63:0] segment [$];
     packet_t    p;
     bit         all_busy;
     bit         slowed;
     int         bx;
     int         by;
+    int         orientation;
 
     cycle_limit = 9000;
     jitter_pattern(offsets);
@@ -801,32 +1042,37 @@ module bin_tb;
     start_pass();
     wait_sent(200);
     wait_idle(40, 1000);
+    find_sliver_lines();
+    if (errors != 0)
+      return;
 
-    // One dense primitive a bin, in an order that feeds all eight tiles in turn
-    rows_raw  = 0;
-    rows_runs = 0;
+    // One sliver a bin, in an order that feeds all eight tiles in turn
+    rows_raw   = 0;
+    words_sent = 0;
     for (int i = 0; i < 768; i++) begin
-      bx = (i % 4) + 4 * ((i / 8) % 8);
-      by = ((i / 4) % 2) + 2 * ((i / 64) % 8);
-      p  = dense_primitive(bx, by, bx, by, bx, by, i);
-      if (i < 8) begin
-        mask = model.bin_mask(p, bx, by);
-        for (int r = 0; r < 16; r++) begin
-          if (model.row_kind(mask[32*r +: 32]) == 2'd3)
-            rows_raw++;
-          else if (model.row_kind(mask[32*r +: 32]) == 2'd2)
-            rows_runs++;
-        end
-      end
+      bx          = (i % 4) + 4 * ((i / 8) % 8);
+      by          = ((i / 4) % 2) + 2 * ((i / 64) % 8);
+      orientation = stimulus_range(0, 1);
+      p = sliver(next_id++, orientation,
+                 lower_lines[orientation][stimulus_range(0, lower_lines[orientation].size() - 1)],
+                 upper_lines[orientation][stimulus_range(0, upper_lines[orientation].size() - 1)],
+                 bx, by);
+      rows_raw += raw_rows(p, bx, by, 0, 15);
+      model.expected_segment(p, bx, by, segment);
+      words_sent += segment.size();
       send(p);
     end
     end_pass();
-    $display("INFO: first 8 bins hold %0d raw and %0d runs rows of 128", rows_raw, rows_runs);
+    $display("INFO: %0.2f raw rows and %0.2f record words a bin", rows_raw / 768.0, words_sent / 768.0);
+    figure("virus_raw_rows_per_bin", rows_raw / 768.0);
+    if (rows_raw < 6 * 768)
+      fail($sformatf("virus: %0.2f raw rows a bin, fewer than six", rows_raw / 768.0));
 
-    // Window: every lane writing, until one lane falls below 85% of ten
-    // words per 16 cycles over the last 64 cycles
+    // Window: every lane writing, until one lane falls below 85% of one
+    // bin's words per 16 cycles over the last 64 cycles
     for (int lane = 0; lane < 8; lane++)
       base[lane] = lane_words[lane];
+    window_words = (4 * 85 * words_sent) / (768 * 100);
     all_busy = 1'b0;
     started  = 0;
     start_ns = 0.0;
@@ -848,7 +1094,7 @@ module bin_tb;
       for (int lane = 0; lane < 8; lane++) begin
         history[lane].push_back(lane_words[lane]);
         if (history[lane].size() > 64) begin
-          if (history[lane][64] - history[lane][0] < 34)
+          if (history[lane][64] - history[lane][0] < longint'(window_words))
             slowed = 1'b1;
           void'(history[lane].pop_front());
         end
@@ -872,6 +1118,8 @@ module bin_tb;
     packet_t    odd;
     real        vx [3];
     real        vy [3];
+    int         bx;
+    int         by;
 
     cycle_limit = 16000;
     gap_percent = 20;
@@ -932,6 +1180,17 @@ module bin_tb;
     for (int i = 0; i < 16; i++)
       send(dense_primitive(3 + i % 2, 5, 3 + i % 2, 5, 3 + i % 2, 5, i));
     send(dense_primitive(6, 2, 4, 2, 11, 3, 0));
+
+    // Long lists of records of every length, so that records cross chunks
+    // at every word position
+    for (int i = 0; i < 192; i++) begin
+      bx = 8 + i % 4;
+      by = 6 + (i / 4) % 2;
+      if (i % 3 == 0)
+        send(dense_primitive(bx, by, bx, by, bx, by, i));
+      else
+        send(bin_triangle(bx, by));
+    end
     end_pass();
     wait_passes(14000);
   endtask
@@ -940,12 +1199,55 @@ module bin_tb;
   // core_reset
   // --------------------------------------------------------------------------
 
+  // The sender is held first, and the model is reset at the third edge
+  task automatic core_reset_begin(string reason);
+    longint outstanding;
+    settle_sender(50);
+    outstanding = bursts_open;
+    #(0.31);
+    core_rst_n = 1'b0;
+    core_cycles(3);
+    take_reset(1'b0);
+    send_queue.delete();
+    $display("INFO %0.1f ns: core_rst_n low %s, %0d bursts outstanding", $realtime, reason, outstanding);
+  endtask
+
+  // The packet queued during the reset is offered throughout, so it is
+  // taken in the first cycle in which prim_ready is high
+  task automatic core_reset_end(int low_cycles);
+    longint released;
+    longint accepted_before;
+    sender_hold = 1'b0;
+    core_cycles(low_cycles);
+    #(0.23);
+    core_rst_n      = 1'b1;
+    released        = core_cycle;
+    accepted_before = packets_accepted;
+    while (packets_accepted == accepted_before) begin
+      @(posedge core_clk);
+      if (core_cycle - released > 3000) begin
+        fail("core_reset: prim_ready did not rise after the reset");
+        break;
+      end
+    end
+    $display("INFO: first packet accepted %0d core cycles after core_rst_n rose", last_accept_cycle - released);
+  endtask
+
+  task automatic wait_for(string what, int tag, bit done_word, int limit);
+    int waited;
+    waited = 0;
+    while ((done_word ? !tag_done_addressed[tag] : tag_table_bursts[tag] == 0) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s of tag %0d not started after %0d core cycles", what, tag, limit));
+  endtask
+
   task automatic test_core_reset();
     logic [3:0] offsets [32];
-    longint     released;
-    longint     outstanding;
 
-    cycle_limit = 12000;
+    cycle_limit = 20000;
     jitter_pattern(offsets);
     configure(0, 32, 16, offsets, 4096, 1'b0);
     start_pass();
@@ -956,58 +1258,123 @@ module bin_tb;
 
     // Reset once bursts are outstanding and the lanes hold segments
     core_cycles(400);
-    settle_sender(50);
-    outstanding = bursts_accepted - responses_sent;
-    if (outstanding == 0)
+    if (bursts_open == 0)
       fail("core_reset: no burst outstanding at the reset");
     if (send_queue.size() == 0)
       fail("core_reset: the whole pass was accepted before the reset");
-    #(0.31);
-    core_rst_n = 1'b0;
-    core_cycles(3);
-    take_reset(1'b0);
-    send_queue.delete();
-    $display("INFO %0.1f ns: core_rst_n low with %0d bursts outstanding", $realtime, outstanding);
+    core_reset_begin("in mid-pass");
 
     // New pass on the same bins, its first packet held through the reset
     centred_pattern(offsets);
     configure(1, 32, 16, offsets, 4096, 1'b0);
     start_pass();
-    sender_hold = 1'b0;
-    core_cycles(6);
-    #(0.23);
-    core_rst_n = 1'b1;
-    released   = core_cycle;
+    core_reset_end(6);
     w_ready_percent = 90;
     b_delay_max     = 8;
-
-    while (packets_accepted == 0 || last_accept_cycle <= released) begin
-      @(posedge core_clk);
-      if (core_cycle - released > 3000) begin
-        fail("core_reset: prim_ready did not rise after the reset");
-        break;
-      end
-    end
-    $display("INFO: first packet accepted %0d core cycles after core_rst_n rose", last_accept_cycle - released);
-
     for (int i = 0; i < 40; i++)
       send(dense_primitive(i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i + 1));
     send(full_primitive(0, 0, 7, 3));
     end_pass();
     wait_passes(6000);
+
+    // Reset while the table of an ended pass is written, with the next pass
+    // in traffic behind it
+    jitter_pattern(offsets);
+    configure(2, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    for (int i = 0; i < 24; i++)
+      send(random_triangle(i % 3, 32, 16));
+    end_pass();
+    configure(3, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    for (int i = 0; i < 200; i++)
+      send(dense_primitive(i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i));
+    wait_for("table", 2, 1'b0, 4000);
+    core_reset_begin("while the table is written");
+    centred_pattern(offsets);
+    configure(4, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    core_reset_end(4);
+    for (int i = 0; i < 12; i++)
+      send(random_triangle(i % 3, 32, 16));
+    end_pass();
+
+    // Reset while the done word is on its way
+    b_delay_max = 40;
+    wait_for("done word", 4, 1'b1, 4000);
+    core_reset_begin("while the done word is written");
+    configure(5, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    core_reset_end(3);
+    w_ready_percent = 30;
+    b_delay_max     = 60;
+    for (int i = 0; i < 120; i++)
+      send(dense_primitive(i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i));
+    end_pass();
+
+    // Reset once the end is accepted but its records are still draining,
+    // so the pass is dropped and not counted. The next pass has just
+    // started, so the port register last held a start packet, which must
+    // not be taken again after the reset.
+    configure(6, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    wait_sent(3000);
+    core_reset_begin("after an accepted end and start");
+    configure(7, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    core_reset_end(5);
+    w_ready_percent = 90;
+    b_delay_max     = 8;
+    for (int i = 0; i < 12; i++)
+      send(random_triangle(i % 3, 32, 16));
+    send(full_primitive(0, 0, 31, 15));
+    end_pass();
+    wait_passes(6000);
+    if (cut_passes_completed == 0 || cut_passes_dropped == 0)
+      fail($sformatf("core_reset: of the passes ended before a reset, %0d were completed and %0d dropped",
+                     cut_passes_completed, cut_passes_dropped));
   endtask
 
   // --------------------------------------------------------------------------
   // axi_reset
   // --------------------------------------------------------------------------
 
+  // Reset of the whole unit, the sender held first
+  task automatic axi_reset_begin(string reason);
+    settle_sender(50);
+    $display("INFO %0.1f ns: axi_rst_n low %s, %0d bursts outstanding, %0d packets still queued",
+             $realtime, reason, bursts_open, send_queue.size());
+    #(0.19);
+    axi_rst_n = 1'b0;
+    core_cycles(3);
+    take_reset(1'b1);
+  endtask
+
+  // The next packet is offered throughout the reset
+  task automatic axi_reset_end(int low_cycles);
+    longint released;
+    longint accepted_before;
+    sender_hold = 1'b0;
+    axi_cycles(low_cycles);
+    #(0.21);
+    axi_rst_n       = 1'b1;
+    released        = core_cycle;
+    accepted_before = packets_accepted;
+    while (packets_accepted == accepted_before) begin
+      @(posedge core_clk);
+      if (core_cycle - released > 3000) begin
+        fail("axi_reset: prim_ready did not rise after the reset");
+        break;
+      end
+    end
+    $display("INFO: first packet accepted %0d core cycles after axi_rst_n rose", last_accept_cycle - released);
+  endtask
+
   task automatic test_axi_reset();
     logic [3:0] offsets [32];
-    longint     released;
-    longint     accepted_at_release;
     longint     bursts_after;
 
-    cycle_limit = 12000;
+    cycle_limit = 16000;
     jitter_pattern(offsets);
     configure(0, 32, 16, offsets, 4096, 1'b0);
     start_pass();
@@ -1020,33 +1387,13 @@ module bin_tb;
 
     // Reset in mid-traffic with the rest of the pass still queued
     core_cycles(400);
-    settle_sender(50);
     if (send_queue.size() == 0)
       fail("axi_reset: the whole pass was accepted before the reset");
-    $display("INFO %0.1f ns: axi_rst_n low with %0d bursts outstanding, %0d packets still queued",
-             $realtime, bursts_accepted - responses_sent, send_queue.size());
-    #(0.19);
-    axi_rst_n = 1'b0;
-    core_cycles(3);
-    take_reset(1'b1);
-    sender_hold = 1'b0;
-    axi_cycles(8);
-    #(0.21);
-    axi_rst_n = 1'b1;
-    released            = core_cycle;
-    accepted_at_release = packets_accepted;
-    bursts_after        = bursts_accepted;
-
-    while (packets_accepted == accepted_at_release) begin
-      @(posedge core_clk);
-      if (core_cycle - released > 3000) begin
-        fail("axi_reset: prim_ready did not rise after the reset");
-        break;
-      end
-    end
-    $display("INFO: first packet accepted %0d core cycles after axi_rst_n rose", last_accept_cycle - released);
+    axi_reset_begin("in mid-pass");
+    axi_reset_end(8);
 
     // The rest of the interrupted pass is discarded, so nothing is written
+    bursts_after = bursts_accepted;
     wait_sent(4000);
     core_cycles(300);
     if (bursts_accepted != bursts_after)
@@ -1058,6 +1405,36 @@ module bin_tb;
     start_pass();
     for (int i = 0; i < 40; i++)
       send(dense_primitive(i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i % 8, (i / 8) % 4, i + 1));
+    send(full_primitive(0, 0, 31, 15));
+    end_pass();
+    wait_passes(5000);
+
+    // Reset while the table is written, the next pass queued behind it
+    configure(2, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    for (int i = 0; i < 16; i++)
+      send(random_triangle(i % 3, 32, 16));
+    end_pass();
+    wait_for("table", 2, 1'b0, 4000);
+    axi_reset_begin("while the table is written");
+    jitter_pattern(offsets);
+    configure(3, 32, 16, offsets, 4096, 1'b0);
+    axi_reset_end(5);
+    start_pass();
+    for (int i = 0; i < 16; i++)
+      send(random_triangle(i % 3, 32, 16));
+    end_pass();
+
+    // Reset while the done word is on its way
+    b_delay_max = 30;
+    wait_for("done word", 3, 1'b1, 4000);
+    axi_reset_begin("while the done word is written");
+    configure(4, 32, 16, offsets, 4096, 1'b0);
+    axi_reset_end(3);
+    b_delay_max = 8;
+    start_pass();
+    for (int i = 0; i < 16; i++)
+      send(random_triangle(i % 3, 32, 16));
     send(full_primitive(0, 0, 31, 15));
     end_pass();
     wait_passes(5000);
@@ -1127,6 +1504,8 @@ module bin_tb;
   // collision
   // --------------------------------------------------------------------------
 
+  // This run holds scan_mode high throughout, so its resets bypass the
+  // synchronizers that every other run goes through
   task automatic test_collision();
     logic [3:0] offsets [32];
 
@@ -1135,8 +1514,10 @@ module bin_tb;
     configure(0, 32, 16, offsets, 4096, 1'b0);
     start_pass();
 
-    // Bins bx and bx xor 2 of a row finish together in tiles 0 and 2, 1 and 3
-    for (int i = 0; i < 72; i++) begin
+    // Bins bx and bx xor 2 of a row finish together in tiles 0 and 2, 1 and 3.
+    // Row 0 gets 72 one-word records a bin, so its lists cross a chunk with
+    // a record that must send the link word first.
+    for (int i = 0; i < 144; i++) begin
       case (i % 4)
         0: send(full_primitive(0, 0, 3, 0));
         1: send(full_primitive(0, 0, 3, 1));
@@ -1146,6 +1527,24 @@ module bin_tb;
     end
     end_pass();
     wait_passes(7000);
+
+    // Each reset alone, taking effect at the first edge
+    core_reset_begin("with scan_mode high");
+    configure(1, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    core_reset_end(2);
+    for (int i = 0; i < 8; i++)
+      send(full_primitive(4 * i, 0, 4 * i + 3, 1));
+    end_pass();
+    wait_passes(3000);
+    axi_reset_begin("with scan_mode high");
+    configure(2, 32, 16, offsets, 4096, 1'b0);
+    axi_reset_end(2);
+    start_pass();
+    for (int i = 0; i < 8; i++)
+      send(full_primitive(4 * i, 2, 4 * i + 3, 3));
+    end_pass();
+    wait_passes(3000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1162,12 +1561,18 @@ module bin_tb;
     send(full_primitive(0, 0, 31, 15));
     for (int i = 0; i < 70; i++)
       send(full_primitive(0, 0, 1, 0));
+
+    // Records with payload, most of which find no chunk
+    for (int i = 0; i < 16; i++)
+      send(random_triangle(1 + i % 2, 32, 16));
     end_pass();
 
     // Empty pool: every record dropped
     stage(1, 0, 1'b1);
     start_pass();
     send(full_primitive(0, 0, 7, 3));
+    for (int i = 0; i < 8; i++)
+      send(random_triangle(1, 32, 16));
     end_pass();
 
     // Clean pass with the largest pool
@@ -1201,6 +1606,8 @@ module bin_tb;
     wait_passes(4000);
     if (!tag_error_response[0])
       fail("axi_error: the chosen burst was not in the first pass");
+    if (!pass_skipped_words.exists(0) || pass_skipped_words[0] == 0)
+      fail("axi_error: no word of the errored burst was left out of the list check");
 
     configure(1, 32, 16, offsets, 4096, 1'b0);
     start_pass();
@@ -1220,23 +1627,38 @@ module bin_tb;
     aw_ready_percent = 60;
     w_ready_percent  = 60;
     b_delay_max      = 30;
-    centred_pattern(offsets);
+    jitter_pattern(offsets);
     configure(0, 32, 16, offsets, 4096, 1'b0);
     start_pass();
-    send(full_primitive(0, 0, 31, 15));
+
+    // Records of several beats first, so that the stalls catch them in
+    // every reader state, then one-word records
+    for (int i = 0; i < 240; i++) begin
+      if (i % 4 == 3)
+        send(random_triangle(1 + i % 2, 32, 16));
+      else
+        send(dense_primitive(i % 32, (i / 32) % 16, i % 32, (i / 32) % 16, i % 32, (i / 32) % 16, i));
+    end
     send(full_primitive(0, 0, 31, 15));
     for (int i = 0; i < 10; i++)
       send(random_triangle(i % 3, 32, 16));
     end_pass();
 
-    // Long stretches with no address or no data accepted
-    for (int round = 0; round < 3; round++) begin
-      core_cycles(150);
-      aw_hold = 1'b1;
+    // Long stretches with no address or no data accepted, then many short
+    // ones, so that both readers often finish a record behind a held beat
+    for (int round = 0; round < 4; round++) begin
+      core_cycles(120);
+      aw_hold = (round != 3);
       w_hold  = (round != 1);
-      axi_cycles(350);
+      axi_cycles(300);
       aw_hold = 1'b0;
       w_hold  = 1'b0;
+    end
+    for (int round = 0; round < 40; round++) begin
+      axi_cycles(stimulus_range(4, 30));
+      aw_hold = 1'b1;
+      axi_cycles(stimulus_range(20, 80));
+      aw_hold = 1'b0;
     end
     wait_passes(12000);
   endtask
@@ -1253,8 +1675,8 @@ module bin_tb;
       fail("bench: test left a pass open");
     foreach (figure_lines[i])
       $display("%s", figure_lines[i]);
-    $display("INFO: %0d passes checked, %0d packets, %0d bursts, %0d core cycles",
-             passes_checked, packets_accepted, bursts_accepted, core_cycle);
+    $display("INFO: %0d passes checked, %0d packets, %0d bursts, %0d core cycles, %0d edges checked after a reset",
+             passes_checked, packets_accepted, bursts_accepted, core_cycle, reset_windows_checked);
     if (errors == 0 && passes_checked > 0)
       $display("BENCH PASS");
     else
@@ -1273,7 +1695,8 @@ module bin_tb;
     clear_tags();
     memory = new();
     model  = new();
-    $display("INFO: test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period_ns);
+    scan_mode = (test_name == "collision");
+    $display("INFO: test %s, seed %0d, core period %0.4f ns, scan_mode %b", test_name, seed, core_period_ns, scan_mode);
 
     core_cycles(12);
     #(0.13);

@@ -83,11 +83,15 @@ package bin_tb_pkg;
   localparam int TAGS        = 16;
   localparam int TABLE_WORDS = 256;
 
+  // A pass that had ended when a core reset came is CUT until the unit
+  // accepts again. By then its table and done word are either complete or
+  // absent.
   typedef enum int {
     TAG_FREE,
     TAG_STAGED,
     TAG_RUNNING,
     TAG_ENDED,
+    TAG_CUT,
     TAG_DONE,
     TAG_ABORTED,
     TAG_RETIRED
@@ -102,9 +106,12 @@ package bin_tb_pkg;
   bit              tag_table_answered [TAGS][TABLE_WORDS];
   bit              tag_done_seen      [TAGS];
   logic [63:0]     tag_done_word      [TAGS];
+  bit              tag_done_undefined [TAGS];
   bit              tag_error_response [TAGS];
   longint          tag_pool_writes    [TAGS];
   int              tag_pool_open      [TAGS];
+  int              tag_table_bursts   [TAGS];
+  bit              tag_done_addressed [TAGS];
 
   int              start_counter = 0;
 
@@ -122,8 +129,11 @@ package bin_tb_pkg;
     for (int t = 0; t < TAGS; t++) begin
       tag_state[t]          = TAG_FREE;
       tag_done_seen[t]      = 1'b0;
+      tag_done_undefined[t] = 1'b0;
       tag_error_response[t] = 1'b0;
       tag_pool_open[t]      = 0;
+      tag_table_bursts[t]   = 0;
+      tag_done_addressed[t] = 1'b0;
     end
   endfunction
 
@@ -137,9 +147,12 @@ package bin_tb_pkg;
     tag_allow_drops[tag]    = allow_drops;
     tag_order[tag]          = -1;
     tag_done_seen[tag]      = 1'b0;
+    tag_done_undefined[tag] = 1'b0;
     tag_error_response[tag] = 1'b0;
     tag_pool_writes[tag]    = 0;
     tag_pool_open[tag]      = 0;
+    tag_table_bursts[tag]   = 0;
+    tag_done_addressed[tag] = 1'b0;
     for (int i = 0; i < TABLE_WORDS; i++)
       tag_table_answered[tag][i] = 1'b0;
   endfunction
@@ -198,14 +211,21 @@ package bin_tb_pkg;
       TAG_STAGED:  return "staged";
       TAG_RUNNING: return "running";
       TAG_ENDED:   return "ended";
+      TAG_CUT:     return "ended before a core reset";
       TAG_DONE:    return "done";
       TAG_ABORTED: return "aborted";
       default:     return "retired";
     endcase
   endfunction
 
-  // One 8-byte word written by the design, checked against the areas
-  function automatic void l2_write(longint unsigned address, logic [63:0] data);
+  function automatic bit tag_open(int tag);
+    return tag_state[tag] == TAG_RUNNING || tag_state[tag] == TAG_ENDED || tag_state[tag] == TAG_CUT;
+  endfunction
+
+  // One 8-byte word written by the design, checked against the areas. The
+  // words of a burst that gets an error response are stored scrambled and
+  // marked undefined, so no check can rely on them.
+  function automatic void l2_write(longint unsigned address, logic [63:0] data, bit defined);
     int tag;
     int area;
 
@@ -216,19 +236,20 @@ package bin_tb_pkg;
     end
 
     case (tag_state[tag])
-      TAG_RUNNING, TAG_ENDED: begin
+      TAG_RUNNING, TAG_ENDED, TAG_CUT: begin
         // Records of a later pass must follow the done word of every earlier one
         for (int t = 0; t < TAGS; t++) begin
-          if ((tag_state[t] == TAG_RUNNING || tag_state[t] == TAG_ENDED) && tag_order[t] < tag_order[tag])
+          if (tag_open(t) && tag_order[t] < tag_order[tag])
             fail($sformatf("write at %h for the pass of tag %0d before the done word of the earlier pass of tag %0d",
                            address, tag, t));
         end
-        if (area == AREA_DONE && tag_state[tag] != TAG_ENDED)
+        if (area == AREA_DONE && tag_state[tag] == TAG_RUNNING)
           fail($sformatf("done word %h at %h before the end of its pass", data, address));
         if (area == AREA_DONE) begin
-          tag_done_seen[tag] = 1'b1;
-          tag_done_word[tag] = data;
-          tag_state[tag]     = TAG_DONE;
+          tag_done_seen[tag]      = 1'b1;
+          tag_done_word[tag]      = data;
+          tag_done_undefined[tag] = !defined;
+          tag_state[tag]          = TAG_DONE;
         end
         if (area == AREA_POOL)
           tag_pool_writes[tag]++;
@@ -249,7 +270,10 @@ package bin_tb_pkg;
       end
     endcase
 
-    memory.write_word(address, data);
+    if (defined)
+      memory.write_word(address, data);
+    else
+      memory.write_undefined(address, data ^ 64'h5a5a_5a5a_a5a5_a5a5);
   endfunction
 
   // One burst whose write response came back
@@ -282,8 +306,12 @@ package bin_tb_pkg;
     area = area_of(address, tag);
     if (area == AREA_POOL)
       tag_pool_open[tag]++;
-    if (area == AREA_TABLE && (tag_state[tag] == TAG_RUNNING || tag_state[tag] == TAG_ENDED)) begin
-      if (tag_state[tag] != TAG_ENDED)
+    if (area == AREA_TABLE)
+      tag_table_bursts[tag]++;
+    if (area == AREA_DONE)
+      tag_done_addressed[tag] = 1'b1;
+    if (area == AREA_TABLE && tag_open(tag)) begin
+      if (tag_state[tag] == TAG_RUNNING)
         fail($sformatf("table burst at %h of tag %0d before the end of its pass", address, tag));
       if (tag_pool_open[tag] != 0)
         fail($sformatf("table burst at %h of tag %0d with %0d record bursts unanswered", address, tag, tag_pool_open[tag]));
