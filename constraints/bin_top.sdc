@@ -167,11 +167,14 @@ if {$sdc_mode in {func capture}} {
   # scan_out is read only by the shift that follows a capture, at 100 MHz
   set_false_path -to $scan_outputs
 } elseif {$sdc_mode eq "flow"} {
-  # The flow times the test ports at functional speed only to repair shift
-  # hold. Their setup counts at 100 MHz, so it is left out here, which keeps
-  # repair off the scan_en tree and the chain ends.
-  set_false_path -setup -from [concat $scan_controls $scan_inputs]
-  set_false_path -setup -to $scan_outputs
+  # The flow's own mode keeps the test ports free so that shift paths get
+  # their hold repaired. Their setup matters in shift only, where 10 ns less
+  # the 40% budget leaves 6 ns, so 5 ns bounds them here, no looser than
+  # shift. A path delay is used because it outranks the crossing bounds
+  # below, which would otherwise take the paths that the test ports launch
+  # on the other clock.
+  set_max_delay 5000.0 -from [concat $scan_controls $scan_inputs]
+  set_max_delay 5000.0 -to $scan_outputs
 }
 
 # ============================================================================

@@ -38,6 +38,7 @@
       "rtl/bin_lists.sv",
       "rtl/bin_drainer_reader.sv",
       "rtl/bin_drainer_slice.sv",
+      "rtl/bin_drainer_stage.sv",
       "rtl/bin_drainer_issue.sv",
       "rtl/bin_drainer_control.sv",
       "rtl/bin_drainer.sv",

@@ -24,33 +24,27 @@ module bin_distributor (
   // Broadcast
   // ==========================================================================
 
-  // Hub register, one copy for each half of the long arm (tiles 0 to 3 and
-  // tiles 4 to 7), then an arm register for each row of two tiles, so no
-  // flop drives more than two flops or two tile pins. The copies are equal
-  // by design and must be kept apart through synthesis. The data registers
-  // load every cycle, and bc_valid alone marks a packet.
-  logic [1:0]        hub_valid;
-  logic [1:0][255:0] hub_data;
+  // Hub register, then an arm register in the channel under each row of two
+  // tiles. The data registers load every cycle, and bc_valid alone marks a
+  // packet.
+  logic              hub_valid;
+  logic [255:0]      hub_data;
   logic [3:0]        arm_valid;
   logic [3:0][255:0] arm_data;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      hub_valid <= '0;
+      hub_valid <= 1'b0;
       arm_valid <= '0;
     end else begin
-      hub_valid <= {2{packet_valid}};
-      for (int row = 0; row < 4; row++) begin
-        arm_valid[row] <= hub_valid[row / 2];
-      end
+      hub_valid <= packet_valid;
+      arm_valid <= {4{hub_valid}};
     end
   end
 
   always_ff @(posedge core_clk) begin
-    hub_data <= {2{packet_data}};
-    for (int row = 0; row < 4; row++) begin
-      arm_data[row] <= hub_data[row / 2];
-    end
+    hub_data <= packet_data;
+    arm_data <= {4{hub_data}};
   end
 
   always_comb begin

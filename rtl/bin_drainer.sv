@@ -5,6 +5,9 @@
 module bin_drainer (
   input  logic         axi_clk,
   input  logic         axi_reset_n,
+  input  logic         axi_rst_n,
+  input  logic         scan_mode,
+  input  logic         scan_en,
 
   // Reset sequencing
   input  logic         fabric_hold,
@@ -198,13 +201,11 @@ module bin_drainer (
   logic         done_valid;
   logic [63:0]  done_word;
   logic         done_taken;
-  logic         aw_room;
-  logic         w_room;
-  logic         aw_push;
-  logic [39:0]  aw_addr;
-  logic         w_push;
-  logic [255:0] w_data;
-  logic [3:0]   w_lanes;
+  logic         offer_valid;
+  logic [39:5]  offer_addr;
+  logic [255:0] offer_data;
+  logic [3:0]   offer_lanes;
+  logic         offer_room;
   logic         response_fire;
   logic         response_error;
   logic         outstanding_zero;
@@ -235,34 +236,65 @@ module bin_drainer (
     .done_valid      (done_valid),
     .done_word       (done_word),
     .done_taken      (done_taken),
-    .aw_room         (aw_room),
-    .w_room          (w_room),
+    .offer_valid     (offer_valid),
+    .offer_addr      (offer_addr),
+    .offer_data      (offer_data),
+    .offer_lanes     (offer_lanes),
+    .offer_room      (offer_room),
     .response_fire   (response_fire),
-    .aw_push         (aw_push),
-    .aw_addr         (aw_addr),
-    .w_push          (w_push),
-    .w_data          (w_data),
-    .w_lanes         (w_lanes),
     .quiet           (outstanding_zero)
+  );
+
+  // ==========================================================================
+  // Stage in the middle channel
+  // ==========================================================================
+
+  // The stage and the slice keep their own hierarchy, so that each can be
+  // placed on its stretch of the arm
+  logic         slice_valid;
+  logic [39:5]  slice_addr;
+  logic [255:0] slice_data;
+  logic [3:0]   slice_lanes;
+  logic         slice_room;
+  logic         slice_response_fire;
+  logic         slice_response_error;
+
+  bin_drainer_stage u_stage (
+    .axi_clk              (axi_clk),
+    .axi_reset_n          (axi_reset_n),
+    .scan_en              (scan_en),
+    .offer_valid          (offer_valid),
+    .offer_addr           (offer_addr),
+    .offer_data           (offer_data),
+    .offer_lanes          (offer_lanes),
+    .offer_room           (offer_room),
+    .response_fire        (response_fire),
+    .response_error       (response_error),
+    .slice_valid          (slice_valid),
+    .slice_addr           (slice_addr),
+    .slice_data           (slice_data),
+    .slice_lanes          (slice_lanes),
+    .slice_room           (slice_room),
+    .slice_response_fire  (slice_response_fire),
+    .slice_response_error (slice_response_error)
   );
 
   // ==========================================================================
   // AXI register slice
   // ==========================================================================
 
-  // The slice keeps its own hierarchy so that it can be placed by the port
   bin_drainer_slice u_slice (
     .axi_clk        (axi_clk),
-    .axi_reset_n    (axi_reset_n),
-    .aw_push        (aw_push),
-    .aw_addr        (aw_addr),
-    .aw_room        (aw_room),
-    .w_push         (w_push),
-    .w_data         (w_data),
-    .w_lanes        (w_lanes),
-    .w_room         (w_room),
-    .response_fire  (response_fire),
-    .response_error (response_error),
+    .axi_rst_n      (axi_rst_n),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .beat_valid     (slice_valid),
+    .beat_addr      (slice_addr),
+    .beat_data      (slice_data),
+    .beat_lanes     (slice_lanes),
+    .beat_room      (slice_room),
+    .response_fire  (slice_response_fire),
+    .response_error (slice_response_error),
     .m_axi_awid     (m_axi_awid),
     .m_axi_awaddr   (m_axi_awaddr),
     .m_axi_awlen    (m_axi_awlen),

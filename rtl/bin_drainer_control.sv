@@ -54,7 +54,7 @@ module bin_drainer_control (
   logic [30:0]    staged_pool_base;
   logic [12:0]    staged_pool_size;
   logic [27:0]    staged_table_base;
-  logic [15:0]    pass_count;
+  logic [15:0]    pass_number;
   logic           error;
   logic           marker_ready;
   logic [12:0]    marker_pool_size;
@@ -64,7 +64,7 @@ module bin_drainer_control (
 
   assign pass_pool_size = staged_pool_size;
   assign busy           = (state != CONTROL_IDLE) | marker_pop;
-  assign done_word      = {46'd0, error, overflow, pass_count + 16'd1};
+  assign done_word      = {46'd0, error, overflow, pass_number};
 
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
@@ -76,7 +76,7 @@ module bin_drainer_control (
       pool_base_carry   <= 19'd1;
       table_base        <= 28'd0;
       in_pass           <= 1'b0;
-      pass_count        <= 16'd0;
+      pass_number       <= 16'd1;
       error             <= 1'b0;
       marker_pop        <= 1'b0;
       pass_start        <= 1'b0;
@@ -160,10 +160,10 @@ module bin_drainer_control (
 
         default: begin
           if (outstanding_zero && !done_valid) begin
-            pass_count <= pass_count + 16'd1;
-            in_pass    <= 1'b0;
-            marker_pop <= 1'b1;
-            state      <= CONTROL_IDLE;
+            pass_number <= pass_number + 16'd1;
+            in_pass     <= 1'b0;
+            marker_pop  <= 1'b1;
+            state       <= CONTROL_IDLE;
           end
         end
       endcase

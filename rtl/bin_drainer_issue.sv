@@ -35,15 +35,13 @@ module bin_drainer_issue (
   input  logic [63:0]       done_word,
   output logic              done_taken,
 
-  // Register slice
-  input  logic              aw_room,
-  input  logic              w_room,
+  // Stage toward the register slice
+  output logic              offer_valid,
+  output logic [39:5]       offer_addr,
+  output logic [255:0]      offer_data,
+  output logic [3:0]        offer_lanes,
+  input  logic              offer_room,
   input  logic              response_fire,
-  output logic              aw_push,
-  output logic [39:0]       aw_addr,
-  output logic              w_push,
-  output logic [255:0]      w_data,
-  output logic [3:0]        w_lanes,
   output logic              quiet
 );
 
@@ -70,7 +68,7 @@ module bin_drainer_issue (
   logic             table_grant;
   logic             done_grant;
   logic             any_grant;
-  logic [39:0]      grant_addr;
+  logic [39:5]      grant_addr;
   logic [3:0]       grant_lanes;
 
   logic             held_valid;
@@ -78,7 +76,7 @@ module bin_drainer_issue (
   logic             held_table;
   logic             held_done;
   logic [1:0]       held_link;
-  logic [39:0]      held_addr;
+  logic [39:5]      held_addr;
   logic [3:0]       held_lanes;
   logic             push;
   logic             hold_load;
@@ -129,10 +127,11 @@ module bin_drainer_issue (
   // ==========================================================================
 
   // A granted beat waits a cycle in the source, with its address held
-  // here, before it is pushed into the slice. The held source is left out of
+  // here, before it is offered to the stage. The held source is left out of
   // the next grant.
-  assign push      = held_valid & aw_room & w_room & (outstanding < 6'(OUTSTANDING_LIMIT));
-  assign hold_load = ~held_valid | push;
+  assign offer_valid = held_valid & (outstanding < 6'(OUTSTANDING_LIMIT));
+  assign push        = offer_valid & offer_room;
+  assign hold_load   = ~held_valid | push;
 
   assign request       = {single_valid, beat_valid} & ~(held_source & {4{held_valid}});
   assign upper_request = request & (4'b1110 << last_grant);
@@ -142,22 +141,22 @@ module bin_drainer_issue (
   assign done_grant    = (request == 4'd0) & ~table_valid & done_valid & ~(held_valid & held_done);
   assign any_grant     = (grant != 4'd0) | table_grant | done_grant;
 
-  // Table and done word addresses. A table word fills half a beat.
+  // Beat addresses, in 32-byte units. A table word fills half a beat.
   always_comb begin
-    grant_addr  = 40'd0;
+    grant_addr  = '0;
     grant_lanes = 4'd0;
     for (int s = 0; s < 4; s++) begin
       if (grant[s]) begin
-        grant_addr  = grant_addr | {source_base[s], source_index[s], 5'd0};
+        grant_addr  = grant_addr | {source_base[s], source_index[s]};
         grant_lanes = grant_lanes | source_lanes[s];
       end
     end
     if (table_grant) begin
-      grant_addr  = {table_base, 1'b0, table_address[6:1], 5'd0};
+      grant_addr  = {table_base, 1'b0, table_address[6:1]};
       grant_lanes = table_address[0] ? 4'b1100 : 4'b0011;
     end
     if (done_grant) begin
-      grant_addr  = {table_base, 1'b1, 6'd0, 5'd0};
+      grant_addr  = {table_base, 1'b1, 6'd0};
       grant_lanes = 4'b0001;
     end
   end
@@ -201,34 +200,32 @@ module bin_drainer_issue (
   assign done_taken   = push & held_done;
 
   // ==========================================================================
-  // Beat to the register slice
+  // Beat to the stage
   // ==========================================================================
 
   always_comb begin
-    w_data = 256'd0;
+    offer_data = 256'd0;
     for (int r = 0; r < 2; r++) begin
       if (held_source[r]) begin
-        w_data = w_data | beat_data[r];
+        offer_data = offer_data | beat_data[r];
       end
     end
     for (int p = 0; p < 2; p++) begin
       if (held_source[2 + p]) begin
-        w_data = w_data | {4{single_data[p]}};
+        offer_data = offer_data | {4{single_data[p]}};
       end
     end
     if (held_table) begin
-      w_data = w_data | {2{table_data}};
+      offer_data = offer_data | {2{table_data}};
     end
     if (held_done) begin
-      w_data = w_data | {4{done_word}};
+      offer_data = offer_data | {4{done_word}};
     end
   end
 
-  assign aw_push = push;
-  assign aw_addr = held_addr;
-  assign w_push  = push;
-  assign w_lanes = held_lanes;
-  assign quiet   = outstanding == 6'd0;
+  assign offer_addr  = held_addr;
+  assign offer_lanes = held_lanes;
+  assign quiet       = outstanding == 6'd0;
 
   // ==========================================================================
   // Outstanding bursts

@@ -4,16 +4,16 @@
 
 module bin_drainer_slice (
   input  logic         axi_clk,
-  input  logic         axi_reset_n,
+  input  logic         axi_rst_n,
+  input  logic         scan_mode,
+  input  logic         scan_en,
 
-  // Issue side
-  input  logic         aw_push,
-  input  logic [39:0]  aw_addr,
-  output logic         aw_room,
-  input  logic         w_push,
-  input  logic [255:0] w_data,
-  input  logic [3:0]   w_lanes,
-  output logic         w_room,
+  // Middle-channel stage
+  input  logic         beat_valid,
+  input  logic [39:5]  beat_addr,
+  input  logic [255:0] beat_data,
+  input  logic [3:0]   beat_lanes,
+  output logic         beat_room,
   output logic         response_fire,
   output logic         response_error,
 
@@ -51,105 +51,153 @@ module bin_drainer_slice (
   assign m_axi_awqos   = 4'd0;
   assign m_axi_wlast   = 1'b1;
 
+  // The payload registers hold the address above its 32-byte offset and one
+  // strobe bit for each 8-byte word
+  logic [39:5] aw_addr;
+  logic [3:0]  w_lanes;
+
+  assign m_axi_awaddr = {aw_addr, 5'd0};
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      m_axi_wstrb[8 * s +: 8] = {8{w_lanes[s]}};
+    end
+  end
+
+  // ==========================================================================
+  // Strip reset
+  // ==========================================================================
+
+  // The strip synchronizes the fabric reset on its own, because the hub's
+  // copy would cross the arm into ports that have 45% of the period. The
+  // two copies may leave reset a cycle apart, which is harmless: the stage
+  // has nothing to push until two cycles after the hub's release, and every
+  // transfer in flight is dropped on both sides of the interface reset.
+  logic strip_sync;
+  logic strip_reset_n;
+
+  cell_sync #(.WIDTH(1)) u_strip_reset_sync (
+    .clk     (axi_clk),
+    .reset_n (1'b1),
+    .d       (axi_rst_n),
+    .q       (strip_sync)
+  );
+
+  assign strip_reset_n = scan_mode ? axi_rst_n : strip_sync;
+
   // The handshake outputs are also gated by the synchronized reset, so that
   // they are low from the first cycle of a reset and not one cycle later
   logic aw_valid;
   logic w_valid;
   logic b_ready;
 
-  assign m_axi_awvalid = aw_valid & axi_reset_n;
-  assign m_axi_wvalid  = w_valid & axi_reset_n;
-  assign m_axi_bready  = b_ready & axi_reset_n;
+  assign m_axi_awvalid = aw_valid & strip_reset_n;
+  assign m_axi_wvalid  = w_valid & strip_reset_n;
+  assign m_axi_bready  = b_ready & strip_reset_n;
 
   // ==========================================================================
-  // Write address
+  // Beats from the stage
   // ==========================================================================
 
-  // The output register drives the port and a skid register takes a push
-  // made while the port stalls, so the issue side sees only registered room.
-  // The skid copies every push, which keeps the port inputs off its enable.
+  // Each channel has an output register on the port and a skid register
+  // that takes a beat pushed while the port stalls, so the stage sees only
+  // registered room. A beat enters both channels at once, while both skid
+  // registers are empty, and the two channels then run apart: AXI4 lets a
+  // write beat lead its address, and the port's ready then reaches only its
+  // own channel.
+  logic        push;
   logic        aw_skid_valid;
-  logic [39:0] aw_skid_addr;
-  logic        aw_main_free;
+  logic        w_skid_valid;
   logic        aw_main_load;
+  logic        w_main_load;
 
-  assign aw_room      = ~aw_skid_valid;
-  assign aw_main_free = ~aw_valid | m_axi_awready;
-  assign aw_main_load = aw_main_free & (aw_skid_valid | aw_push);
+  assign beat_room    = ~aw_skid_valid & ~w_skid_valid;
+  assign push         = beat_valid & beat_room;
+  assign aw_main_load = (~aw_valid | m_axi_awready) & (aw_skid_valid | push);
+  assign w_main_load  = (~w_valid | m_axi_wready) & (w_skid_valid | push);
 
   always_ff @(posedge axi_clk) begin
-    if (!axi_reset_n) begin
+    if (!strip_reset_n) begin
       aw_valid      <= 1'b0;
       aw_skid_valid <= 1'b0;
-    end else begin
-      if (aw_main_free) begin
-        aw_valid      <= aw_skid_valid | aw_push;
-        aw_skid_valid <= 1'b0;
-      end else if (aw_push) begin
-        aw_skid_valid <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge axi_clk) begin
-    if (aw_main_load) begin
-      m_axi_awaddr <= aw_skid_valid ? aw_skid_addr : aw_addr;
-    end
-    if (aw_push) begin
-      aw_skid_addr <= aw_addr;
-    end
-  end
-
-  // ==========================================================================
-  // Write data
-  // ==========================================================================
-
-  // A beat enters the output register only in or after the cycle in which
-  // its address enters the address output register, so no beat is shown
-  // before its address. An address is at most one load ahead of its beat,
-  // because a beat waits for it in the skid register only.
-  logic         w_skid_valid;
-  logic [255:0] w_skid_data;
-  logic [3:0]   w_skid_lanes;
-  logic [3:0]   w_load_lanes;
-  logic         w_main_free;
-  logic         w_main_load;
-  logic         address_ahead;
-
-  assign w_room       = ~w_skid_valid;
-  assign w_load_lanes = w_skid_valid ? w_skid_lanes : w_lanes;
-  assign w_main_free  = ~w_valid | m_axi_wready;
-  assign w_main_load  = w_main_free & (w_skid_valid | w_push) & (address_ahead | aw_main_load);
-
-  always_ff @(posedge axi_clk) begin
-    if (!axi_reset_n) begin
       w_valid       <= 1'b0;
       w_skid_valid  <= 1'b0;
-      address_ahead <= 1'b0;
     end else begin
-      if (w_main_free) begin
-        w_valid <= w_main_load;
+      if (~aw_valid | m_axi_awready) begin
+        aw_valid      <= aw_skid_valid | push;
+        aw_skid_valid <= 1'b0;
+      end else if (push) begin
+        aw_skid_valid <= 1'b1;
       end
-      if (w_main_load) begin
+      if (~w_valid | m_axi_wready) begin
+        w_valid      <= w_skid_valid | push;
         w_skid_valid <= 1'b0;
-      end else if (w_push) begin
+      end else if (push) begin
         w_skid_valid <= 1'b1;
       end
-      address_ahead <= address_ahead ^ aw_main_load ^ w_main_load;
     end
   end
 
-  always_ff @(posedge axi_clk) begin
-    if (w_main_load) begin
-      m_axi_wdata <= w_skid_valid ? w_skid_data : w_data;
-      for (int s = 0; s < 4; s++) begin
-        m_axi_wstrb[8 * s +: 8] <= {8{w_load_lanes[s]}};
-      end
-    end
-    if (w_push) begin
-      w_skid_data  <= w_data;
-      w_skid_lanes <= w_lanes;
-    end
+  // ==========================================================================
+  // Payload registers
+  // ==========================================================================
+
+  // The payload loads through clock gates, so each port's ready drives one
+  // gate enable and not an enable on every bit. A skid register copies the
+  // stage's beat whenever it is empty, which keeps the port inputs and the
+  // stage's valid off its gate.
+  logic         aw_main_clock;
+  logic         aw_skid_clock;
+  logic         w_main_clock;
+  logic         w_skid_clock;
+  logic [39:5]  aw_skid_addr;
+  logic [255:0] w_skid_data;
+  logic [3:0]   w_skid_lanes;
+
+  cell_clock_gate u_aw_main_gate (
+    .clock       (axi_clk),
+    .enable      (aw_main_load),
+    .test_enable (scan_en),
+    .gated_clock (aw_main_clock)
+  );
+
+  cell_clock_gate u_aw_skid_gate (
+    .clock       (axi_clk),
+    .enable      (~aw_skid_valid),
+    .test_enable (scan_en),
+    .gated_clock (aw_skid_clock)
+  );
+
+  cell_clock_gate u_w_main_gate (
+    .clock       (axi_clk),
+    .enable      (w_main_load),
+    .test_enable (scan_en),
+    .gated_clock (w_main_clock)
+  );
+
+  cell_clock_gate u_w_skid_gate (
+    .clock       (axi_clk),
+    .enable      (~w_skid_valid),
+    .test_enable (scan_en),
+    .gated_clock (w_skid_clock)
+  );
+
+  always_ff @(posedge aw_main_clock) begin
+    aw_addr <= aw_skid_valid ? aw_skid_addr : beat_addr;
+  end
+
+  always_ff @(posedge aw_skid_clock) begin
+    aw_skid_addr <= beat_addr;
+  end
+
+  always_ff @(posedge w_main_clock) begin
+    m_axi_wdata <= w_skid_valid ? w_skid_data : beat_data;
+    w_lanes     <= w_skid_valid ? w_skid_lanes : beat_lanes;
+  end
+
+  always_ff @(posedge w_skid_clock) begin
+    w_skid_data  <= beat_data;
+    w_skid_lanes <= beat_lanes;
   end
 
   // ==========================================================================
@@ -162,7 +210,7 @@ module bin_drainer_slice (
   assign unused_response_bits = ^{m_axi_bid, m_axi_bresp[0]};
 
   always_ff @(posedge axi_clk) begin
-    if (!axi_reset_n) begin
+    if (!strip_reset_n) begin
       b_ready        <= 1'b0;
       response_fire  <= 1'b0;
       response_error <= 1'b0;

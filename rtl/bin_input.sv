@@ -5,7 +5,9 @@
 module bin_input (
   input  logic         core_clk,
   input  logic         core_reset_n,
+  input  logic         port_reset_n,
   input  logic         core_ready,
+  input  logic         scan_en,
 
   // Primitive stream
   input  logic         prim_valid,
@@ -35,14 +37,21 @@ module bin_input (
   logic       port_valid_next;
 
   // Port register
-  // It loads whenever ready is high, valid or not, so that prim_valid
-  // reaches only the valid flop and not 256 enables.
+  // It loads through a clock gate whenever ready is high, valid or not, so
+  // that prim_valid reaches only the valid flop and not 256 enables.
+  logic port_clock;
+
   assign accept = prim_valid & prim_ready;
 
-  always_ff @(posedge core_clk) begin
-    if (prim_ready) begin
-      packet_data <= prim_data;
-    end
+  cell_clock_gate u_port_gate (
+    .clock       (core_clk),
+    .enable      (prim_ready),
+    .test_enable (scan_en),
+    .gated_clock (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
+    packet_data <= prim_data;
   end
 
   // Decode and pass control
@@ -82,7 +91,8 @@ module bin_input (
   // Ready
   // The port register is the only buffer, so ready is raised only when the
   // packet it will hold next cycle is sure to leave then. The synchronized
-  // reset masks the flop, to accept nothing in the first cycle of a reset.
+  // reset masks the flop, ahead of the distributed one, to accept nothing
+  // in the first cycle of a reset.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       ready <= 1'b0;
@@ -91,6 +101,6 @@ module bin_input (
     end
   end
 
-  assign prim_ready = ready & core_reset_n;
+  assign prim_ready = ready & port_reset_n;
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// bin_resets.sv    Reset synchronizers and pointer-clear handshake
+// bin_resets.sv    Reset synchronizers, distribution and pointer-clear handshake
 // ============================================================================
 
 module bin_resets (
@@ -10,9 +10,11 @@ module bin_resets (
   input  logic scan_mode,
 
   // Core side
-  output logic core_reset_n,
-  output logic pointer_reset_n,
-  output logic core_ready,
+  output logic       port_reset_n,
+  output logic       core_reset_n,
+  output logic [3:0] tile_reset_n,
+  output logic       pointer_reset_n,
+  output logic       core_ready,
 
   // Fabric side
   output logic axi_reset_n,
@@ -31,6 +33,7 @@ module bin_resets (
   logic axi_port_sync;
   logic core_port_reset_n;
   logic fabric_reset_core_n;
+  logic hub_reset_n;
 
   cell_sync #(.WIDTH(1)) u_core_reset_sync (
     .clk     (core_clk),
@@ -57,7 +60,23 @@ module bin_resets (
   assign core_port_reset_n   = scan_mode ? core_rst_n : core_port_sync;
   assign fabric_reset_core_n = scan_mode ? axi_rst_n : fabric_in_core_sync;
   assign axi_reset_n         = scan_mode ? axi_rst_n : axi_port_sync;
-  assign core_reset_n        = core_port_reset_n & fabric_reset_core_n;
+  assign port_reset_n        = core_port_reset_n & fabric_reset_core_n;
+
+  // ==========================================================================
+  // Core reset distribution
+  // ==========================================================================
+
+  // The tiles' port registers need 290 ps of setup on their reset, so it
+  // reaches each row of two tiles through a hub register and a register in
+  // the channel under the row. The hub's core logic takes two registers as
+  // well, so every core_clk register leaves reset in the same cycle and no
+  // credit pulse meets a tile still in reset. prim_ready is gated two cycles
+  // earlier, by port_reset_n.
+  always_ff @(posedge core_clk) begin
+    hub_reset_n  <= port_reset_n;
+    core_reset_n <= hub_reset_n;
+    tile_reset_n <= {4{hub_reset_n}};
+  end
 
   // ==========================================================================
   // Core side of the pointer-clear handshake

@@ -46,14 +46,16 @@ module bin_top (
   // Resets
   // ==========================================================================
 
-  logic core_reset_n;
-  logic pointer_reset_n;
-  logic core_ready;
-  logic axi_reset_n;
-  logic read_reset_n;
-  logic fabric_hold;
-  logic fabric_abort;
-  logic fabric_idle;
+  logic       port_reset_n;
+  logic       core_reset_n;
+  logic [3:0] tile_reset_n;
+  logic       pointer_reset_n;
+  logic       core_ready;
+  logic       axi_reset_n;
+  logic       read_reset_n;
+  logic       fabric_hold;
+  logic       fabric_abort;
+  logic       fabric_idle;
 
   bin_resets u_resets (
     .core_clk        (core_clk),
@@ -61,7 +63,9 @@ module bin_top (
     .core_rst_n      (core_rst_n),
     .axi_rst_n       (axi_rst_n),
     .scan_mode       (scan_mode),
+    .port_reset_n    (port_reset_n),
     .core_reset_n    (core_reset_n),
+    .tile_reset_n    (tile_reset_n),
     .pointer_reset_n (pointer_reset_n),
     .core_ready      (core_ready),
     .axi_reset_n     (axi_reset_n),
@@ -83,7 +87,9 @@ module bin_top (
   bin_input u_input (
     .core_clk              (core_clk),
     .core_reset_n          (core_reset_n),
+    .port_reset_n          (port_reset_n),
     .core_ready            (core_ready),
+    .scan_en               (scan_en),
     .prim_valid            (prim_valid),
     .prim_ready            (prim_ready),
     .prim_data             (prim_data),
@@ -120,7 +126,7 @@ module bin_top (
 
   bin_tile u_tile0 (
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_n),
+    .core_rst_n (tile_reset_n[0]),
     .tile_id    (3'd0),
     .bc_valid   (bc_valid[0]),
     .bc_data    (bc_data[0]),
@@ -136,7 +142,7 @@ module bin_top (
 
   bin_tile u_tile1 (
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_n),
+    .core_rst_n (tile_reset_n[0]),
     .tile_id    (3'd1),
     .bc_valid   (bc_valid[1]),
     .bc_data    (bc_data[1]),
@@ -152,7 +158,7 @@ module bin_top (
 
   bin_tile u_tile2 (
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_n),
+    .core_rst_n (tile_reset_n[1]),
     .tile_id    (3'd2),
     .bc_valid   (bc_valid[2]),
     .bc_data    (bc_data[2]),
@@ -168,7 +174,7 @@ module bin_top (
 
   bin_tile u_tile3 (
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_n),
+    .core_rst_n (tile_reset_n[1]),
     .tile_id    (3'd3),
     .bc_valid   (bc_valid[3]),
     .bc_data    (bc_data[3]),
@@ -184,7 +190,7 @@ module bin_top (
 
   bin_tile u_tile4 (
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_n),
+    .core_rst_n (tile_reset_n[2]),
     .tile_id    (3'd4),
     .bc_valid   (bc_valid[4]),
     .bc_data    (bc_data[4]),
@@ -200,7 +206,7 @@ module bin_top (
 
   bin_tile u_tile5 (
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_n),
+    .core_rst_n (tile_reset_n[2]),
     .tile_id    (3'd5),
     .bc_valid   (bc_valid[5]),
     .bc_data    (bc_data[5]),
@@ -216,7 +222,7 @@ module bin_top (
 
   bin_tile u_tile6 (
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_n),
+    .core_rst_n (tile_reset_n[3]),
     .tile_id    (3'd6),
     .bc_valid   (bc_valid[6]),
     .bc_data    (bc_data[6]),
@@ -232,7 +238,7 @@ module bin_top (
 
   bin_tile u_tile7 (
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_n),
+    .core_rst_n (tile_reset_n[3]),
     .tile_id    (3'd7),
     .bc_valid   (bc_valid[7]),
     .bc_data    (bc_data[7]),
@@ -437,6 +443,9 @@ module bin_top (
   bin_drainer u_drainer (
     .axi_clk         (axi_clk),
     .axi_reset_n     (axi_reset_n),
+    .axi_rst_n       (axi_rst_n),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .fabric_hold     (fabric_hold),
     .fabric_abort    (fabric_abort),
     .fabric_idle     (fabric_idle),
