@@ -51,10 +51,21 @@ pnr_script = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
 # link, so it runs in the real folder with the inputs one level below.
 equiv_run = cd "$$(realpath $(1))" && $(EQUIV_EXE) --config $(2) > $(3) 2>&1
 
+# Settings of each level's job. The top's resets reach every flop only
+# after their synchronizers and the core reset's two distribution registers,
+# so the reset is held for ten ticks. The top has two clocks, on which the
+# checker's guard against pulses on clocks and resets cannot run; the
+# crossing check of the sign-off covers those instead.
+equiv_reset_cycles_bin_tile := 2
+equiv_reset_cycles_bin_top  := 10
+equiv_control_rule_bin_top  := off
+
 # The job file from its template, with the banner dropped.
 # $(call equiv_job,TOP,CLOCKS,RESETS,LIBS,OUTFILE)
 equiv_job = sed -e '/^\#/d' -e 's|@TOP@|$(1)|g' -e 's|@CLOCKS@|$(2)|g' -e 's|@RESETS@|$(3)|' \
 	-e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))|" \
+	-e 's|@RESET_CYCLES@|$(equiv_reset_cycles_$(1))|' \
+	-e 's|^@CONTROL_RULE@$$|$(if $(equiv_control_rule_$(1)),control_rule: $(equiv_control_rule_$(1)))|' -e '/^$$/d' \
 	-e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml.in > $(5)
 
 # ----------------------------------------------------------------------------
