@@ -1,15 +1,16 @@
 # ============================================================================
-# tile.mk    Rasterizer tile from RTL to placement and views
+# tile.mk    Rasterizer tile from RTL to layout and views
 # ============================================================================
 # Runs from the repository root. Each stage keeps its database, and a stage
-# is redone only when its inputs change.
+# is redone only when its inputs change. TILE_BUILD may point elsewhere for
+# a trial run.
 
 ifndef synth_run
 include tools/tools.mk
 endif
 
-TILE_BUILD   := build/bin_tile
-TILE_SCRATCH := build/tile_flow
+TILE_BUILD   ?= build/bin_tile
+TILE_SCRATCH ?= build/tile_flow
 TILE_CONFIG  := $(abspath flow/tile/config.mk)
 TILE_ORFS    := $(TILE_BUILD)/orfs
 TILE_RESULTS := $(TILE_ORFS)/results/asap7/bin_tile/base
@@ -36,14 +37,14 @@ TILE_LIBERTY := $(foreach vt,LVT SLVT RVT,$(foreach kind,AO_$(vt)_SS_nldm_211120
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)))
 
 # Settings that the plain scripts on saved databases read
-tile_env = TILE_RESULTS=$(abspath $(TILE_RESULTS)) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
-	PLATFORM_DIR=$(PLATFORM_DIR)
+tile_env = TILE_RESULTS=$(abspath $(TILE_RESULTS)) TILE_BUILD_DIR=$(abspath $(TILE_BUILD)) \
+	PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR)
 
 tile_orfs = $(orfs_make) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(abspath $(TILE_ORFS)) \
 	PROJECT_DIR=$(CURDIR) DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-gp tile-place tile-abstract tile-ci tile-check-faults \
-	tile-checks tile-equiv tile-early tile-image tile-clean
+.PHONY: tile-synth tile-floorplan tile-gp tile-place tile-cts tile-grt tile-route tile-final \
+	tile-views tile-ci tile-check-faults tile-checks tile-equiv tile-early tile-image tile-clean
 
 # ============================================================================
 # Synthesis
@@ -104,25 +105,85 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb flow/tile/detail_p
 $(TILE_BUILD)/bin_tile_placed.def: $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/bin_tile_gp.def
 	cp $(TILE_RESULTS)/3_5_place_dp.def $@
 	cp $(TILE_RESULTS)/3_5_place_dp.v $(TILE_BUILD)/bin_tile_placed.v
-	$(tile_env) $(pnr_script) flow/tile/report_place.tcl > $(TILE_BUILD)/place_timing.txt 2>&1
+	TILE_STAGE=place $(tile_env) $(pnr_script) flow/tile/report_stage.tcl > $(TILE_BUILD)/place_timing.txt 2>&1
+
+# ============================================================================
+# Clock tree, with setup and hold repair
+# ============================================================================
+
+tile-cts: $(TILE_BUILD)/cts_timing.txt
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) \
+		flow/tile/clock_tree.tcl flow/tile/clock_tree_post.tcl
+	$(tile_orfs) do-4_1_cts do-4_cts
+
+$(TILE_BUILD)/cts_timing.txt: $(TILE_RESULTS)/4_cts.odb flow/tile/report_stage.tcl
+	TILE_STAGE=cts $(tile_env) $(pnr_script) flow/tile/report_stage.tcl > $@.log 2>&1
+	mv $@.log $@
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Global routing stops on any overflow. Each stage keeps its database, so a
+# change to detailed routing starts from the global routes.
+
+tile-grt: $(TILE_BUILD)/grt_timing.txt
+
+tile-route: $(TILE_RESULTS)/5_route.odb
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
+	$(tile_orfs) do-5_1_grt
+
+$(TILE_BUILD)/grt_timing.txt: $(TILE_RESULTS)/5_1_grt.odb flow/tile/report_stage.tcl
+	TILE_STAGE=grt $(tile_env) $(pnr_script) flow/tile/report_stage.tcl > $@.log 2>&1
+	mv $@.log $@
+
+$(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb flow/tile/detail_route_post.tcl
+	$(tile_orfs) do-5_2_route
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_2_route.odb
+	$(tile_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ============================================================================
+# Final database, DEF and GDS
+# ============================================================================
+# The final step writes its DEF before extraction. The flow's own report
+# reads the extracted SPEF once for each corner.
+
+tile-final: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds $(TILE_BUILD)/final_timing.txt
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(tile_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TILE_BUILD)/final.def: $(TILE_RESULTS)/6_final.odb
+	cp $(TILE_RESULTS)/6_final.def $@
+	cp $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/final.v
+
+$(TILE_BUILD)/final.gds: $(TILE_RESULTS)/6_final.odb
+	$(tile_orfs) do-gds
+	cp $(TILE_RESULTS)/6_final.gds $@
+
+$(TILE_BUILD)/final_timing.txt $(TILE_BUILD)/bin_tile.spef &: $(TILE_RESULTS)/6_final.odb flow/tile/report_stage.tcl
+	TILE_STAGE=final $(tile_env) $(pnr_script) flow/tile/report_stage.tcl > $(TILE_BUILD)/final_timing.txt.log 2>&1
+	mv $(TILE_BUILD)/final_timing.txt.log $(TILE_BUILD)/final_timing.txt
 
 # ============================================================================
 # Views for the top
 # ============================================================================
-# One session a corner, from the views SDC, which leaves the clock port
-# undriven.
+# From the routed tile and its extracted SPEF, one session a corner, with
+# the views SDC, which leaves the clock port undriven.
 
 TILE_VIEWS := $(TILE_BUILD)/bin_tile.lef \
 	$(foreach corner,slow fast typical,$(TILE_BUILD)/bin_tile_$(corner).lib)
 
-tile-abstract: $(TILE_VIEWS)
+tile-views: $(TILE_VIEWS)
 
-$(TILE_BUILD)/bin_tile.lef $(TILE_BUILD)/bin_tile_slow.lib &: $(TILE_RESULTS)/3_place.odb \
-		flow/tile/abstract.tcl $(TILE_VIEWS_SDC)
+$(TILE_BUILD)/bin_tile.lef $(TILE_BUILD)/bin_tile_slow.lib &: $(TILE_RESULTS)/6_final.odb \
+		$(TILE_BUILD)/bin_tile.spef flow/tile/abstract.tcl $(TILE_VIEWS_SDC)
 	TILE_CORNER=slow TILE_WRITE_LEF=1 $(tile_env) $(pnr_script) flow/tile/abstract.tcl > $(TILE_BUILD)/abstract_slow.log 2>&1
 
 $(TILE_BUILD)/bin_tile_fast.lib $(TILE_BUILD)/bin_tile_typical.lib: $(TILE_BUILD)/bin_tile_%.lib: \
-		$(TILE_RESULTS)/3_place.odb flow/tile/abstract.tcl $(TILE_VIEWS_SDC)
+		$(TILE_RESULTS)/6_final.odb $(TILE_BUILD)/bin_tile.spef flow/tile/abstract.tcl $(TILE_VIEWS_SDC)
 	TILE_CORNER=$* TILE_WRITE_LEF=0 $(tile_env) $(pnr_script) flow/tile/abstract.tcl > $(TILE_BUILD)/abstract_$*.log 2>&1
 
 # ============================================================================
@@ -137,7 +198,7 @@ tile-checks: $(TILE_BUILD)/bin_tile_gp.def
 	grep 'check_placed' $(TILE_BUILD)/check_placed.txt || tail -5 $(TILE_BUILD)/check_placed.txt; \
 	python3 scripts/check_floorplan.py --level bin_tile --def $(TILE_BUILD)/bin_tile_gp.def \
 		--config flow/tile/config.mk $(foreach lef,$(TILE_LEFS),--lef $(lef)) || status=1; \
-	python3 scripts/check_vt_mix.py $(TILE_BUILD)/bin_tile_gp.def || status=1; \
+	python3 scripts/check_vt_mix.py --clock-vt LVT $(TILE_BUILD)/bin_tile_gp.def || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -169,12 +230,13 @@ tile-early: $(TILE_BUILD)/bin_tile_placed.def
 	signoff run signoff/bin_tile.toml --early $(TILE_BUILD)/bin_tile_placed.def
 
 # ============================================================================
-# Picture
+# Pictures
 # ============================================================================
 
-tile-image: $(TILE_BUILD)/bin_tile_placed.def
+tile-image: $(TILE_BUILD)/bin_tile_placed.def $(TILE_BUILD)/final.gds
 	python3 flow/tile/image.py --def $(TILE_BUILD)/bin_tile_placed.def \
 		$(foreach lef,$(TILE_LEFS),--lef $(lef)) doc/images/bin_tile_placed.png
+	python3 flow/tile/image_routed.py --gds $(TILE_BUILD)/final.gds doc/images/bin_tile_routed.png
 
 tile-clean:
 	rm -rf $(TILE_BUILD) $(TILE_SCRATCH)
@@ -195,7 +257,7 @@ tile-check-faults: tile-equiv
 	@echo "== placed check: unconstrained endpoints and a constraint that matches nothing"
 	! CHECK_DB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(FAULT_CASES)/tile_unconstrained.sdc FLOW_HOME=$(FLOW_HOME) \
 		$(pnr_script) scripts/check_placed.tcl > $(TILE_FAULTS)/placed_sdc.txt 2>&1
-	grep -q 'unconstrained endpoints' $(TILE_FAULTS)/placed_sdc.txt
+	grep -Eq 'unconstrained endpoints|endpoints are unconstrained' $(TILE_FAULTS)/placed_sdc.txt
 	grep -q "no_such_port' not found" $(TILE_FAULTS)/placed_sdc.txt
 	@echo "== placed check: unconnected supply pin"
 	FAULT_IN=$(TILE_RESULTS)/3_3_place_gp.odb FAULT_OUT=$(abspath $(TILE_FAULTS))/supply.odb \
@@ -225,6 +287,10 @@ tile-check-faults: tile-equiv
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(TILE_BUILD)/synth.v > $(TILE_FAULTS)/slvt.v
 	! python3 scripts/check_vt_mix.py $(TILE_FAULTS)/slvt.v > $(TILE_FAULTS)/vt.txt
 	grep -q 'check_vt_mix: FAIL, SLVT is' $(TILE_FAULTS)/vt.txt
+	@echo "== Vt check: one clock gate back to RVT"
+	sed '0,/ ICGx1_ASAP7_75t_L / s// ICGx1_ASAP7_75t_R /' $(TILE_BUILD)/bin_tile_gp.def > $(TILE_FAULTS)/gate.def
+	! python3 scripts/check_vt_mix.py --clock-vt LVT $(TILE_FAULTS)/gate.def > $(TILE_FAULTS)/gate.txt
+	grep -q 'check_vt_mix: FAIL, 0 flops and 1 clock gates are not LVT' $(TILE_FAULTS)/gate.txt
 	@echo "== equivalence: one AND gate turned into an OR gate"
 	rm -rf $(TILE_FAULTS)/equiv
 	cp -r $(TILE_EQUIV) $(TILE_FAULTS)/equiv

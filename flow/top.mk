@@ -41,11 +41,11 @@ TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
             $(TOP_PLATFORM)/lef/fakeram7_128x64.lef \
             $(TILE_VIEW_DIR)/bin_tile.lef
 TOP_MACRO_LIBS := $(TOP_SRAM_LIBS) $(TILE_VIEW_DIR)/bin_tile_slow.lib
-TOP_LIBERTY := $(foreach vt,LVT SLVT,$(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+TOP_LIBERTY := $(foreach vt,LVT SLVT RVT,$(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
                $(TOP_MACRO_LIBS)
 
 .PHONY: top-synth top-floorplan top-gp top-place top-checks top-equiv top-early top-bumps \
-	top-image top-ci top-clean
+	top-ir top-image top-ci top-clean
 
 # ============================================================================
 # Synthesis
@@ -134,7 +134,7 @@ top-equiv: $(TOP_BUILD)/bin_top_gp.def
 	cp -r $(TOP_BUILD)/stages $(TOP_EQUIV)/inputs/stages
 	$(call synth_reference,bin_top,$(TOP_BUILD)/rtl.f,$(TOP_EQUIV)/inputs/reference.v,$(TOP_LIBERTY))
 	python3 scripts/remove_ports.py --port scan_out $(TOP_BUILD)/bin_top_gp.v > $(TOP_EQUIV)/inputs/netlist.v
-	$(call equiv_job,bin_top,core_clk$(top_comma) axi_clk,core_rst_n: 0$(top_comma) axi_rst_n: 0,$(TOP_LIBERTY),$(TOP_EQUIV)/job.yaml)
+	$(call equiv_job,bin_top,core_clk$(top_comma) axi_clk,core_rst_n: 0$(top_comma) axi_rst_n: 0,$(abspath $(TOP_LIBERTY)),$(TOP_EQUIV)/job.yaml)
 	$(call equiv_run,$(TOP_EQUIV),job.yaml,$(abspath $(TOP_EQUIV))/equivalence.log) \
 		|| { tail -20 $(abspath $(TOP_EQUIV))/equivalence.log; exit 1; }
 	tail -3 $(TOP_EQUIV)/equivalence.log
@@ -143,13 +143,23 @@ top-early: $(TOP_BUILD)/bin_top_placed.def
 	signoff run signoff/bin_top.toml --early $(TOP_BUILD)/bin_top_placed.def
 
 # ============================================================================
-# Bump feed points for the power analysis
+# Bumps and the estimated static drop
 # ============================================================================
+# The bump grid's origin is shared by the feed points of the sign-off
+# analysis and by the estimate. Each tile is taken at TOP_IR_TILE_MW.
+
+TOP_BUMP_ORIGIN ?= 25 25
+TOP_IR_TILE_MW  ?= 35
 
 top-bumps: $(TOP_BUILD)/bump_sources.toml
 
 $(TOP_BUILD)/bump_sources.toml: $(TOP_BUILD)/bin_top_placed.def scripts/bump_sources.py
-	python3 scripts/bump_sources.py $< $@
+	python3 scripts/bump_sources.py --origin $(TOP_BUMP_ORIGIN) $< $@
+
+top-ir: $(TOP_BUILD)/bin_top_placed.def flow/top/ir_estimate.tcl
+	IR_DIR=$(abspath $(TOP_BUILD))/ir IR_TILE_MW=$(TOP_IR_TILE_MW) IR_ORIGIN='$(TOP_BUMP_ORIGIN)' \
+		$(top_orfs) run RUN_SCRIPT=$(abspath flow/top/ir_estimate.tcl) > $(TOP_BUILD)/ir_estimate.txt 2>&1
+	grep '^ir_estimate' $(TOP_BUILD)/ir_estimate.txt
 
 # ============================================================================
 # Picture

@@ -22,9 +22,16 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 004   tile, four chains, LVT flops  placement    +23.2    0       -0.4    0.097      --    6,280
 004   tile, eight chains            placement    +24.2    0       -0.3    0.097      --    6,280
 005   tile CI flow and checks       global place --       --      --      0.097      --    --
+006   flat timing, placed levels    placement    -435.9   -101544 -4.6    --         --    --
+007   tile outline, LVT gates       placement    +28.5    0       -0.4    0.097      --    6,291
+008   tile tree and hold repair     clock tree   +13.6    0       +9.7    --         --    6,929
+008   tile global routing           global route +11.8    0       +9.1    65 [2]_    --    7,052
+008   tile routed, hold ECO         final        +29.8    0       +8.2    --         0     7,095
+008   tile sign-off, func mode      final        +41.1    0       +7.2    --         0     7,051
 ===== ============================= ============ ======== ======= ======= ========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.
+.. [2] Gcell edges one track into the routing reserve, none short of tracks.
 
 Run 001 gives the fabric clock, the worse of the two, and the core clock
 meets setup there. Area is the cell area that placement reports. Hold

@@ -89,12 +89,17 @@ def read_lef(paths):
         except OSError as error:
             raise CheckError(f"cannot read {path}: {error}") from error
         layer = site = macro = pin = None
+        properties = False
         for line in lines:
             words = line.replace(";", " ").split()
             if not words:
                 continue
             key = words[0]
-            if macro is not None:
+            if properties:
+                properties = not (key == "END" and len(words) > 1 and words[1] == "PROPERTYDEFINITIONS")
+            elif key == "PROPERTYDEFINITIONS":
+                properties = True
+            elif macro is not None:
                 if pin is not None:
                     if key == "END" and len(words) > 1 and words[1] == pin:
                         pin = None
@@ -551,6 +556,28 @@ class Netlist:
         self.root_cache[net] = root
         return root
 
+    def is_buffer(self, inst):
+        pins = self.master(inst)["pins"]
+        return (re.match(r"^(BUF|HB)", self.components[inst]["master"]) is not None
+                and set(pins) - {"VDD", "VSS"} == {"A", "Y"})
+
+    def scan_successors(self, net, depth=0):
+        """Scan inputs and scan output ports that a net reaches through buffers."""
+        found = []
+        for inst, pin in self.nets.get(net, []):
+            if inst == "PIN":
+                if pin.startswith("scan_out"):
+                    found.append((inst, pin))
+            elif pin == "SI" and self.is_scan_flop(inst):
+                found.append((inst, pin))
+            elif self.master(inst)["class"].startswith("BLOCK") and pin.startswith("scan_in"):
+                found.append((inst, pin))
+            elif pin == "A" and self.is_buffer(inst):
+                if depth >= 64:
+                    raise CheckError(f"more than 64 buffers in a row after net {net}")
+                found.extend(self.scan_successors(self.net_of.get((inst, "Y")), depth + 1))
+        return found
+
     def follow(self, start, end_port, through):
         """Flops from the net of one scan input port to its output port."""
         flops, net, seen = [], self.net_of.get(("PIN", start)), set()
@@ -558,29 +585,20 @@ class Netlist:
             if net in seen:
                 raise CheckError(f"the chain from {start} loops at net {net}")
             seen.add(net)
-            members = self.nets[net]
-            if ("PIN", end_port) in members:
-                return flops, True
-            shifts = [inst for inst, pin in members if pin == "SI" and inst != "PIN" and self.is_scan_flop(inst)]
-            passes = [(inst, pin) for inst, pin in members
-                      if inst != "PIN" and self.direction(inst, pin) == "INPUT" and pin != "SI"
-                      and self.master(inst)["class"].startswith("CORE") and pin == "A"
-                      and re.match(r"^BUF", self.components[inst]["master"])]
-            blocks = [(inst, pin) for inst, pin in members
-                      if inst != "PIN" and self.master(inst)["class"].startswith("BLOCK") and pin.startswith("scan_in")]
-            if len(shifts) == 1:
-                flops.append(shifts[0])
-                net = self.net_of.get((shifts[0], "QN"))
-            elif len(shifts) > 1:
+            successors = self.scan_successors(net)
+            if len(successors) > 1:
                 raise CheckError(f"the chain from {start} forks at net {net}")
-            elif blocks:
-                inst, pin = blocks[0]
+            if not successors:
+                return flops, False
+            inst, pin = successors[0]
+            if inst == "PIN":
+                return flops, pin == end_port
+            if pin == "SI":
+                flops.append(inst)
+                net = self.net_of.get((inst, "QN"))
+            else:
                 through.append(inst)
                 net = self.net_of.get((inst, pin.replace("scan_in", "scan_out")))
-            elif len(passes) == 1:
-                net = self.net_of.get((passes[0][0], "Y"))
-            else:
-                return flops, False
         return flops, False
 
 

@@ -56,19 +56,67 @@ foreach line [split $sdc_text \n] {
 # ============================================================================
 # Unconstrained endpoints and unclocked registers
 # ============================================================================
+# The timer lists the first stage of a reset synchronizer as unconstrained,
+# because its D pin has no clocked path, although a set_max_delay from the
+# reset port bounds it. An endpoint passes only if the timer finds a path to
+# it with a finite required time.
+
+proc bounded {pin_name} {
+  set pins [get_pins -quiet $pin_name]
+  if {[llength $pins] == 0} {
+    set pins [get_ports -quiet $pin_name]
+  }
+  if {[llength $pins] != 1} {
+    return 0
+  }
+  foreach path_end [find_timing_paths -to $pins -path_delay max] {
+    set slack [get_property $path_end slack]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      return 1
+    }
+  }
+  return 0
+}
 
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock
 set setup_text [utl::redirectStringEnd]
+
+set sections {}
 set heading ""
 foreach line [split $setup_text \n] {
   if {[regexp {^Warning: (.*)$} $line -> heading]} {
-    fail $heading
+    dict set sections $heading {}
+  } elseif {[regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\]} $line]} {
+    puts "check_placed: note, the timer says $line"
   } elseif {[string trim $line] ne "" && $heading ne ""} {
-    puts "check_placed:   [string trim $line]"
+    dict lappend sections $heading [string trim $line]
+  } elseif {[string trim $line] ne ""} {
+    fail "unparsed line of the constraint check: [string trim $line]"
   }
 }
 
+dict for {heading items} $sections {
+  if {![regexp {unconstrained endpoints} $heading]} {
+    fail $heading
+    foreach item $items {
+      puts "check_placed:   $item"
+    }
+    continue
+  }
+  set loose {}
+  foreach item $items {
+    if {[bounded $item]} {
+      puts "check_placed:   $item is bounded by a path delay"
+    } else {
+      lappend loose $item
+      puts "check_placed:   $item"
+    }
+  }
+  if {[llength $loose]} {
+    fail "[llength $loose] endpoints are unconstrained"
+  }
+}
 # ============================================================================
 # Macros
 # ============================================================================

@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl    LEF and one corner's timing view of the placed tile
+# abstract.tcl    LEF and one corner's timing view of the routed tile
 # ============================================================================
 # One corner a session, because with several corners loaded every view
 # takes the slow corner's clock-to-output.
@@ -15,12 +15,16 @@ foreach lib [corner_libraries [dict get $tags $corner]] {
   read_liberty $lib
 }
 
-read_db $::env(TILE_RESULTS)/3_place.odb
-read_sdc $::env(PROJECT_DIR)/constraints/bin_tile_views.sdc
-source $::env(PROJECT_DIR)/flow/tile/set_rc.tcl
-estimate_parasitics -placement
+set out $::env(TILE_BUILD_DIR)
+read_db $::env(TILE_RESULTS)/6_final.odb
+read_spef $out/bin_tile.spef
 
-set out $::env(PROJECT_DIR)/build/bin_tile
+# The views SDC leaves core_clk undriven, so no buffer delay enters the
+# arcs. Port delays follow the tree, as in the flow.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/bin_tile_views.sdc
+set_propagated_clock [all_clocks]
+
 write_timing_model -library_name bin_tile_$corner $out/bin_tile_$corner.lib
 if {$::env(TILE_WRITE_LEF)} {
   write_abstract_lef -bloat_occupied_layers $out/bin_tile.lef

@@ -65,4 +65,30 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/detail_place_post.tcl
 
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+# The tree step only builds the tree. The repair after it re-reads the
+# constraints, so that the port delays count from the tree's mean arrival.
+
+export PRE_CTS_TCL            = $(TILE_FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TILE_FLOW_DIR)/clock_tree_post.tcl
+export TILE_SDC_FILE          = $(PROJECT_DIR)/constraints/bin_tile.sdc
+
+# In ps. Hold inside the tile reads 4 to 6 ps worse in flat timing of the
+# top than here, so repair keeps 10 ps over the SDC's hold uncertainty.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ============================================================================
+# Routing and finishing
+# ============================================================================
+
+export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW_DIR)/detail_route_post.tcl
+
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
+                    DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L \
+                    DECAPx10_ASAP7_75t_L
+
 export SKIP_REPORT_METRICS = 1

@@ -1,8 +1,7 @@
 # ============================================================================
-# floorplan_post.tcl    Scan flops and the evaluator region
+# floorplan_post.tcl    Evaluator region
 # ============================================================================
 
-source $::env(TILE_SCRIPTS_DIR)/scan_swap.tcl
 source $::env(TILE_FLOW_DIR)/regions.tcl
 
 # ----------------------------------------------------------------------------
@@ -28,4 +27,5 @@ foreach inst [$block getInsts] {
     incr members
   }
 }
-puts "floorplan_post: $members evaluator cells in the middle region"
+puts [format "floorplan_post: %d evaluator cells in the region (%.2f %.2f) to (%.2f %.2f) um" \
+  $members $left $bottom $right $top]

@@ -46,13 +46,13 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/set_rc.tcl
 # L outline, counter-clockwise from the south-west corner: the hub along the
 # south edge, the long arm up the west side and the notch to the north-east.
 # The core keeps 2.16 um (eight rows) from every edge.
-export DIE_AREA  = 0 0  283.392 0  283.392 48.6  200.88 48.6  200.88 474.12  0 474.12
-export CORE_AREA = 2.16 2.16  281.232 2.16  281.232 46.44  198.72 46.44  198.72 471.96  2.16 471.96
+export DIE_AREA  = 0 0  283.392 0  283.392 48.6  214.704 48.6  214.704 503.28  0 503.28
+export CORE_AREA = 2.16 2.16  281.232 2.16  281.232 46.44  212.544 46.44  212.544 501.12  2.16 501.12
 
-# Tile rows stand 106.65 um apart (tile and a channel under 10 um). The
+# Tile rows stand 113.94 um apart (tile and a channel under 10 um). The
 # columns stand exactly eight M7 strap periods apart (see pdn.tcl).
-export TILE_ROW_PITCH    = 106.65
-export TILE_COLUMN_PITCH = 99.36
+export TILE_ROW_PITCH    = 113.94
+export TILE_COLUMN_PITCH = 106.272
 
 # Rows stop this far from a macro, and cells keep this far in placement.
 # 1.62 um closes the gap between the tile columns to rows.

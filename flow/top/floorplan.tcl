@@ -35,12 +35,17 @@ proc place_along {ports start step edge_y side} {
 # AXI4 write master
 # ----------------------------------------------------------------------------
 # North edge of the long arm, toward the L2 router, spread over the arm's
-# width above the register-slice strip
+# width above the register-slice strip. The handshake pins come last, at the
+# east end, nearest the AXI reset pin (see below).
 
-set axi_ports [concat \
-  [ports_of {m_axi_aw*}] \
-  [ports_of {m_axi_w*}] \
-  [ports_of {m_axi_b*}]]
+set axi_handshake [ports_of {m_axi_awvalid m_axi_awready m_axi_wvalid m_axi_wready m_axi_bvalid m_axi_bready}]
+set axi_ports {}
+foreach port [concat [ports_of {m_axi_aw*}] [ports_of {m_axi_w*}] [ports_of {m_axi_b*}]] {
+  if {$port ni $axi_handshake} {
+    lappend axi_ports $port
+  }
+}
+lappend axi_ports {*}$axi_handshake
 set axi_step [expr {($arm_east - $core_west) / [llength $axi_ports]}]
 place_along $axi_ports [expr {$core_west + $axi_step / 2}] $axi_step $die_top 1
 
@@ -59,13 +64,25 @@ place_along $prim_ports [expr {$arm_edge + 1.0}] 0.144 $notch_edge 1
 # South edge of the hub, east of the write-buffer SRAMs
 
 set south_ports [concat \
-  [ports_of {core_clk core_rst_n axi_clk axi_rst_n}] \
+  [ports_of {core_clk core_rst_n axi_clk}] \
   [ports_of {scan_en scan_mode}] \
   [ports_of {scan_in*}] \
   [ports_of {scan_out*}]]
 place_along $south_ports [expr {$arm_edge + 1.0}] 0.192 0.0 -1
 
-# Every port must have a place on one of the three edges above
+# In the test modes axi_rst_n gates prim_ready in the hub and the AXI
+# handshake outputs in the strip without a register, and both paths have
+# less than half a period. It therefore enters halfway up the arm's inner
+# edge, on M4 in the middle channel, about 210 um from either.
+set tile_height [expr {[[[ord::get_db] findMaster bin_tile] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set middle_south [expr {$notch_y + $::env(TILE_ROW_PITCH) + $tile_height}]
+set middle_north [expr {$notch_y + 2 * $::env(TILE_ROW_PITCH)}]
+set middle_y     [expr {($middle_south + $middle_north) / 2}]
+set reset_y      [expr {0.012 + round(($middle_y - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name axi_rst_n -layer M4 -location [list [expr {$arm_edge - 0.048}] $reset_y] \
+  -pin_size {0.096 0.024}
+
+# Every port must have a place on one of the edges above
 foreach port [[ord::get_db_block] getBTerms] {
   if {[$port getFirstPinPlacementStatus] eq "NONE"} {
     error "floorplan: port [$port getName] has no pin"
@@ -73,14 +90,15 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
-# Port regions
+# Placement regions
 # ----------------------------------------------------------------------------
-# The port registers of both interfaces would otherwise follow their loads up
-# the arm and leave their ports' budgets to long wires. The primitive input
-# stays under its pins in the hub, and the AXI register slice in the strip
-# above the top tile row.
+# Timing-driven placement pulls registers toward their loads, so the port
+# registers and the AXI path's stage are held where the plan puts them. A
+# region keeps every other cell out during global placement, so each one
+# leaves room beside it, and global_place.tcl removes them all afterwards
+# so that repair and legalization may use every row.
 
-proc confine {name pattern x0 y0 x1 y1} {
+proc confine {name patterns x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -88,20 +106,34 @@ proc confine {name pattern x0 y0 x1 y1} {
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   set group [odb::dbGroup_create $region $name]
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
+  foreach pattern $patterns {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr found
+      }
     }
+    if {$found == 0} {
+      error "floorplan: no instance matches $pattern"
+    }
+    puts "floorplan: $found instances of $pattern in $name"
   }
-  if {[llength [$group getInsts]] == 0} {
-    error "floorplan: no instance matches $pattern"
-  }
-  puts "floorplan: [llength [$group getInsts]] instances of $pattern in $name"
 }
 
+# The primitive input register under its pins, with the distributor's credit
+# counters, because ready is worked out from both in one cycle. Four rows
+# under the pins are kept for the port buffers.
 set prim_end [expr {$arm_edge + 1.0 + 0.144 * [llength $prim_ports]}]
-confine input_region u_input.* $arm_east [expr {$notch_y - 22.0}] [expr {$prim_end + 10.0}] $notch_y
+confine input_region {u_input.* u_distributor.credit_*} \
+  $arm_east [expr {$notch_y - 22.0}] [expr {$prim_end + 10.0}] [expr {$notch_y - 1.08}]
 
-set tile_height [expr {[[[ord::get_db] findMaster bin_tile] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+# The AXI register slice in the strip above the top tile row, below six rows
+# kept for the port buffers
 set strip_south [expr {$notch_y + 3 * $::env(TILE_ROW_PITCH) + $tile_height}]
-confine slice_region u_drainer.u_slice.* $core_west $strip_south $arm_east $core_top
+confine slice_region u_drainer.u_slice.* $core_west $strip_south $arm_east [expr {$core_top - 1.62}]
+
+# The AXI path's stage halves the climb from the drainer to the slice. It
+# takes the south half of the middle channel, and leaves the north half by
+# the pins of tiles 4 and 5 to their broadcast and record registers.
+confine stage_region u_drainer.u_stage.* $core_west $middle_south $arm_east $middle_y
