@@ -124,8 +124,8 @@ $(TILE_BUILD)/cts_timing.txt: $(TILE_RESULTS)/4_cts.odb flow/tile/report_stage.t
 # ============================================================================
 # Routing
 # ============================================================================
-# Global routing stops on any overflow. Each stage keeps its database, so a
-# change to detailed routing starts from the global routes.
+# Global routing stops where an edge is short of tracks. Each stage keeps its
+# database, so a change to detailed routing starts from the global routes.
 
 tile-grt: $(TILE_BUILD)/grt_timing.txt
 
