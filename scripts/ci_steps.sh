@@ -53,7 +53,7 @@ step tile_equiv make --no-print-directory tile-equiv
 
 # Early sign-off of each level's constraints
 step tile_early signoff_step signoff/bin_tile.toml --early build/bin_tile/bin_tile_gp.def --out "$out/tile_early"
-step top_synth make --no-print-directory top-synth
+step top_synth make --no-print-directory top-synth tile-views
 step top_early signoff_step signoff/bin_top.toml --early build/bin_top/synth.v --out "$out/top_early"
 
 echo
