@@ -14,7 +14,7 @@ as below.
 1 Views
 =======
 
-The views built by ``make handoff`` are listed in the table below. Every
+The views to be delivered are listed in the table below. Every
 view of the top already contains the tiles.
 
 =================== ======================================================
