@@ -24,13 +24,15 @@ module bin_distributor (
   // Broadcast
   // ==========================================================================
 
-  // Hub register, then an arm register in the channel under each row of two
-  // tiles. The data registers load every cycle, and bc_valid alone marks a
-  // packet.
+  // Hub register, then an arm register in the channel under each tile's
+  // pins. The two tiles of a row stand 106 um apart, so one register for
+  // both would carry the whole bus along the channel, which has too few
+  // tracks for it. The data registers load every cycle, and bc_valid alone
+  // marks a packet.
   logic              hub_valid;
   logic [255:0]      hub_data;
-  logic [3:0]        arm_valid;
-  logic [3:0][255:0] arm_data;
+  logic [7:0]        arm_valid;
+  logic [7:0][255:0] arm_data;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -38,21 +40,17 @@ module bin_distributor (
       arm_valid <= '0;
     end else begin
       hub_valid <= packet_valid;
-      arm_valid <= {4{hub_valid}};
+      arm_valid <= {8{hub_valid}};
     end
   end
 
   always_ff @(posedge core_clk) begin
     hub_data <= packet_data;
-    arm_data <= {4{hub_data}};
+    arm_data <= {8{hub_data}};
   end
 
-  always_comb begin
-    for (int tile = 0; tile < 8; tile++) begin
-      bc_valid[tile] = arm_valid[tile / 2];
-      bc_data[tile]  = arm_data[tile / 2];
-    end
-  end
+  assign bc_valid = arm_valid;
+  assign bc_data  = arm_data;
 
   // ==========================================================================
   // Credits
