@@ -73,7 +73,7 @@ tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_BUILD)/synth.v $(TILE_SDC) flow/tile/config.mk \
 		flow/tile/pins.tcl flow/tile/pdn.tcl flow/tile/floorplan_pre.tcl flow/tile/floorplan_post.tcl \
-		flow/tile/set_rc.tcl flow/tile/regions.tcl flow/scripts/scan_swap.tcl
+		flow/tile/set_rc.tcl flow/tile/regions.tcl flow/scripts/scan_swap.tcl flow/scripts/clock_gates_lvt.tcl
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE_BUILD)/synth.v $(TILE_RESULTS)/1_2_yosys.v
 	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc

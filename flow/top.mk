@@ -26,14 +26,19 @@ TOP_TILE_VIEWS := $(TILE_VIEW_DIR)/bin_tile.lef \
                   $(TILE_VIEW_DIR)/bin_tile_fast.lib
 
 # The platform's list is replaced on the command line. DFFHQx4 has no scan
-# twin, and RVT is read only for the constraints' port drivers.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R
+# twin, RVT is read only for the constraints' port drivers, and flops and
+# clock gates stay LVT through every repair. The DC clock gates need about
+# 30 ps more enable setup than the plain ones, which the AXI slice's gates
+# cannot spare behind the port budget.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R \
+	DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL ICGx*DC_ASAP7*
 
 top_orfs = $(orfs_make) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP_ORFS)) \
 	PROJECT_DIR=$(CURDIR) TILE_VIEW_DIR=$(abspath $(TILE_VIEW_DIR)) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-TOP_FLOORPLAN_SCRIPTS := flow/top/config.mk flow/top/floorplan_pre.tcl flow/top/floorplan.tcl \
-	flow/top/macro_place.tcl flow/top/pdn.tcl flow/top/set_rc.tcl flow/scripts/scan_swap.tcl
+TOP_FLOORPLAN_SCRIPTS := flow/top.mk flow/top/config.mk flow/top/floorplan_pre.tcl flow/top/floorplan.tcl \
+	flow/top/macro_place.tcl flow/top/tapcell.tcl flow/top/pdn.tcl flow/top/set_rc.tcl flow/scripts/scan_swap.tcl \
+	flow/scripts/clock_gates_lvt.tcl
 
 TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,L SL R,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -44,8 +49,8 @@ TOP_MACRO_LIBS := $(TOP_SRAM_LIBS) $(TILE_VIEW_DIR)/bin_tile_slow.lib
 TOP_LIBERTY := $(foreach vt,LVT SLVT RVT,$(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
                $(TOP_MACRO_LIBS)
 
-.PHONY: top-synth top-floorplan top-gp top-place top-checks top-equiv top-early top-bumps \
-	top-ir top-image top-ci top-clean
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final \
+	top-checks top-equiv top-early top-bumps top-ir top-image top-ci top-clean
 
 # ============================================================================
 # Synthesis
@@ -103,6 +108,67 @@ $(TOP_BUILD)/bin_top_placed.def: $(TOP_RESULTS)/3_place.odb flow/top/place_repor
 	grep '^placed' $(TOP_BUILD)/place_timing.txt
 
 # ============================================================================
+# Clock trees, with setup and hold repair
+# ============================================================================
+
+top_env = TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_BUILD_DIR=$(abspath $(TOP_BUILD)) \
+	TILE_VIEW_DIR=$(abspath $(TILE_VIEW_DIR)) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	PLATFORM_DIR=$(TOP_PLATFORM)
+
+top-cts: $(TOP_BUILD)/cts_timing.txt
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) \
+		flow/top/clock_tree.tcl flow/top/clock_tree_post.tcl
+	$(top_orfs) do-4_1_cts do-4_cts
+
+$(TOP_BUILD)/cts_timing.txt: $(TOP_RESULTS)/4_cts.odb flow/top/report_stage.tcl
+	TOP_STAGE=cts $(top_env) $(pnr_script) flow/top/report_stage.tcl > $@.log 2>&1
+	mv $@.log $@
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+top-grt: $(TOP_BUILD)/grt_timing.txt
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(top_orfs) do-5_1_grt
+
+$(TOP_BUILD)/grt_timing.txt: $(TOP_RESULTS)/5_1_grt.odb flow/top/report_stage.tcl
+	TOP_STAGE=grt $(top_env) $(pnr_script) flow/top/report_stage.tcl > $@.log 2>&1
+	mv $@.log $@
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(top_orfs) do-5_2_route
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb
+	$(top_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ============================================================================
+# Final database, DEF and GDS
+# ============================================================================
+# The GDS takes in the tile's, so it waits for the tile's final layout.
+
+top-final: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final_timing.txt
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(top_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_BUILD)/final.def: $(TOP_RESULTS)/6_final.odb
+	cp $(TOP_RESULTS)/6_final.def $@
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+
+$(TOP_BUILD)/final.gds: $(TOP_RESULTS)/6_final.odb $(TILE_VIEW_DIR)/final.gds
+	$(top_orfs) do-gds
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+$(TOP_BUILD)/final_timing.txt $(TOP_BUILD)/bin_top.spef &: $(TOP_RESULTS)/6_final.odb flow/top/report_stage.tcl
+	TOP_STAGE=final $(top_env) $(pnr_script) flow/top/report_stage.tcl > $(TOP_BUILD)/final_timing.txt.log 2>&1
+	mv $(TOP_BUILD)/final_timing.txt.log $(TOP_BUILD)/final_timing.txt
+
+# ============================================================================
 # Checks on the placed top
 # ============================================================================
 
@@ -145,19 +211,23 @@ top-early: $(TOP_BUILD)/bin_top_placed.def
 # ============================================================================
 # Bumps and the estimated static drop
 # ============================================================================
-# The bump grid's origin is shared by the feed points of the sign-off
-# analysis and by the estimate. Each tile is taken at TOP_IR_TILE_MW.
+# The bump grid's origin and its checkerboard phase (the nets of the sites
+# whose column and row add up to an even and to an odd number) are shared
+# by the feed points of the sign-off analysis and by the estimate. VSS
+# takes the first site, which puts a VSS bump 25 um from the write buffers
+# at the hub's west end. Each tile is taken at TOP_IR_TILE_MW.
 
 TOP_BUMP_ORIGIN ?= 25 25
+TOP_BUMP_NETS   ?= VSS VDD
 TOP_IR_TILE_MW  ?= 35
 
 top-bumps: $(TOP_BUILD)/bump_sources.toml
 
 $(TOP_BUILD)/bump_sources.toml: $(TOP_BUILD)/bin_top_placed.def scripts/bump_sources.py
-	python3 scripts/bump_sources.py --origin $(TOP_BUMP_ORIGIN) $< $@
+	python3 scripts/bump_sources.py --origin $(TOP_BUMP_ORIGIN) --nets $(TOP_BUMP_NETS) $< $@
 
 top-ir: $(TOP_BUILD)/bin_top_placed.def flow/top/ir_estimate.tcl
-	IR_DIR=$(abspath $(TOP_BUILD))/ir IR_TILE_MW=$(TOP_IR_TILE_MW) IR_ORIGIN='$(TOP_BUMP_ORIGIN)' \
+	IR_DIR=$(abspath $(TOP_BUILD))/ir IR_TILE_MW=$(TOP_IR_TILE_MW) IR_ORIGIN='$(TOP_BUMP_ORIGIN)' IR_NETS='$(TOP_BUMP_NETS)' \
 		$(top_orfs) run RUN_SCRIPT=$(abspath flow/top/ir_estimate.tcl) > $(TOP_BUILD)/ir_estimate.txt 2>&1
 	grep '^ir_estimate' $(TOP_BUILD)/ir_estimate.txt
 

@@ -311,7 +311,9 @@ def pin_boxes(pin):
     return boxes
 
 
-def pin_side(box, outline_edges, tolerance=0.01):
+# A pin on the notch stands a little inside the edge, because the router
+# keeps end-of-line spacing from the notch as from an obstruction
+def pin_side(box, outline_edges, tolerance=0.2):
     for side, inner, fixed, low, high in outline_edges:
         name = f"{side} inner" if inner else side
         if side in ("south", "north"):

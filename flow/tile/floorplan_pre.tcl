@@ -17,28 +17,11 @@ source $::env(TILE_SCRIPTS_DIR)/scan_swap.tcl
 # ----------------------------------------------------------------------------
 # Clock gates to LVT
 # ----------------------------------------------------------------------------
-# The RTL names the RVT gate. Its LVT twin has the same pins and outline.
 
-set block [ord::get_db_block]
-set db    [ord::get_db]
-set gates 0
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {![regexp {^(ICGx[0-9A-Za-z]+)_ASAP7_75t_(R|SL)$} $name -> size flavour]} {
-    continue
-  }
-  set lvt [$db findMaster ${size}_ASAP7_75t_L]
-  if {$lvt eq "NULL"} {
-    error "floorplan_pre: no master ${size}_ASAP7_75t_L"
-  }
-  if {![$inst swapMaster $lvt]} {
-    error "floorplan_pre: [$inst getName] does not take $size in LVT"
-  }
-  incr gates
-}
-puts "floorplan_pre: $gates clock gates swapped to LVT"
+source $::env(TILE_SCRIPTS_DIR)/clock_gates_lvt.tcl
 
 set area 0.0
+set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

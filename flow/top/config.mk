@@ -45,9 +45,11 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/set_rc.tcl
 
 # L outline, counter-clockwise from the south-west corner: the hub along the
 # south edge, the long arm up the west side and the notch to the north-east.
-# The core keeps 2.16 um (eight rows) from every edge.
-export DIE_AREA  = 0 0  283.392 0  283.392 48.6  214.704 48.6  214.704 503.28  0 503.28
-export CORE_AREA = 2.16 2.16  281.232 2.16  281.232 46.44  212.544 46.44  212.544 501.12  2.16 501.12
+# The core keeps 2.16 um (eight rows) from every edge. The SRAMs block M1 to
+# M4 over 33.6 um of the hub's height, so the hub is 70.2 um tall to leave
+# room for its east-west wiring above them (run 009).
+export DIE_AREA  = 0 0  283.392 0  283.392 70.2  214.704 70.2  214.704 524.88  0 524.88
+export CORE_AREA = 2.16 2.16  281.232 2.16  281.232 68.04  212.544 68.04  212.544 522.72  2.16 522.72
 
 # Tile rows stand 113.94 um apart (tile and a channel under 10 um). The
 # columns stand exactly eight M7 strap periods apart (see pdn.tcl).
@@ -61,6 +63,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO  = 1.08 1.08
 
 export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/floorplan_pre.tcl
+export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
@@ -86,8 +89,32 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
 
 # ============================================================================
-# Repair
+# Clock trees and repair
 # ============================================================================
+# The tree step only builds the trees. The repair after it re-reads the
+# constraints, so that the port delays count from the trees' mean arrival.
 
-export HOLD_SLACK_MARGIN   = 10
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/clock_tree_post.tcl
+export TOP_SDC_FILE           = $(PROJECT_DIR)/constraints/bin_top.sdc
+
+# In ps. Hold inside the tiles is their own; this margin is for the top's
+# paths, into the tiles and SRAMs included.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ============================================================================
+# Routing and finishing
+# ============================================================================
+# The tiles' GDS is merged in. The SRAMs are abstracts with no layout, so
+# their cells stay empty.
+
+export ADDITIONAL_GDS  = $(TILE_VIEW_DIR)/final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
+                    DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L \
+                    DECAPx10_ASAP7_75t_L
+
 export SKIP_REPORT_METRICS = 1

@@ -20,10 +20,12 @@ proc ports_of {patterns} {
 # Pins go on M5 tracks along a horizontal edge, from west to east. The shape
 # is given so that a pin on the notch's edge is not pulled to the die's
 # bounding box; side is 1 for a pin hanging below the edge, -1 above it.
-proc place_along {ports start step edge_y side} {
+# The router keeps end-of-line spacing from the notch as from an
+# obstruction, so pins there stand inset microns inside the edge.
+proc place_along {ports start step edge_y side {inset 0.0}} {
   set length 0.096
   set x $start
-  set y [expr {$edge_y - $side * $length / 2}]
+  set y [expr {$edge_y - $side * ($length / 2 + $inset)}]
   foreach port $ports {
     set track_x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
     place_pin -pin_name $port -layer M5 -location [list $track_x $y] -pin_size [list 0.024 $length]
@@ -56,7 +58,7 @@ place_along $axi_ports [expr {$core_west + $axi_step / 2}] $axi_step $die_top 1
 # corner, three tracks apart
 
 set prim_ports [concat [ports_of {prim_valid prim_ready}] [ports_of {prim_data*}]]
-place_along $prim_ports [expr {$arm_edge + 1.0}] 0.144 $notch_edge 1
+place_along $prim_ports [expr {$arm_edge + 1.0}] 0.144 $notch_edge 1 0.096
 
 # ----------------------------------------------------------------------------
 # Clocks, resets and scan
@@ -70,16 +72,16 @@ set south_ports [concat \
   [ports_of {scan_out*}]]
 place_along $south_ports [expr {$arm_edge + 1.0}] 0.192 0.0 -1
 
-# In the test modes axi_rst_n gates prim_ready in the hub and the AXI
-# handshake outputs in the strip without a register, and both paths have
-# less than half a period. It therefore enters halfway up the arm's inner
-# edge, on M4 in the middle channel, about 210 um from either.
+# axi_rst_n resets the drainer and lists in the hub and the register slice
+# in the strip, about 420 um apart. It enters between them, halfway up the
+# arm's inner edge, on M4 in the middle channel, inset like the notch's
+# other pins.
 set tile_height [expr {[[[ord::get_db] findMaster bin_tile] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set middle_south [expr {$notch_y + $::env(TILE_ROW_PITCH) + $tile_height}]
 set middle_north [expr {$notch_y + 2 * $::env(TILE_ROW_PITCH)}]
 set middle_y     [expr {($middle_south + $middle_north) / 2}]
 set reset_y      [expr {0.012 + round(($middle_y - 0.012) / 0.048) * 0.048}]
-place_pin -pin_name axi_rst_n -layer M4 -location [list [expr {$arm_edge - 0.048}] $reset_y] \
+place_pin -pin_name axi_rst_n -layer M4 -location [list [expr {$arm_edge - 0.144}] $reset_y] \
   -pin_size {0.096 0.024}
 
 # Every port must have a place on one of the edges above

@@ -31,14 +31,14 @@ foreach inst [get_cells *] {
 # Bumps
 # ----------------------------------------------------------------------------
 # One source a bump, of the pad's size, on the 50 um grid from IR_ORIGIN
-# wherever the whole pad lies inside the L. VDD takes the sites whose
-# column and row add up to an even number.
+# wherever the whole pad lies inside the L. The first net of IR_NETS takes
+# the sites whose column and row add up to an even number.
 
 lassign $::env(IR_ORIGIN) origin_x origin_y
+lassign $::env(IR_NETS) even_net odd_net
+lassign $::env(DIE_AREA) - - die_east - - - - - - die_top
 set pitch 50.0
 set half  8.0
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 proc inside_die {x y} {
   lassign $::env(DIE_AREA) - - east_x - - notch_y arm_x - - top_y
@@ -49,8 +49,8 @@ proc inside_die {x y} {
 }
 
 set sources [dict create VDD {} VSS {}]
-for {set column 0} {$origin_x + $column * $pitch + $half <= 300.0} {incr column} {
-  for {set row 0} {$origin_y + $row * $pitch + $half <= 480.0} {incr row} {
+for {set column 0} {$origin_x + $column * $pitch + $half <= $die_east} {incr column} {
+  for {set row 0} {$origin_y + $row * $pitch + $half <= $die_top} {incr row} {
     set x [expr {$origin_x + $column * $pitch}]
     set y [expr {$origin_y + $row * $pitch}]
     set fits 1
@@ -60,7 +60,7 @@ for {set column 0} {$origin_x + $column * $pitch + $half <= 300.0} {incr column}
       }
     }
     if {$fits} {
-      set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+      set net [expr {($column + $row) % 2 ? $odd_net : $even_net}]
       dict lappend sources $net [list $x $y]
     }
   }
@@ -92,7 +92,7 @@ foreach net {VDD VSS} {
   set channel [open $out_dir/$net.csv r]
   gets $channel
   while {[gets $channel line] >= 0} {
-    lassign [split $line ,] name x y voltage
+    lassign [split $line ,] name - - x y voltage
     set drop [expr {$net eq "VDD" ? 0.63 - $voltage : $voltage}]
     if {[string match u_tile* $name]} {
       set kind tiles

@@ -91,12 +91,22 @@ dict for {index inst} $tiles {
 # every channel's rows stay over 14 um long, so they take taps. Pairs under
 # the west column serve its tiles.
 
+# The SRAM pins are 24 nm squares on the macro's edge. A pair's middle stands
+# on the sites' grid at one phase of the M5 tracks (0.432 um, eight sites),
+# at which the router reaches every pin of both SRAMs. At the other phases
+# tried, it ran wires from the pins into the SRAMs' supply rails (run 009).
+proc pair_middle {nominal} {
+  set site [expr {int(floor($nominal / 0.054 + 1e-6))}]
+  set site [expr {$site - (($site - 5) % 8)}]
+  return [expr {$site * 0.054}]
+}
+
 lassign [size_of [dict get $buffers 0]] buffer_width buffer_height
 set pair_pitch [expr {($arm_east - $core_west) / 4.0}]
 set pairs {{0 2} {4 6} {1 3} {5 7}}
 for {set pair 0} {$pair < 4} {incr pair} {
   lassign [lindex $pairs $pair] west east
-  set middle [snap_down [expr {$core_west + ($pair + 0.5) * $pair_pitch}] 0.054]
+  set middle [pair_middle [expr {$core_west + ($pair + 0.5) * $pair_pitch}]]
   place [dict get $buffers $west] [expr {$middle - $buffer_width}] $core_south R0 {2.16 0 0 1.08}
   place [dict get $buffers $east] $middle $core_south MY {0 0 2.16 1.08}
 }
