@@ -72,3 +72,11 @@ equiv_job = sed -e '/^\#/d' -e 's|@TOP@|$(1)|g' -e 's|@CLOCKS@|$(2)|g' -e 's|@RE
 # Simulation
 # ----------------------------------------------------------------------------
 sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --threads $(THREADS)
+
+# Short checks of the project, in four states from unknown.
+# $(call sim_check_run,FILELIST,TOP,EXTRA) with plusargs in EXTRA
+SIM_CHECK_THREADS ?= 4
+sim_check_run = $(SIM_EXE) sim -f $(1) --top $(2) --threads $(SIM_CHECK_THREADS) $(3)
+
+# Gate-level netlists run on the kit's cell models without their timing
+sim_gate_options := -nospecify
