@@ -53,6 +53,12 @@ Vt and placement checks and the equivalence proof, and the early sign-off
 of both levels' constraints. `make signoff` rebuilds every level from a
 clean checkout and runs the whole sign-off.
 
+`make sim-checks` shifts a random stream through every scan chain of the
+tile's netlists (after global placement, after placement and routed) and of
+the top's netlist, and simulates the top's RTL and the tile's netlist from
+unknown through their resets. `make sim-check-faults` shows each of these
+checks failing on the bad inputs in `tests/cases`.
+
 The project needs the machine's `signoff` command (the sign-off of record:
 only its `SIGNOFF PASS` counts), OpenROAD-flow-scripts with the ASAP7
 platform, Verilator and Python 3. The synthesis, layout, simulation and
