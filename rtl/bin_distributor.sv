@@ -89,10 +89,23 @@ module bin_distributor (
     end
   end
 
+`ifndef SYNTHESIS
+  // Flops power up at random, and the reset reaches this logic only through
+  // its synchronizers, so the check waits for the first reset
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_reset_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   // A tile never returns more credits than it was given
   for (genvar tile = 0; tile < 8; tile++) begin : g_credit_check
-    assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+    assert property (@(posedge core_clk) disable iff (!reset_seen || core_reset_n !== 1'b1)
       credit_count[tile] <= TILE_CREDITS);
   end
+`endif
 
 endmodule

@@ -353,24 +353,53 @@ module bin_wbuf (
   // Assertions
   // ==========================================================================
 
+`ifndef SYNTHESIS
   logic [7:0] words_stored;
   logic [4:0] lengths_stored;
 
   assign words_stored   = write_pointer - read_pointer;
   assign lengths_stored = length_write_pointer - length_read_pointer;
 
+  // Flops power up at random, and each reset reaches this logic only through
+  // its synchronizers, so the checks of each side wait for its first reset
+  bit core_reset_seen;
+  bit pointer_reset_seen;
+  bit read_reset_seen;
+  bit write_reset_seen;
+
+  initial begin
+    core_reset_seen    = 1'b0;
+    pointer_reset_seen = 1'b0;
+    read_reset_seen    = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_reset_n === 1'b0)
+      core_reset_seen <= 1'b1;
+    if (pointer_reset_n === 1'b0)
+      pointer_reset_seen <= 1'b1;
+  end
+
+  assign write_reset_seen = core_reset_seen & pointer_reset_seen;
+
+  always @(posedge axi_clk) begin
+    if (read_reset_n === 1'b0)
+      read_reset_seen <= 1'b1;
+  end
+
   // Write into a full buffer or length FIFO
-  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || pointer_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!write_reset_seen || core_reset_n !== 1'b1 || pointer_reset_n !== 1'b1)
     record_valid |-> credit_pointer != write_pointer && words_stored < 8'd128);
-  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || pointer_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!write_reset_seen || core_reset_n !== 1'b1 || pointer_reset_n !== 1'b1)
     segment_end |-> lengths_stored < 5'd16);
-  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || pointer_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!write_reset_seen || core_reset_n !== 1'b1 || pointer_reset_n !== 1'b1)
     record_valid |-> segment_words < 4'd10);
 
   // Read-side queue overflow
-  assert property (@(posedge axi_clk) disable iff (read_reset_n !== 1'b1)
+  assert property (@(posedge axi_clk) disable iff (!read_reset_seen || read_reset_n !== 1'b1)
     queue_push |-> queue_slot != 2'd2);
-  assert property (@(posedge axi_clk) disable iff (read_reset_n !== 1'b1)
+  assert property (@(posedge axi_clk) disable iff (!read_reset_seen || read_reset_n !== 1'b1)
     lane_word_valid |-> lane_seg_valid);
+`endif
 
 endmodule
