@@ -8,6 +8,9 @@ include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
 include flow/flat.mk
+include flow/checks.mk
+include flow/reports.mk
+include flow/handoff.mk
 
 .PHONY: all ci lint bench sram-views signoff signoff-tile signoff-top clean
 
@@ -52,10 +55,10 @@ bench: sram-views
 # Each level from a clean checkout to its layout, then the whole command.
 # The tile is signed off before the top, which reads its run.
 
-signoff-tile: tile-place
+signoff-tile: tile-final tile-views tile-sources
 	signoff run signoff/bin_tile.toml
 
-signoff-top: signoff-tile top-place sram-views
+signoff-top: signoff-tile top-final top-bumps sram-views
 	signoff run signoff/bin_top.toml
 
 signoff: signoff-top

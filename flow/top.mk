@@ -221,9 +221,11 @@ TOP_BUMP_ORIGIN ?= 25 25
 TOP_BUMP_NETS   ?= VSS VDD
 TOP_IR_TILE_MW  ?= 35
 
+# The sign-off configuration includes a committed copy of the feed points,
+# signoff/bin_top.bumps.toml, which the sign-off holds equal to this one.
 top-bumps: $(TOP_BUILD)/bump_sources.toml
 
-$(TOP_BUILD)/bump_sources.toml: $(TOP_BUILD)/bin_top_placed.def scripts/bump_sources.py
+$(TOP_BUILD)/bump_sources.toml: $(TOP_BUILD)/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --origin $(TOP_BUMP_ORIGIN) --nets $(TOP_BUMP_NETS) $< $@
 
 top-ir: $(TOP_BUILD)/bin_top_placed.def flow/top/ir_estimate.tcl

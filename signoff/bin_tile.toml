@@ -2,7 +2,7 @@
 # bin_tile.toml    Sign-off configuration of the rasterizer tile
 # ============================================================================
 
-include = "signoff/bin_tile.limits.toml"
+include = ["signoff/bin_tile.limits.toml", "signoff/bin_tile.sources.toml"]
 design  = "designs/bin_tile.json"
 
 [files]
@@ -49,7 +49,7 @@ load_ff    = 5
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the four chains stitched after global placement, so the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and the eight chains stitched after global placement, so the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
 # SRAMs of the top, which the bench simulates around the tile
@@ -66,8 +66,19 @@ model = ["models/fakeram7_128x64.sv"]
 # Power
 # ----------------------------------------------------------------------------
 # The top's bench runs the tile where it stands; power is taken over the
-# window in which every tile evaluates and encodes at full rate
+# window in which every tile evaluates and encodes at full rate. The drop
+# is fed only where the top's M7 straps cross the tile's M6 pins
+# (signoff/bin_tile.sources.toml).
 [power]
 workload = "test=virus"
 from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
+
+# ----------------------------------------------------------------------------
+# Generated files
+# ----------------------------------------------------------------------------
+# The feed points are committed so that every run, the early ones included,
+# reads them, and must equal those worked out from the layouts just built
+[[rebuilt]]
+committed = "signoff/bin_tile.sources.toml"
+built     = "build/bin_tile/tile_sources.toml"

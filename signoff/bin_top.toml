@@ -2,7 +2,7 @@
 # bin_top.toml    Sign-off configuration of the Heartsease-BIN top level
 # ============================================================================
 
-include = "signoff/bin_top.limits.toml"
+include = ["signoff/bin_top.limits.toml", "signoff/bin_top.bumps.toml"]
 design  = "designs/bin_top.json"
 
 [files]
@@ -97,3 +97,12 @@ reason = "scan flops are swapped in after the floorplan and the top's eight chai
 workload = "test=virus"
 from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
+
+# ----------------------------------------------------------------------------
+# Generated files
+# ----------------------------------------------------------------------------
+# The bump feed points are committed so that every run, the early ones
+# included, reads them, and must equal those of the layout just built
+[[rebuilt]]
+committed = "signoff/bin_top.bumps.toml"
+built     = "build/bin_top/bump_sources.toml"
