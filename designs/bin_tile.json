@@ -28,6 +28,7 @@
     "top": "bin_tb",
     "files": [
       "rtl/cell_sync.sv",
+      "rtl/cell_test_mux.sv",
       "rtl/bin_wbuf_ram.sv",
       "rtl/bin_ptr_ram.sv",
       "rtl/bin_resets.sv",

@@ -11,6 +11,7 @@
     "rtl/tile_packer.sv",
     "rtl/bin_tile.sv",
     "rtl/cell_sync.sv",
+    "rtl/cell_test_mux.sv",
     "rtl/bin_wbuf_ram.sv",
     "rtl/bin_ptr_ram.sv",
     "rtl/bin_resets.sv",

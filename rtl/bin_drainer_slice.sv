@@ -83,7 +83,12 @@ module bin_drainer_slice (
     .q       (strip_sync)
   );
 
-  assign strip_reset_n = scan_mode ? axi_rst_n : strip_sync;
+  cell_test_mux u_strip_bypass (
+    .test_mode  (scan_mode),
+    .test_value (axi_rst_n),
+    .value      (strip_sync),
+    .selected   (strip_reset_n)
+  );
 
   // The handshake outputs are also gated by the synchronized reset, so that
   // they are low from the first cycle of a reset and not one cycle later

@@ -57,10 +57,28 @@ module bin_resets (
   );
 
   // Test modes take the reset ports directly
-  assign core_port_reset_n   = scan_mode ? core_rst_n : core_port_sync;
-  assign fabric_reset_core_n = scan_mode ? axi_rst_n : fabric_in_core_sync;
-  assign axi_reset_n         = scan_mode ? axi_rst_n : axi_port_sync;
-  assign port_reset_n        = core_port_reset_n & fabric_reset_core_n;
+  cell_test_mux u_core_port_bypass (
+    .test_mode  (scan_mode),
+    .test_value (core_rst_n),
+    .value      (core_port_sync),
+    .selected   (core_port_reset_n)
+  );
+
+  cell_test_mux u_fabric_core_bypass (
+    .test_mode  (scan_mode),
+    .test_value (axi_rst_n),
+    .value      (fabric_in_core_sync),
+    .selected   (fabric_reset_core_n)
+  );
+
+  cell_test_mux u_axi_port_bypass (
+    .test_mode  (scan_mode),
+    .test_value (axi_rst_n),
+    .value      (axi_port_sync),
+    .selected   (axi_reset_n)
+  );
+
+  assign port_reset_n = core_port_reset_n & fabric_reset_core_n;
 
   // ==========================================================================
   // Core reset distribution
