@@ -63,8 +63,11 @@ $(FLAT_TILE_NETLIST): $(FLAT_TILE_PLACED).def
 else ifeq ($(FLAT_STAGE),routed)
 FLAT_TOP_NETLIST  := $(FLAT_SIGNOFF_DIR)/bin_top/layout/final.v
 FLAT_TILE_NETLIST := $(FLAT_SIGNOFF_DIR)/bin_tile/layout/final.v
-flat_top_spef      = $(FLAT_SIGNOFF_DIR)/bin_top/parasitics/$(1).spef
-flat_tile_spef     = $(FLAT_SIGNOFF_DIR)/bin_tile/parasitics/$(1).spef
+# The sign-off names its extraction by the kit's corner tags
+flat_tag_slow      := SS
+flat_tag_fast      := FF
+flat_top_spef      = $(FLAT_SIGNOFF_DIR)/bin_top/parasitics/$(flat_tag_$(1)).spef
+flat_tile_spef     = $(FLAT_SIGNOFF_DIR)/bin_tile/parasitics/$(flat_tag_$(1)).spef
 else
 $(error FLAT_STAGE must be placed or routed)
 endif

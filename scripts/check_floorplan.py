@@ -57,7 +57,7 @@ LEVELS = {
         "macros": [
             ("bin_tile", ["N"], 0.0),
             ("fakeregfile_128x64", ["N", "FN"], 2.0),
-            ("fakeram7_128x64", ["N", "FN"], 2.0),
+            ("fakeram7_128x64", ["N", "FN"], 1.6),
         ],
         "macro_channel_max_um": ("bin_tile", 10.0),
         "chains": {

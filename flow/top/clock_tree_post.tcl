@@ -7,9 +7,14 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
-# Each pin joins the leaf net of the nearest flop on the same clock port, so
-# that the SRAM is clocked with the registers that feed and read it.
+# Each pin gets a buffer of its own, driven from the net that drives the
+# leaf buffer of the nearest flop on the same clock port, so that the SRAM
+# is clocked with the registers that feed and read it. An SRAM clock pin
+# loads 25 fF, as much as a whole leaf of flops, so it is not hung on the
+# leaf net itself.
 
+# The clock port behind a net, through buffers and inverters only, so that
+# a flop behind a clock gate gives none
 proc clock_port_of {net} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
@@ -20,17 +25,17 @@ proc clock_port_of {net} {
     if {![$iterm isOutputSignal]} {
       continue
     }
-    set inst [$iterm getInst]
-    foreach name {A CLK} {
-      set input [$inst findITerm $name]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        return [clock_port_of [$input getNet]]
-      }
+    set input [[$iterm getInst] findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      return [clock_port_of [$input getNet]]
     }
   }
   return ""
 }
 
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set sram_buffers 0
 array set leaf_cache {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -70,10 +75,40 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "clock_tree_post: no flop on $port for $inst_name/$pin_name"
   }
-  $iterm connect $best
-  puts [format "clock_tree_post: %s/%s on %s, %.1f um from its flop" $inst_name $pin_name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  set leaf_driver ""
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf_driver [$leaf_iterm getInst]
+    }
+  }
+  if {$leaf_driver eq "" || [[$leaf_driver findITerm A] getNet] eq "NULL"} {
+    error "clock_tree_post: [$best getName] has no clock buffer driving it"
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+
+  incr sram_buffers
+  set buffer [odb::dbInst_create $block $sram_buffer_master "clkbuf_sram_$sram_buffers"]
+  set net    [odb::dbNet_create $block "clknet_sram_$sram_buffers"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Beside the pin, outside the SRAM and its halo; legalized below
+  set master_width [[$inst getMaster] getWidth]
+  lassign [$inst getLocation] inst_x inst_y
+  if {$pin_x < $inst_x + $master_width / 2} {
+    set buffer_x [expr {$pin_x - round(3.0 * $dbu)}]
+  } else {
+    set buffer_x [expr {$pin_x + round(2.0 * $dbu)}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock_tree_post: %s/%s on %s behind %s, %.1f um from its flop" $inst_name $pin_name \
+    [$buffer getName] [$leaf_driver getName] [expr {$best_distance / double($dbu)}]]
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Port budgets from the tree

@@ -110,6 +110,8 @@ export SETUP_SLACK_MARGIN = 0
 # The tiles' GDS is merged in. The SRAMs are abstracts with no layout, so
 # their cells stay empty.
 
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/detail_route_post.tcl
+
 export ADDITIONAL_GDS  = $(TILE_VIEW_DIR)/final.gds
 export GDS_ALLOW_EMPTY = fake.*
 

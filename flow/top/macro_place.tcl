@@ -114,14 +114,20 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # ----------------------------------------------------------------------------
 # Pointer SRAMs
 # ----------------------------------------------------------------------------
-# Stacked at the east end of the hub, R0 with their pins facing the list
-# logic to the west. The upper one stays on the M4 track grid.
+# Stacked near the east end of the hub, R0 with their pins facing the list
+# logic to the west. The stack stands 19.44 um (45 periods of the pin phase
+# above) in from the east edge, between the bump columns at x 225 and 275 um,
+# which carry different nets. Flush with the edge, the upper SRAM lay about
+# 57 um from the nearest VSS bump and read 1.83% of VSS drop (run 010). The
+# upper one stays on the M4 track grid.
 
 lassign [size_of [dict get $pointers 0]] pointer_width pointer_height
-set pointer_x [snap_down [expr {$core_east - $pointer_width}] 0.054]
+set pointer_x [snap_down [expr {$core_east - $pointer_width - 19.44}] 0.054]
 set upper_y   [snap_down [expr {$notch_y - $pointer_height}] 0.048]
 if {$upper_y < $core_south + $pointer_height} {
   error "macro_place: the hub is too low for two pointer SRAMs"
 }
-place [dict get $pointers 0] $pointer_x $core_south R0 {2.16 0 0 0}
-place [dict get $pointers 1] $pointer_x $upper_y R0 {2.16 0 0 0}
+# Rows run on both sides of the stack, and the grid builder refuses a halo
+# that reaches over them, so the pin side keeps the rows' own 1.62 um.
+place [dict get $pointers 0] $pointer_x $core_south R0 {1.62 0 0 0}
+place [dict get $pointers 1] $pointer_x $upper_y R0 {1.62 0 0 0}
