@@ -369,9 +369,12 @@ other   0
 6.4 AXI use
 -----------
 
-Every burst is INCR of 32-byte beats, never crosses a 512-byte chunk, and
-carries only whole 8-byte words in ``m_axi_wstrb``. All transactions use ID
-0. An error response (SLVERR or DECERR) sets the error flag of the pass and
+Every burst is a single INCR beat of 32 bytes (``m_axi_awlen`` 0,
+``m_axi_wlast`` high, an aligned address), never crosses a 512-byte chunk,
+and carries only whole 8-byte words in ``m_axi_wstrb``. All transactions
+use ID 0, with cache 0010 (modifiable), protection 000 and QoS 0, and no
+exclusive access is issued, so ``m_axi_bid`` and ``m_axi_bresp[0]`` are
+not read. An error response (SLVERR or DECERR) sets the error flag of the pass and
 is not retried, and the written data is then undefined.
 
 7 Ordering and shared resources

@@ -89,6 +89,21 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's eight chains stitched after global placement, so the RTL ties their scan_out low"
 
 # ----------------------------------------------------------------------------
+# Fixed AXI fields
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awid", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_awlock",
+          "m_axi_awcache", "m_axi_awprot", "m_axi_awqos", "m_axi_wlast",
+          "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]"]
+reason = "every write is one aligned 32-byte beat with ID 0 (Heartsease-BIN interface, section 6.4, AXI use), so the ID, burst fields, low address bits and wlast are fixed"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_bid", "m_axi_bresp[0]"]
+reason = "all writes use ID 0, and no exclusive write is issued, so bresp[1] alone tells OKAY from SLVERR and DECERR"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # Power is taken over the window in which every tile evaluates and encodes
