@@ -1,5 +1,5 @@
 # ============================================================================
-# reports.mk    Clock tree reports and tile feed points
+# reports.mk    Clock trees, tile feed points and IR drop maps
 # ============================================================================
 # Runs from the repository root, after tile.mk and top.mk. No target here
 # depends on a flow result, so none of them starts the layout flow. A
@@ -27,12 +27,12 @@ CLOCK_MAX_PORT_SKEW   ?=
 CLOCK_MAX_PORT_OFFSET ?= 30
 CLOCK_MAX_INSERTION   ?=
 
-# The routed tile is read with its extracted SPEF. An empty SPEF estimates
+# Each routed level is read with its extracted SPEF. An empty SPEF estimates
 # the wires from placement, as for TILE_CLOCK_DB=$(TILE_RESULTS)/4_cts.odb.
 TILE_CLOCK_DB   ?= $(TILE_RESULTS)/6_final.odb
 TILE_CLOCK_SPEF ?= $(if $(filter %/6_final.odb,$(TILE_CLOCK_DB)),$(TILE_BUILD)/bin_tile.spef)
-TOP_CLOCK_DB    ?= $(TOP_RESULTS)/4_cts.odb
-TOP_CLOCK_SPEF  ?=
+TOP_CLOCK_DB    ?= $(TOP_RESULTS)/6_final.odb
+TOP_CLOCK_SPEF  ?= $(if $(filter %/6_final.odb,$(TOP_CLOCK_DB)),$(TOP_BUILD)/bin_top.spef)
 
 clock_limits = CLOCK_MAX_SKEW='$(CLOCK_MAX_SKEW)' CLOCK_MAX_PORT_SKEW='$(CLOCK_MAX_PORT_SKEW)' \
 	CLOCK_MAX_PORT_OFFSET='$(CLOCK_MAX_PORT_OFFSET)' CLOCK_MAX_INSERTION='$(CLOCK_MAX_INSERTION)'
@@ -127,3 +127,80 @@ tile-sources-faults:
 	grep '^tile_sources: FAIL no VDD pin of u_tile0 on M6 meets a VDD M7 strap' $(SOURCES_FAULTS)/shifted.txt
 	test ! -e $(SOURCES_FAULTS)/shifted.toml
 	@echo "tile-sources-faults: the script stopped on the planted fault"
+
+# ============================================================================
+# Static IR drop maps
+# ============================================================================
+# One picture a level and rail from the sign-off's drop results, and a list
+# of each rail's hot spots. Each limit is the level's locked ir_drop_pct.
+# The supply is read from the VDD log, and IR_SUPPLY serves a log that
+# states none.
+
+IR_MAP_BUILD  := build/ir_maps
+IR_MAP_IMAGES ?= doc/images
+IR_SIGNOFF    ?= build/signoff
+IR_SUPPLY     ?= 0.7
+TILE_IR_LIMIT ?= $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/bin_tile.limits.toml)
+TOP_IR_LIMIT  ?= $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/bin_top.limits.toml)
+IR_MAP_LEFS   := $(TILE_VIEW_DIR)/bin_tile.lef $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef \
+                 $(TOP_PLATFORM)/lef/fakeram7_128x64.lef
+
+# $(call ir_map,LEVEL,RESULTS,DEF) is the script without its limit and outputs
+ir_map = python3 scripts/ir_map.py --level $(1) --ir $(2) --def $(3) \
+	$(addprefix --lef ,$(IR_MAP_LEFS)) --supply $(IR_SUPPLY)
+
+.PHONY: ir-maps tile-ir-map top-ir-map ir-map-faults
+
+ir-maps: tile-ir-map top-ir-map
+
+tile-ir-map:
+	$(call ir_map,bin_tile,$(IR_SIGNOFF)/bin_tile/ir,$(TILE_BUILD)/final.def) --limit $(TILE_IR_LIMIT) \
+		--image-dir $(IR_MAP_IMAGES) --report $(IR_MAP_BUILD)/bin_tile.txt
+
+# The top's cells fill only the channels and the strip below the tiles, so
+# its map is drawn larger and with finer bins than the tile's.
+top-ir-map:
+	$(call ir_map,bin_top,$(IR_SIGNOFF)/bin_top/ir,$(TOP_BUILD)/final.def) --limit $(TOP_IR_LIMIT) \
+		--map-size 600 --bin 3 --image-dir $(IR_MAP_IMAGES) --report $(IR_MAP_BUILD)/bin_top.txt
+
+# ----------------------------------------------------------------------------
+# Planted faults of the drop maps
+# ----------------------------------------------------------------------------
+# Each run on the tile's results must fail with its own line: a table cut
+# short inside a row, a log left from another run, the top's layout, a
+# folder without results, and a limit below the measured drop.
+
+IR_FAULTS      := $(IR_MAP_BUILD)/faults
+IR_CASES       := tests/cases/ir_map
+IR_TILE_RESULT := $(IR_SIGNOFF)/bin_tile/ir
+
+ir_fault = $(call ir_map,bin_tile,$(IR_FAULTS)/$(1),$(2)) --limit $(3) \
+	--image-dir $(IR_FAULTS)/$(1) --report $(IR_FAULTS)/$(1).txt > $(IR_FAULTS)/$(1).log 2>&1
+
+ir-map-faults:
+	rm -rf $(IR_FAULTS)
+	mkdir -p $(IR_FAULTS)/truncated $(IR_FAULTS)/stale $(IR_FAULTS)/layout $(IR_FAULTS)/missing $(IR_FAULTS)/limit
+	cp $(IR_TILE_RESULT)/VDD.log $(IR_TILE_RESULT)/VSS.log $(IR_TILE_RESULT)/VSS.voltage.csv $(IR_FAULTS)/truncated/
+	sed -f $(IR_CASES)/cut_row.sed $(IR_TILE_RESULT)/VDD.voltage.csv > $(IR_FAULTS)/truncated/VDD.voltage.csv
+	cp $(IR_TILE_RESULT)/*.voltage.csv $(IR_TILE_RESULT)/VSS.log $(IR_FAULTS)/stale/
+	sed -f $(IR_CASES)/stale_log.sed $(IR_TILE_RESULT)/VDD.log > $(IR_FAULTS)/stale/VDD.log
+	cp $(IR_TILE_RESULT)/*.voltage.csv $(IR_TILE_RESULT)/*.log $(IR_FAULTS)/layout/
+	cp $(IR_TILE_RESULT)/*.voltage.csv $(IR_TILE_RESULT)/*.log $(IR_FAULTS)/limit/
+	@echo "== drop maps: table cut short inside a row"
+	! $(call ir_fault,truncated,$(TILE_BUILD)/final.def,$(TILE_IR_LIMIT))
+	grep '^ir_map: FAIL bin_tile: $(IR_FAULTS)/truncated/VDD.voltage.csv:1000: cannot read' $(IR_FAULTS)/truncated.log
+	test ! -e $(IR_FAULTS)/truncated.txt
+	@echo "== drop maps: log of another run"
+	! $(call ir_fault,stale,$(TILE_BUILD)/final.def,$(TILE_IR_LIMIT))
+	grep "^ir_map: FAIL bin_tile: VDD: worst drop .* differs from the log's 3.000 mV" $(IR_FAULTS)/stale.log
+	@echo "== drop maps: the tile's results on the top's layout"
+	! $(call ir_fault,layout,$(TOP_BUILD)/final.def,$(TILE_IR_LIMIT))
+	grep '^ir_map: FAIL bin_tile: VDD: .* instances are not in the DEF' $(IR_FAULTS)/layout.log
+	@echo "== drop maps: no results"
+	! $(call ir_fault,missing,$(TILE_BUILD)/final.def,$(TILE_IR_LIMIT))
+	grep '^ir_map: FAIL bin_tile: cannot read $(IR_FAULTS)/missing/VDD.log' $(IR_FAULTS)/missing.log
+	@echo "== drop maps: limit of 0.2%"
+	! $(call ir_fault,limit,$(TILE_BUILD)/final.def,0.2)
+	grep '^ir_map: FAIL bin_tile: worst drop on VDD, VSS exceeds 0.20%' $(IR_FAULTS)/limit.log
+	grep '^ir_map: FAIL' $(IR_FAULTS)/limit.txt
+	@echo "ir-map-faults: the script failed on every planted fault"
