@@ -44,6 +44,8 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-MULTITOP \
 		tb/bin_probe_pkg.sv models/fakeregfile_128x64.sv models/fakeram7_128x64.sv \
 		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 		--top-module bin_top $(shell python3 -c "import json;print(' '.join(json.load(open('designs/bin_top.json'))['files']))")
 
 bench: sram-views

@@ -177,7 +177,12 @@ own domain, which synchronizes assertion and release. Every other flop
 resets synchronously from it, because no ASAP7 scan flop has an
 asynchronous reset and a synchronous assertion keeps the reset off every D
 pin's setup window. In the shift and capture modes ``scan_mode`` bypasses
-the synchronizers, so the reset ports control the logic directly.
+the synchronizers, so the reset ports control the logic directly. Each
+bypass is a kept AO22 cell, so that with ``scan_mode`` low the reset ports
+reach only the synchronizers. The tester holds both resets high while it
+shifts and during at-speed capture, and tests the reset logic behind the
+bypass with patterns at the shift clock, because the reset ports reach
+``prim_ready`` and the AXI handshake outputs without a register.
 
 ``axi_rst_n`` is the AXI interface reset that the unit shares with L2. It
 resets the whole unit, the core side through a synchronizer, and every
@@ -316,3 +321,35 @@ offsets of the next primitive are prepared beside those of the current one
 so that the walk never waits for setup. Four chains would need about 2,800
 flops each. Eight chains hold at most 12,000 flops, which leaves about 7%
 for growth, and shift in 14 us.
+
+6.4 Outlines
+------------
+
+Both outlines are derived from the synthesized netlists, the tile's 58%
+starting utilization and the 10 um channel limit. The tile is a square,
+because its pins all lie on the south edge and its evaluator array sits in
+the middle. The derivation is given in the table below.
+
+=================================== ==================================
+Item                                Value
+=================================== ==================================
+tile cells at synthesis             28,060 (11,181 flops)
+tile cell area after the scan swap  6,016.5 um2
+core area at 58%                    10,373 um2 (101.844 x 101.790 um)
+tile die, 1.08 um margins           104.009 x 104.009 um
+row pitch of the tile rows          113.94 um (422 cell rows)
+channel between tile rows           9.93 um
+column pitch                        106.272 um (eight M7 strap periods)
+gap between tile columns            2.26 um
+long arm (die)                      214.704 x 454.68 um
+hub (die)                           283.392 x 70.2 um
+=================================== ==================================
+
+The arm holds the two tile columns with a 2.16 um margin on each side, and
+above the top tile row an 8.85 um strip for the AXI register slice. The hub
+is 70.2 um tall. Its eight write-buffer SRAMs block M1 to M4 over 33.6 um
+of that height, and the hub's east-west wiring runs above them. It reaches
+68.7 um past the arm under the notch, where the primitive input registers
+stand under their pins and the pointer SRAMs stand between two bump
+columns.
+

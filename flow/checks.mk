@@ -95,12 +95,14 @@ RESET_TILE_RUN     ?= $(CHECK_BUILD)/reset_tile
 
 sim-reset: sim-reset-top sim-reset-tile
 
-# The RTL instantiates the kit's clock gate, which the kit models
+# The RTL instantiates the kit's clock gate and the test-mode selects,
+# which the kit models
 sim-reset-top:
 	rm -rf $(RESET_TOP_RUN)
 	mkdir -p $(RESET_TOP_RUN)
 	printf '%s\n' $(abspath tb/bin_probe_pkg.sv $(RESET_TOP_RTL) $(SRAM_MODELS)) \
-		$(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(abspath tb/reset_monitor.sv tb/reset_check_tb.sv) \
+		$(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+		$(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(abspath tb/reset_monitor.sv tb/reset_check_tb.sv) \
 		> $(RESET_TOP_RUN)/sim.f
 	status=0; \
 	(cd $(RESET_TOP_RUN) && timeout $(CHECK_TIMEOUT) $(call sim_check_run,sim.f,reset_check_tb)) \

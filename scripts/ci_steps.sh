@@ -42,8 +42,8 @@ signoff_step() {
 step sram_views make --no-print-directory sram-views
 step lock signoff lock
 
-# RTL, testbench and mutants
-step top_function signoff_step signoff/bin_top.toml --only lock,design,bench,mutants -j 8 --out "$out/top_function"
+# RTL, testbench, coverage and mutants
+step top_function signoff_step signoff/bin_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/top_function"
 step tile_function signoff_step signoff/bin_tile.toml --only lock,design -j 8 --out "$out/tile_function"
 
 # Tile flow to global placement, its checks and equivalence
@@ -55,6 +55,10 @@ step tile_equiv make --no-print-directory tile-equiv
 step tile_early signoff_step signoff/bin_tile.toml --early build/bin_tile/bin_tile_gp.def --out "$out/tile_early"
 step top_synth make --no-print-directory top-synth tile-views
 step top_early signoff_step signoff/bin_top.toml --early build/bin_top/synth.v --out "$out/top_early"
+
+# Scan shift through the tile's chains and reset from unknown
+step sim_checks make --no-print-directory sim-scan-tile SCAN_TILE_STAGES="gp final" sim-reset
+step tile_sources make --no-print-directory tile-sources-faults
 
 echo
 if [ "$failed" -gt 0 ]; then
