@@ -57,7 +57,7 @@ step top_synth make --no-print-directory top-synth tile-views
 step top_early signoff_step signoff/bin_top.toml --early build/bin_top/synth.v --out "$out/top_early"
 
 # Scan shift through the tile's chains and reset from unknown
-step sim_checks make --no-print-directory sim-scan-tile SCAN_TILE_STAGES="gp final" sim-reset
+step sim_checks make --no-print-directory build/bin_tile/final.def sim-scan-tile SCAN_TILE_STAGES="gp final" sim-reset
 step tile_sources make --no-print-directory tile-sources-faults
 
 echo

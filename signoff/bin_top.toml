@@ -73,11 +73,6 @@ from   = ["core_rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "both reset inputs pass through two-flop synchronizers, on assertion and release, in every domain that they reset"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "axi_rst_n"]
-modes  = ["shift", "capture"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets as data between clock pulses"
 
 # ----------------------------------------------------------------------------
 # Scan
