@@ -237,11 +237,15 @@ top-ir: $(TOP_BUILD)/bin_top_placed.def flow/top/ir_estimate.tcl
 # Picture
 # ============================================================================
 
-top-image: doc/images/bin_top_placed.png
+top-image: doc/images/bin_top_placed.png doc/images/bin_top_routed.png
 
 doc/images/bin_top_placed.png: $(TOP_BUILD)/bin_top_placed.def flow/top/image.py
 	mkdir -p doc/images
 	python3 flow/top/image.py --def $< $(foreach lef,$(TOP_LEFS),--lef $(lef)) $@
+
+doc/images/bin_top_routed.png: $(TOP_BUILD)/final.gds flow/top/image_routed.py
+	mkdir -p doc/images
+	python3 flow/top/image_routed.py --gds $< $@
 
 # ============================================================================
 # CI: synthesis to global placement, checks and equivalence
