@@ -17,7 +17,8 @@ corner (hold) with 5% derates, from the flow SDC.
 
 Placed timing met both clocks with no failing endpoint (run 001 had
 -436 ps on the fabric clock). The worst core path had 192.5 ps and the
-worst fabric path 60.6 ps before the tree.
+worst fabric path 60.6 ps before the tree, and 160.9 ps and 62.3 ps on the
+final outline below.
 
 2 Clock trees
 =============
@@ -96,15 +97,21 @@ The routing then ended with 0 violations.
 5 Figures by stage
 ==================
 
-The final figures are given below.
+The figures of the first routed top are given below, and beside them
+those of the top as it stands after the changes of run 010 (SRAM clock
+buffers, the pointer SRAMs moved, port buffers and hold repair after
+routing).
 
-========== ======== ===== ======== ========= ===== ========= =====
-Stage      WNS (ps) TNS   Hold(ps) Overflow  DRC   Area um2  Util
-========== ======== ===== ======== ========= ===== ========= =====
-tree       +10.2    0     +10.0    --        --    --        --
-global     +7.3     0     +9.9     1,507     --    --        --
-final      +21.9    0     +8.5     --        0     97,717    67%
-========== ======== ===== ======== ========= ===== ========= =====
+========== ========== ===== ======== ========= ===== ========= =====
+Stage      WNS (ps)   TNS   Hold(ps) Overflow  DRC   Area um2  Util
+========== ========== ===== ======== ========= ===== ========= =====
+tree       +10.2      0     +10.0    --        --    --        --
+global     +7.3       0     +9.9     1,507     --    --        --
+final      +21.9      0     +8.5     --        0     97,717    67%
+tree, 010  +19.1      0     +10.0    --        --    96,156    66%
+global     +4.0       0     +9.8     726       --    97,750    67%
+final      +23.4      0     +11.1    --        0     97,815    67%
+========== ========== ===== ======== ========= ===== ========= =====
 
 Area is the flow's design area, tiles and SRAMs included. The clock trees
 at the slow corner, read by the project's clock report on the extracted

@@ -28,10 +28,23 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 008   tile global routing           global route +11.8    0       +9.1    65 [2]_    --    7,052
 008   tile routed, hold ECO         final        +29.8    0       +8.2    --         0     7,095
 008   tile sign-off, func mode      final        +41.1    0       +7.2    --         0     7,051
+009   top, new outline and RTL cuts placement    +62.3    0       --      --         --    6,302 [3]_
+009   top, first route              global route --       --      --      48,262 [4]_ --    --
+009   top tree                      clock tree   +19.1    0       +10.0   --         --    6,644 [3]_
+009   top global routing            global route +4.0     0       +9.8    726 [4]_   --    8,238 [3]_
+009   top routed, hold repair       final        +23.4    0       +11.1   --         0     8,303 [3]_
+010   tile sign-off run 3, PASS     final        +41.1    0       +7.2    --         0     7,051
+010   top sign-off run 1            final        -47.4    --      --      --         --    --
+010   top sign-off run 3, PASS      final        +6.8     0       +11.1   --         0     8,203
+011   flat timing, routed levels    final        +6.8     0       +7.2    --         --    --
 ===== ============================= ============ ======== ======= ======= ========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.
 .. [2] Gcell edges one track into the routing reserve, none short of tracks.
+.. [3] The top's own cells: the flow's design area less the 89,512 um2 of
+   the tiles and SRAMs.
+.. [4] Tracks over the routing reserve after the global router's last
+   iteration (22 edges short of tracks in the last row).
 
 Run 001 gives the fabric clock, the worse of the two, and the core clock
 meets setup there. Area is the cell area that placement reports. Hold
