@@ -28,6 +28,13 @@ SPEF                parasitics of each level
 SDC                 the constraints of each mode
 =================== ======================================================
 
+``make handoff`` writes these views of both levels. The Liberty views are
+written one corner a session from the routed database and its extraction,
+with no driving cell on the clock ports. The SDC computes its port delays
+from the mean clock arrival at the registers with a helper of the sign-off
+command (``at_mean_arrival``), which an integrator's timing run must read
+as well or replace by fixed values.
+
 The SRAMs are the kit's abstract macros with typical-only timing, so every
 timing and power figure that involves them is an estimate.
 
@@ -69,4 +76,6 @@ tile t. Chains 64 to 67 hold the top's ``core_clk`` flops and chains 68 to
 The static drop inside the block is signed off at 2.4% of the supply at
 the power-virus power, which is 3% at 1.25 times that power. Of this, 1.8%
 is spent from the bumps to the tiles' pins and 0.6% inside a tile. The
-per-rail IR maps of the power-virus run are in the run records.
+per-rail IR maps of the power-virus run are in the sign-off record of
+both levels (run 010). The top was signed off at 1.47% and the tile at
+0.31%.

@@ -353,3 +353,11 @@ of that height, and the hub's east-west wiring runs above them. It reaches
 stand under their pins and the pointer SRAMs stand between two bump
 columns.
 
+
+7 RTL freeze
+============
+
+The RTL is frozen at commit ``cf5a027``, after the changes that the first
+whole sign-off runs called for (run 010). From then on an RTL change needs
+a reason from a report, a review or a failing test, and is recorded with
+it. The outlines of section 6.4 are fixed with it.

@@ -73,6 +73,21 @@ worst of the rail              the same      10.30 mV,
                                              1.472% (u_wbuf6)
 ============================== ============= =============
 
+The drop maps of the passing runs follow, the top's first. Each is drawn
+from the sign-off's drop tables by the project's own map script, with the
+five worst separate spots of each rail numbered.
+
+.. image:: ../doc/images/ir_bin_top_vdd.png
+.. image:: ../doc/images/ir_bin_top_vss.png
+.. image:: ../doc/images/ir_bin_tile_vdd.png
+.. image:: ../doc/images/ir_bin_tile_vss.png
+
+The top's hot spots lie in the hub, at the write-buffer SRAMs and their
+clock buffers (``u_wbuf6``, ``u_wbuf5``, ``u_wbuf3``, ``u_wbuf0``) and at
+the upper pointer SRAM, and none reaches 1.5%. The tile's lie at clock
+buffers over the mask banks, the packer and the setup's edge logic, and
+none reaches 0.32%.
+
 3 Figures of the passing runs
 =============================
 
