@@ -138,7 +138,7 @@ $(TILE_BUILD)/grt_timing.txt: $(TILE_RESULTS)/5_1_grt.odb flow/tile/report_stage
 	TILE_STAGE=grt $(tile_env) $(pnr_script) flow/tile/report_stage.tcl > $@.log 2>&1
 	mv $@.log $@
 
-$(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb flow/tile/detail_route_post.tcl
+$(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb tools/hooks/tile_detail_route.tcl
 	$(tile_orfs) do-5_2_route
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_2_route.odb

@@ -140,7 +140,7 @@ $(TOP_BUILD)/grt_timing.txt: $(TOP_RESULTS)/5_1_grt.odb flow/top/report_stage.tc
 	TOP_STAGE=grt $(top_env) $(pnr_script) flow/top/report_stage.tcl > $@.log 2>&1
 	mv $@.log $@
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/detail_route_post.tcl
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb tools/hooks/top_detail_route.tcl
 	$(top_orfs) do-5_2_route
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb

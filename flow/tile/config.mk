@@ -85,7 +85,7 @@ export SETUP_SLACK_MARGIN = 0
 # Routing and finishing
 # ============================================================================
 
-export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW_DIR)/detail_route_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/hooks/tile_detail_route.tcl
 
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
                     DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L \

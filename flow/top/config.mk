@@ -110,7 +110,7 @@ export SETUP_SLACK_MARGIN = 0
 # The tiles' GDS is merged in. The SRAMs are abstracts with no layout, so
 # their cells stay empty.
 
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/detail_route_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/hooks/top_detail_route.tcl
 
 export ADDITIONAL_GDS  = $(TILE_VIEW_DIR)/final.gds
 export GDS_ALLOW_EMPTY = fake.*
