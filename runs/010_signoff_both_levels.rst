@@ -132,7 +132,9 @@ LVS traced the metal to the cells' pins, and its DRC ran the kit's deck
 on a sample of windows (36 of the tile's 121, 308 of the top's 1,537),
 without judging the rules that stock blocks break too. The SRAMs are
 abstracts without layout. The mutation checks passed with these
-survivors, each of which must get a stronger test:
+survivors. Run 012 kills the two tile mutants with a new pass of the
+``mixed`` run, and argues that the four top mutants cannot change any
+output (reasoned and simulated, not proved):
 
 =========================================== =========================================
 Place                                       Mutation

@@ -37,6 +37,7 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 010   top sign-off run 1            final        -47.4    --      --      --         --    --
 010   top sign-off run 3, PASS      final        +6.8     0       +11.1   --         0     8,203
 011   flat timing, routed levels    final        +6.8     0       +7.2    --         --    --
+012   mutant survivors, edge ties   bench        --       --      --      --         --    --
 ===== ============================= ============ ======== ======= ======= ========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.

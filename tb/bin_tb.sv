@@ -736,6 +736,28 @@ module bin_tb;
     return model.make_primitive(next_id++, x0, y0, x1, y1, a, b, c);
   endfunction
 
+  // One horizontal or vertical edge in the given slot, the other two edges
+  // open. Its gradient is a few units, so the edge values of nearby samples
+  // are small, and each step moves the edge by 4/|gradient| quarter samples
+  // from the first row or column of bin (bx, by) into the bin. Ties with
+  // E = 0 come from the even gradients.
+  function automatic packet_t tie_primitive(int slot, bit vertical, int gradient, int step,
+                                            int bx, int by, int x0, int y0, int x1, int y1);
+    longint a [3];
+    longint b [3];
+    longint c [3];
+    for (int e = 0; e < 3; e++) begin
+      a[e] = 0;
+      b[e] = 0;
+      c[e] = 1;
+    end
+    a[slot] = vertical ? gradient : 0;
+    b[slot] = vertical ? 0 : gradient;
+    c[slot] = (gradient < 0) ? step : -step;
+    c[slot] = c[slot] - a[slot] * 32 * bx - b[slot] * 16 * by;
+    return model.make_primitive(next_id++, x0, y0, x1, y1, a, b, c);
+  endfunction
+
   // ==========================================================================
   // Resets in mid-traffic
   // ==========================================================================
@@ -1120,6 +1142,7 @@ module bin_tb;
     real        vy [3];
     int         bx;
     int         by;
+    int         tie_case;
 
     cycle_limit = 16000;
     gap_percent = 20;
@@ -1191,6 +1214,37 @@ module bin_tb;
       else
         send(bin_triangle(bx, by));
     end
+    end_pass();
+
+    // Pass on a 26 x 13 grid, whose last bin column is odd, with edges on
+    // and beside the samples of the first four rows or columns of a bin.
+    // Horizontal edges run through a row of four bins, so every tile sees
+    // each of them, and vertical edges through a column of two.
+    centred_pattern(offsets);
+    configure(2, 26, 13, offsets, 4096, 1'b0);
+    start_pass();
+    tie_case = 0;
+    for (int slot = 0; slot < 3; slot++) begin
+      for (int vertical = 0; vertical < 2; vertical++) begin
+        for (int size = 2; size <= 3; size++) begin
+          for (int sign = -1; sign <= 1; sign += 2) begin
+            for (int step = 0; step <= 4 * size; step++) begin
+              if (vertical) begin
+                bx = tie_case % 4 + 4 * ((tie_case / 4) % 6);
+                by = 2 * ((tie_case / 24) % 6);
+                send(tie_primitive(slot, 1'b1, sign * size, step, bx, by, bx, by, bx, by + 1));
+              end else begin
+                by = 2 * (tie_case % 6);
+                send(tie_primitive(slot, 1'b0, sign * size, step, 0, by, 0, by, 3, by));
+                send(tie_primitive(slot, 1'b0, sign * size, step, 0, by + 1, 0, by + 1, 3, by + 1));
+              end
+              tie_case++;
+            end
+          end
+        end
+      end
+    end
+    send(full_primitive(20, 9, 31, 15));
     end_pass();
     wait_passes(14000);
   endtask
