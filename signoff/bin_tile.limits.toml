@@ -39,3 +39,12 @@ name           = ["core_clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# Outline fixed at RTL freeze: 104.009 um square, from 58% starting
+# utilization of the post-scan-swap cell area
+[[goal]]
+figure = "die_area_um2"
+max    = 10818

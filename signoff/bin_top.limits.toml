@@ -109,3 +109,9 @@ max    = 2000
 [[goal]]
 figure = "bench_first_record_cycles"
 max    = 16
+
+# Outline fixed at RTL freeze: an L of 283.392 x 524.88 um bounding box,
+# hub 70.2 um tall, long arm 214.704 um wide, channels at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max    = 148747
