@@ -5,6 +5,7 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
+include flow/hash.mk
 include flow/tile.mk
 include flow/top.mk
 include flow/flat.mk

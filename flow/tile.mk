@@ -8,6 +8,9 @@
 ifndef synth_run
 include tools/tools.mk
 endif
+ifndef hashed
+include flow/hash.mk
+endif
 
 TILE_BUILD   ?= build/bin_tile
 TILE_SCRATCH ?= build/tile_flow
@@ -54,7 +57,7 @@ tile-synth: $(TILE_BUILD)/synth.v
 
 # The sources are copied first, so that the netlist and the equivalence
 # reference come from the same text while the RTL is being edited.
-$(TILE_BUILD)/synth.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+$(TILE_BUILD)/synth.v: $(call hashed,$(TILE_RTL)) $(call hashed,$(TILE_SDC)) $(call hashed,tools/synth.tcl)
 	rm -rf $(TILE_BUILD)/rtl $(TILE_BUILD)/stages
 	mkdir -p $(TILE_BUILD)/rtl
 	cp $(TILE_RTL) $(TILE_BUILD)/rtl/
@@ -71,9 +74,9 @@ $(TILE_BUILD)/synth.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
 
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_BUILD)/synth.v $(TILE_SDC) flow/tile/config.mk \
-		flow/tile/pins.tcl flow/tile/pdn.tcl flow/tile/floorplan_pre.tcl flow/tile/floorplan_post.tcl \
-		flow/tile/set_rc.tcl flow/tile/regions.tcl flow/scripts/scan_swap.tcl flow/scripts/clock_gates_lvt.tcl
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_BUILD)/synth.v $(call hashed,$(TILE_SDC)) $(call hashed,flow/tile/config.mk) \
+		$(call hashed,flow/tile/pins.tcl) $(call hashed,flow/tile/pdn.tcl) $(call hashed,flow/tile/floorplan_pre.tcl) $(call hashed,flow/tile/floorplan_post.tcl) \
+		$(call hashed,flow/tile/set_rc.tcl) $(call hashed,flow/tile/regions.tcl) $(call hashed,flow/scripts/scan_swap.tcl) $(call hashed,flow/scripts/clock_gates_lvt.tcl)
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE_BUILD)/synth.v $(TILE_RESULTS)/1_2_yosys.v
 	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
@@ -86,7 +89,7 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_BUILD)/synth.v $(TILE_SDC) flow/tile/con
 tile-gp: $(TILE_BUILD)/bin_tile_gp.def
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb \
-		flow/tile/global_place_post.tcl flow/scripts/scan_stitch.tcl
+		$(call hashed,flow/tile/global_place_post.tcl) $(call hashed,flow/scripts/scan_stitch.tcl)
 	$(tile_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TILE_BUILD)/bin_tile_gp.def: $(TILE_RESULTS)/3_3_place_gp.odb
@@ -99,7 +102,7 @@ $(TILE_BUILD)/bin_tile_gp.def: $(TILE_RESULTS)/3_3_place_gp.odb
 
 tile-place: $(TILE_BUILD)/bin_tile_placed.def
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb flow/tile/detail_place_post.tcl
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb $(call hashed,flow/tile/detail_place_post.tcl)
 	$(tile_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(TILE_BUILD)/bin_tile_placed.def: $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/bin_tile_gp.def
@@ -113,11 +116,11 @@ $(TILE_BUILD)/bin_tile_placed.def: $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/bin
 
 tile-cts: $(TILE_BUILD)/cts_timing.txt
 
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) \
-		flow/tile/clock_tree.tcl flow/tile/clock_tree_post.tcl
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(call hashed,$(TILE_SDC)) \
+		$(call hashed,flow/tile/clock_tree.tcl) $(call hashed,flow/tile/clock_tree_post.tcl)
 	$(tile_orfs) do-4_1_cts do-4_cts
 
-$(TILE_BUILD)/cts_timing.txt: $(TILE_RESULTS)/4_cts.odb flow/tile/report_stage.tcl
+$(TILE_BUILD)/cts_timing.txt: $(TILE_RESULTS)/4_cts.odb $(call hashed,flow/tile/report_stage.tcl)
 	TILE_STAGE=cts $(tile_env) $(pnr_script) flow/tile/report_stage.tcl > $@.log 2>&1
 	mv $@.log $@
 
@@ -134,11 +137,11 @@ tile-route: $(TILE_RESULTS)/5_route.odb
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
 	$(tile_orfs) do-5_1_grt
 
-$(TILE_BUILD)/grt_timing.txt: $(TILE_RESULTS)/5_1_grt.odb flow/tile/report_stage.tcl
+$(TILE_BUILD)/grt_timing.txt: $(TILE_RESULTS)/5_1_grt.odb $(call hashed,flow/tile/report_stage.tcl)
 	TILE_STAGE=grt $(tile_env) $(pnr_script) flow/tile/report_stage.tcl > $@.log 2>&1
 	mv $@.log $@
 
-$(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb tools/hooks/tile_detail_route.tcl
+$(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(call hashed,tools/hooks/tile_detail_route.tcl)
 	$(tile_orfs) do-5_2_route
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_2_route.odb
@@ -163,7 +166,7 @@ $(TILE_BUILD)/final.gds: $(TILE_RESULTS)/6_final.odb
 	$(tile_orfs) do-gds
 	cp $(TILE_RESULTS)/6_final.gds $@
 
-$(TILE_BUILD)/final_timing.txt $(TILE_BUILD)/bin_tile.spef &: $(TILE_RESULTS)/6_final.odb flow/tile/report_stage.tcl
+$(TILE_BUILD)/final_timing.txt $(TILE_BUILD)/bin_tile.spef &: $(TILE_RESULTS)/6_final.odb $(call hashed,flow/tile/report_stage.tcl)
 	TILE_STAGE=final $(tile_env) $(pnr_script) flow/tile/report_stage.tcl > $(TILE_BUILD)/final_timing.txt.log 2>&1
 	mv $(TILE_BUILD)/final_timing.txt.log $(TILE_BUILD)/final_timing.txt
 
@@ -179,11 +182,11 @@ TILE_VIEWS := $(TILE_BUILD)/bin_tile.lef \
 tile-views: $(TILE_VIEWS)
 
 $(TILE_BUILD)/bin_tile.lef $(TILE_BUILD)/bin_tile_slow.lib &: $(TILE_RESULTS)/6_final.odb \
-		$(TILE_BUILD)/bin_tile.spef flow/tile/abstract.tcl $(TILE_VIEWS_SDC)
+		$(TILE_BUILD)/bin_tile.spef $(call hashed,flow/tile/abstract.tcl) $(call hashed,$(TILE_VIEWS_SDC))
 	TILE_CORNER=slow TILE_WRITE_LEF=1 $(tile_env) $(pnr_script) flow/tile/abstract.tcl > $(TILE_BUILD)/abstract_slow.log 2>&1
 
 $(TILE_BUILD)/bin_tile_fast.lib $(TILE_BUILD)/bin_tile_typical.lib: $(TILE_BUILD)/bin_tile_%.lib: \
-		$(TILE_RESULTS)/6_final.odb $(TILE_BUILD)/bin_tile.spef flow/tile/abstract.tcl $(TILE_VIEWS_SDC)
+		$(TILE_RESULTS)/6_final.odb $(TILE_BUILD)/bin_tile.spef $(call hashed,flow/tile/abstract.tcl) $(call hashed,$(TILE_VIEWS_SDC))
 	TILE_CORNER=$* TILE_WRITE_LEF=0 $(tile_env) $(pnr_script) flow/tile/abstract.tcl > $(TILE_BUILD)/abstract_$*.log 2>&1
 
 # ============================================================================

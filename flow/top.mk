@@ -7,6 +7,9 @@
 ifndef synth_run
 include tools/tools.mk
 endif
+ifndef hashed
+include flow/hash.mk
+endif
 
 TOP_BUILD   := build/bin_top
 TOP_CONFIG  := $(abspath flow/top/config.mk)
@@ -59,11 +62,11 @@ TOP_LIBERTY := $(foreach vt,LVT SLVT RVT,$(wildcard $(TOP_PLATFORM)/lib/NLDM/asa
 
 top-synth: $(TOP_BUILD)/synth.v
 
-$(TOP_BUILD)/rtl.f: $(TOP_RTL) flow/top.mk
+$(TOP_BUILD)/rtl.f: $(call hashed,$(TOP_RTL)) $(call hashed,flow/top.mk)
 	mkdir -p $(TOP_BUILD)
 	printf '%s\n' $(abspath $(TOP_RTL)) > $@
 
-$(TOP_BUILD)/synth.v: $(TOP_BUILD)/rtl.f $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEW_DIR)/bin_tile_slow.lib
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/rtl.f $(call hashed,$(TOP_RTL)) $(call hashed,$(TOP_SDC)) $(call hashed,tools/synth.tcl) $(TILE_VIEW_DIR)/bin_tile_slow.lib
 	$(call synth_run,bin_top,$(TOP_BUILD)/rtl.f,$(TOP_SDC),$(TOP_BUILD),$(foreach lib,$(TOP_SRAM_LIBS) $(TILE_VIEW_DIR)/bin_tile_slow.lib,-lib $(lib)))
 
 # ============================================================================
@@ -72,7 +75,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/rtl.f $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(TOP_TILE_VIEWS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(call hashed,$(TOP_SDC)) $(call hashed,$(TOP_FLOORPLAN_SCRIPTS)) $(TOP_TILE_VIEWS)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/synth.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -85,7 +88,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FLOORPLAN_
 top-gp: $(TOP_BUILD)/bin_top_gp.def
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb \
-		flow/top/global_place.tcl flow/scripts/scan_stitch.tcl
+		$(call hashed,flow/top/global_place.tcl) $(call hashed,flow/scripts/scan_stitch.tcl)
 	$(top_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP_BUILD)/bin_top_gp.def: $(TOP_RESULTS)/3_3_place_gp.odb
@@ -98,10 +101,10 @@ $(TOP_BUILD)/bin_top_gp.def: $(TOP_RESULTS)/3_3_place_gp.odb
 
 top-place: $(TOP_BUILD)/bin_top_placed.def
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb flow/top/detail_place.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(call hashed,flow/top/detail_place.tcl)
 	$(top_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(TOP_BUILD)/bin_top_placed.def: $(TOP_RESULTS)/3_place.odb flow/top/place_report.tcl
+$(TOP_BUILD)/bin_top_placed.def: $(TOP_RESULTS)/3_place.odb $(call hashed,flow/top/place_report.tcl)
 	cp $(TOP_RESULTS)/3_5_place_dp.def $@
 	cp $(TOP_RESULTS)/3_5_place_dp.v $(TOP_BUILD)/bin_top_placed.v
 	$(top_orfs) run RUN_SCRIPT=$(abspath flow/top/place_report.tcl) > $(TOP_BUILD)/place_timing.txt 2>&1
@@ -117,11 +120,11 @@ top_env = TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_BUILD_DIR=$(abspath $(TOP_BU
 
 top-cts: $(TOP_BUILD)/cts_timing.txt
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) \
-		flow/top/clock_tree.tcl flow/top/clock_tree_post.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call hashed,$(TOP_SDC)) \
+		$(call hashed,flow/top/clock_tree.tcl) $(call hashed,flow/top/clock_tree_post.tcl)
 	$(top_orfs) do-4_1_cts do-4_cts
 
-$(TOP_BUILD)/cts_timing.txt: $(TOP_RESULTS)/4_cts.odb flow/top/report_stage.tcl
+$(TOP_BUILD)/cts_timing.txt: $(TOP_RESULTS)/4_cts.odb $(call hashed,flow/top/report_stage.tcl)
 	TOP_STAGE=cts $(top_env) $(pnr_script) flow/top/report_stage.tcl > $@.log 2>&1
 	mv $@.log $@
 
@@ -136,11 +139,11 @@ top-route: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(top_orfs) do-5_1_grt
 
-$(TOP_BUILD)/grt_timing.txt: $(TOP_RESULTS)/5_1_grt.odb flow/top/report_stage.tcl
+$(TOP_BUILD)/grt_timing.txt: $(TOP_RESULTS)/5_1_grt.odb $(call hashed,flow/top/report_stage.tcl)
 	TOP_STAGE=grt $(top_env) $(pnr_script) flow/top/report_stage.tcl > $@.log 2>&1
 	mv $@.log $@
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb tools/hooks/top_detail_route.tcl
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call hashed,tools/hooks/top_detail_route.tcl)
 	$(top_orfs) do-5_2_route
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb
@@ -164,7 +167,7 @@ $(TOP_BUILD)/final.gds: $(TOP_RESULTS)/6_final.odb $(TILE_VIEW_DIR)/final.gds
 	$(top_orfs) do-gds
 	cp $(TOP_RESULTS)/6_final.gds $@
 
-$(TOP_BUILD)/final_timing.txt $(TOP_BUILD)/bin_top.spef &: $(TOP_RESULTS)/6_final.odb flow/top/report_stage.tcl
+$(TOP_BUILD)/final_timing.txt $(TOP_BUILD)/bin_top.spef &: $(TOP_RESULTS)/6_final.odb $(call hashed,flow/top/report_stage.tcl)
 	TOP_STAGE=final $(top_env) $(pnr_script) flow/top/report_stage.tcl > $(TOP_BUILD)/final_timing.txt.log 2>&1
 	mv $(TOP_BUILD)/final_timing.txt.log $(TOP_BUILD)/final_timing.txt
 
@@ -225,10 +228,10 @@ TOP_IR_TILE_MW  ?= 35
 # signoff/bin_top.bumps.toml, which the sign-off holds equal to this one.
 top-bumps: $(TOP_BUILD)/bump_sources.toml
 
-$(TOP_BUILD)/bump_sources.toml: $(TOP_BUILD)/final.def scripts/bump_sources.py
+$(TOP_BUILD)/bump_sources.toml: $(TOP_BUILD)/final.def $(call hashed,scripts/bump_sources.py)
 	python3 scripts/bump_sources.py --origin $(TOP_BUMP_ORIGIN) --nets $(TOP_BUMP_NETS) $< $@
 
-top-ir: $(TOP_BUILD)/bin_top_placed.def flow/top/ir_estimate.tcl
+top-ir: $(TOP_BUILD)/bin_top_placed.def $(call hashed,flow/top/ir_estimate.tcl)
 	IR_DIR=$(abspath $(TOP_BUILD))/ir IR_TILE_MW=$(TOP_IR_TILE_MW) IR_ORIGIN='$(TOP_BUMP_ORIGIN)' IR_NETS='$(TOP_BUMP_NETS)' \
 		$(top_orfs) run RUN_SCRIPT=$(abspath flow/top/ir_estimate.tcl) > $(TOP_BUILD)/ir_estimate.txt 2>&1
 	grep '^ir_estimate' $(TOP_BUILD)/ir_estimate.txt
@@ -239,11 +242,11 @@ top-ir: $(TOP_BUILD)/bin_top_placed.def flow/top/ir_estimate.tcl
 
 top-image: doc/images/bin_top_placed.png doc/images/bin_top_routed.png
 
-doc/images/bin_top_placed.png: $(TOP_BUILD)/bin_top_placed.def flow/top/image.py
+doc/images/bin_top_placed.png: $(TOP_BUILD)/bin_top_placed.def $(call hashed,flow/top/image.py)
 	mkdir -p doc/images
 	python3 flow/top/image.py --def $< $(foreach lef,$(TOP_LEFS),--lef $(lef)) $@
 
-doc/images/bin_top_routed.png: $(TOP_BUILD)/final.gds flow/top/image_routed.py
+doc/images/bin_top_routed.png: $(TOP_BUILD)/final.gds $(call hashed,flow/top/image_routed.py)
 	mkdir -p doc/images
 	python3 flow/top/image_routed.py --gds $< $@
 
