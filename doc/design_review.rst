@@ -92,8 +92,8 @@ S5   The sample pattern is undefined for 16 or      medium   The offset is defin
 3 Changes after the reviews
 ===========================
 
-The change below altered the plan after the reviews and was reviewed in the
-same way.
+The changes below altered the plan after the reviews. C1 was reviewed in
+the same way. C2 follows from the worst paths of the signed-off top.
 
 ==== ============================================== ======== ============================================== ==========================
 Id   Failing case                                   Severity Fix                                            Covered by
@@ -102,4 +102,9 @@ C1   The first synthesis gives a tile about         high     A tile has eight ch
      11,100 flops, so four chains would each hold            each at most 1,500 flops. The top's own        in CI (chain count and
      about 2,800, against the limit of 1,500                 chains move to ports 64 to 71.                 length)
      flops (15 us of shift).
+C2   With both clocks entering on the hub's south   medium   Both clocks enter on M4 on the long arm's      run 016, sign-off of both
+     edge, the trees reach the slice 520 um away,            inner edge in the middle channel, beside       levels at SS and FF
+     insertion is 460 to 600 ps and mostly                   ``axi_rst_n``, about 440 um from the farthest
+     unshared under the derate, and the top closes           register of either clock.
+     setup at SS by only 6.8 ps.
 ==== ============================================== ======== ============================================== ==========================

@@ -204,3 +204,45 @@ ir-map-faults:
 	grep '^ir_map: FAIL bin_tile: worst drop on VDD, VSS exceeds 0.20%' $(IR_FAULTS)/limit.log
 	grep '^ir_map: FAIL' $(IR_FAULTS)/limit.txt
 	@echo "ir-map-faults: the script failed on every planted fault"
+
+# ============================================================================
+# Top abstract fitted to the L
+# ============================================================================
+# The abstract's obstructions are cut back to the outline, and a pin shape
+# planted in the notch must fail the fitting.
+
+TOP_DIE_AREA := $(shell sed -n "s/^export DIE_AREA *= *//p" flow/top/config.mk)
+
+.PHONY: lef-outline-faults
+
+lef-outline-faults:
+	mkdir -p build/checks/lef_outline
+	! python3 scripts/lef_outline.py --die "$(TOP_DIE_AREA)" tests/cases/lef_outline/pin_in_notch.lef \
+		build/checks/lef_outline/pin_in_notch.lef > build/checks/lef_outline/pin_in_notch.txt
+	grep -q 'FAIL 1 shapes lie outside the outline' build/checks/lef_outline/pin_in_notch.txt
+	@echo "lef-outline-faults: the fitting failed on a pin in the notch"
+
+# ============================================================================
+# Worst paths of the top with clock arrivals
+# ============================================================================
+# Twenty worst paths into each clock at SS in func and capture, read from a
+# sign-off run's layout and parasitics, with the clock network expanded.
+
+PATHS_RUN ?= build/signoff/bin_top
+PATHS_OUT ?= build/paths
+
+# The sign-off run's database is read by the open timer that wrote it
+PATHS_TIMER ?= openroad -exit -no_splash -no_init -threads 4
+
+.PHONY: top-paths
+
+top-paths:
+	mkdir -p $(PATHS_OUT)
+	for mode in func capture; do \
+		PATHS_RUN=$(abspath $(PATHS_RUN)) PATHS_CORNER=SS PATHS_MODE=$$mode PATHS_COUNT=20 \
+			PATHS_REPORT=$(abspath $(PATHS_OUT))/$${mode}_SS \
+			$(PATHS_TIMER) scripts/worst_paths.tcl > $(PATHS_OUT)/$${mode}_SS.log 2>&1 || exit 1; \
+		python3 scripts/path_summary.py $(PATHS_OUT)/$${mode}_SS.core_clk $(PATHS_OUT)/$${mode}_SS.axi_clk \
+			> $(PATHS_OUT)/$${mode}_SS.txt || exit 1; \
+	done
+	cat $(PATHS_OUT)/func_SS.txt

@@ -29,6 +29,13 @@ read_sdc $::env(PROJECT_DIR)/constraints/bin_top_views.sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name bin_top_$corner $out/bin_top_$corner.lib
+# The writer covers the whole bounding box, notch included, where the
+# primitive setup unit must stand. Its obstructions are cut back to the L.
 if {$::env(TOP_WRITE_LEF)} {
-  write_abstract_lef -bloat_occupied_layers $out/bin_top.lef
+  write_abstract_lef -bloat_occupied_layers $out/bin_top_box.lef
+  set config [open $::env(PROJECT_DIR)/flow/top/config.mk]
+  regexp -line {^export DIE_AREA\s*=\s*(.*)$} [read $config] -> die_area
+  close $config
+  exec python3 $::env(PROJECT_DIR)/scripts/lef_outline.py --die $die_area \
+    $out/bin_top_box.lef $out/bin_top.lef >@ stdout
 }

@@ -66,7 +66,7 @@ place_along $prim_ports [expr {$arm_edge + 1.0}] 0.144 $notch_edge 1 0.096
 # South edge of the hub, east of the write-buffer SRAMs
 
 set south_ports [concat \
-  [ports_of {core_clk core_rst_n axi_clk}] \
+  [ports_of {core_rst_n}] \
   [ports_of {scan_en scan_mode}] \
   [ports_of {scan_in*}] \
   [ports_of {scan_out*}]]
@@ -82,6 +82,16 @@ set middle_north [expr {$notch_y + 2 * $::env(TILE_ROW_PITCH)}]
 set middle_y     [expr {($middle_south + $middle_north) / 2}]
 set reset_y      [expr {0.012 + round(($middle_y - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name axi_rst_n -layer M4 -location [list [expr {$arm_edge - 0.144}] $reset_y] \
+  -pin_size {0.096 0.024}
+
+# Both clocks enter beside it. From the hub's south edge the trees reached
+# the slice 520 um away, with 460 to 600 ps of insertion that was mostly
+# unshared under the derate. From here the farthest register of either
+# clock is about 440 um away.
+set clock_offset 0.96
+place_pin -pin_name axi_clk -layer M4 -location [list [expr {$arm_edge - 0.144}] [expr {$reset_y + $clock_offset}]] \
+  -pin_size {0.096 0.024}
+place_pin -pin_name core_clk -layer M4 -location [list [expr {$arm_edge - 0.144}] [expr {$reset_y - $clock_offset}]] \
   -pin_size {0.096 0.024}
 
 # Every port must have a place on one of the edges above
