@@ -239,4 +239,27 @@ module bin_drainer_issue (
     end
   end
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  // Flops power up at random, and the reset reaches this logic only through
+  // its synchronizers, so the check waits for the first reset
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge axi_clk) begin
+    if (axi_reset_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  // The sweep starts only when both readers, the list pipes and the bursts
+  // are idle, so a waiting table entry has the stage to itself and
+  // table_taken needs no other qualifier than held_table
+  table_alone: assert property (@(posedge axi_clk) disable iff (!reset_seen || axi_reset_n !== 1'b1)
+    push && !held_table |-> !table_valid);
+`endif
+
 endmodule

@@ -454,4 +454,31 @@ module bin_drainer_reader (
     request_record <= request_record_next;
   end
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge axi_clk) begin
+    if (axi_reset_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  // The chosen lane's word was valid in the cycle before the select and was
+  // popped in neither cycle, and the buffer holds it until it is popped, so
+  // the head state always pops
+  head_pops: assert property (@(posedge axi_clk) disable iff (!reset_seen || axi_reset_n !== 1'b1)
+    state == READER_HEAD |-> pop);
+
+  // The length of a two-word segment is loaded when it is chosen. A request
+  // still pending then is an earlier trailer's, because a longer request is
+  // accepted before the reader leaves READER_ALLOCATE.
+  trailer_length: assert property (@(posedge axi_clk) disable iff (!reset_seen || axi_reset_n !== 1'b1)
+    state == READER_TAIL && pop |-> request_length == 4'd1);
+`endif
+
 endmodule

@@ -400,4 +400,23 @@ module tile_packer #(
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  // The packer keeps to the columns of its first bin, mod 4, so its
+  // last-bin flag, read as a trailer leaves, compares only those
+  pack_column: assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
+    trailer_pop |-> bin_x[1:0] == restart_x[1:0]);
+`endif
+
 endmodule

@@ -327,4 +327,38 @@ module tile_setup #(
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The clamped last column is compared only with the tile's own columns,
+  // here and in the walk and the packer, and these equal the tile number
+  // mod 4. For an even x, x <= L and x <= (L xor 1) agree, so in an even
+  // tile no result depends on bit 0 of the grid's last column.
+  logic [4:0] flipped_grid_last_x;
+  logic [4:0] flipped_last_x;
+
+  assign flipped_grid_last_x = grid_last_x ^ 5'd1;
+  assign flipped_last_x      = (range_last_x > flipped_grid_last_x) ? flipped_grid_last_x : range_last_x;
+
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  owned_column: assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
+    packet_valid && is_primitive |-> owned_first_x[1:0] == tile_id[1:0]);
+
+  even_ownership: assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
+    packet_valid && is_primitive && !tile_id[0]
+      |-> (owned_first_x <= {1'b0, clamped_last_x}) == (owned_first_x <= {1'b0, flipped_last_x}));
+
+  first_column: assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
+    setup_ready |-> first_x[1:0] == tile_id[1:0]);
+`endif
+
 endmodule

@@ -264,4 +264,23 @@ module tile_stepper #(
   assign block_valid = valid;
   assign block_phase = phase;
 
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  // The walk keeps to the columns of its first bin, mod 4, so its last-bin
+  // flag compares only those with the last column
+  walk_column: assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
+    valid |-> bin_x[1:0] == restart_x[1:0]);
+`endif
+
 endmodule

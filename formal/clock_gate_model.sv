@@ -1,0 +1,21 @@
+// ============================================================================
+// clock_gate_model.sv    Latch and AND model of the kit's clock gate
+// ============================================================================
+
+module cell_clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!clock)
+      enable_latched = enable | test_enable;
+  end
+
+  assign gated_clock = clock & enable_latched;
+
+endmodule
