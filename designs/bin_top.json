@@ -66,7 +66,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=sustained",
+      "+test=sustained,drain",
       "+test=latency",
       "+test=virus",
       "+test=mixed",

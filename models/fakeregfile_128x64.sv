@@ -47,6 +47,9 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+      if (lane >= 0) begin
+        bin_probe_pkg::wbuf_read_count[lane] <= bin_probe_pkg::wbuf_read_count[lane] + 1;
+      end
     end
   end
 

@@ -10,4 +10,7 @@ package bin_probe_pkg;
   longint unsigned wbuf_write_count [8];
   longint unsigned wbuf_last_write_time [8];
 
+  // Per-lane read counts, one for every word fetched on the fabric side
+  longint unsigned wbuf_read_count [8];
+
 endpackage

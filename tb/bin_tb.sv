@@ -455,6 +455,86 @@ module bin_tb;
   end
 
   // ==========================================================================
+  // Drain rate
+  // ==========================================================================
+  // Counted at every fabric edge while drain_watch is set. A lane is loaded
+  // when at least 20 of its words are written but not yet fetched. At most 9
+  // of them can belong to a segment still being written, so a loaded lane
+  // always holds a whole segment for the drainer. The window runs from the
+  // first to the last edge at which all eight lanes are loaded. The counts
+  // are taken relative to the idle unit, because a run on a netlist may
+  // start them anywhere.
+
+  bit     drain_watch     = 1'b0;
+  longint drain_cycle     = 0;
+  longint drain_first     = -1;
+  longint drain_last      = -1;
+  longint drain_loaded    = 0;
+  int     drain_idle_run  = 0;
+
+  // Totals since the watch began: W beats, their words, AW bursts
+  longint drain_count [3] = '{0, 0, 0};
+  longint drain_start [3];
+  longint drain_end   [3];
+
+  // Idle W runs of 1, 2, 3 and 4 or more cycles, ended by a beat while
+  // every lane is loaded
+  longint drain_gaps  [4] = '{0, 0, 0, 0};
+
+  longint drain_unread_base [8];
+
+  function automatic longint unread_words(int lane);
+    return longint'(bin_probe_pkg::wbuf_write_count[lane]) - longint'(bin_probe_pkg::wbuf_read_count[lane]);
+  endfunction
+
+  function automatic void drain_watch_start();
+    for (int lane = 0; lane < 8; lane++)
+      drain_unread_base[lane] = unread_words(lane);
+    drain_watch = 1'b1;
+  endfunction
+
+  function automatic bit lanes_loaded();
+    for (int lane = 0; lane < 8; lane++) begin
+      if (unread_words(lane) - drain_unread_base[lane] < 20)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  always @(posedge axi_clk) begin
+    bit beat;
+    bit loaded;
+
+    if (drain_watch) begin
+      drain_cycle++;
+      beat   = m_axi_wvalid === 1'b1 && m_axi_wready === 1'b1;
+      loaded = lanes_loaded();
+      if (beat) begin
+        drain_count[0]++;
+        drain_count[1] += $countones(m_axi_wstrb) / 8;
+        if (loaded && drain_idle_run > 0)
+          drain_gaps[(drain_idle_run > 4) ? 3 : drain_idle_run - 1]++;
+        drain_idle_run = 0;
+      end else begin
+        drain_idle_run++;
+      end
+      if (m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1)
+        drain_count[2]++;
+
+      if (loaded) begin
+        if (drain_first < 0) begin
+          drain_first = drain_cycle;
+          drain_start = drain_count;
+        end else begin
+          drain_loaded++;
+        end
+        drain_last = drain_cycle;
+        drain_end  = drain_count;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
 
@@ -1132,6 +1212,119 @@ module bin_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // virus_raw
+  // --------------------------------------------------------------------------
+
+  // Of the sliver lines, only those that leave four raw rows in their half
+  // of the bin, which one edge cannot exceed under a 3/4-sample jitter
+  function automatic void keep_richest_lines();
+    edge_t   open_edge;
+    edge_t   kept [$];
+    packet_t p;
+    open_edge = '{a: 0, b: 0, c: 1};
+    for (int orientation = 0; orientation < 2; orientation++) begin
+      kept.delete();
+      foreach (lower_lines[orientation][i]) begin
+        p = sliver(0, orientation, lower_lines[orientation][i], open_edge, 0, 0);
+        if (raw_rows(p, 0, 0, 0, 7) >= 4)
+          kept.push_back(lower_lines[orientation][i]);
+      end
+      lower_lines[orientation] = kept;
+      kept.delete();
+      foreach (upper_lines[orientation][i]) begin
+        p = sliver(0, orientation, open_edge, upper_lines[orientation][i], 0, 0);
+        if (raw_rows(p, 0, 0, 8, 15) >= 4)
+          kept.push_back(upper_lines[orientation][i]);
+      end
+      upper_lines[orientation] = kept;
+      if (lower_lines[orientation].size() == 0 || upper_lines[orientation].size() == 0)
+        fail($sformatf("virus_raw: no sliver line of orientation %0d gives four raw rows", orientation));
+    end
+  endfunction
+
+  // The virus with the richest lines alone, and the same window rule
+  task automatic test_virus_raw();
+    logic [3:0]  offsets [32];
+    longint      base [8];
+    longint      history [8][$];
+    real         start_ns;
+    real         end_ns;
+    int          rows_raw;
+    int          words_sent;
+    int          window_words;
+    logic [63:0] segment [$];
+    packet_t     p;
+    bit          all_busy;
+    bit          slowed;
+    int          bx;
+    int          by;
+    int          orientation;
+
+    cycle_limit = 9000;
+    jitter_pattern(offsets);
+    configure(0, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    wait_sent(200);
+    wait_idle(40, 1000);
+    find_sliver_lines();
+    keep_richest_lines();
+    if (errors != 0)
+      return;
+
+    rows_raw   = 0;
+    words_sent = 0;
+    for (int i = 0; i < 768; i++) begin
+      bx          = (i % 4) + 4 * ((i / 8) % 8);
+      by          = ((i / 4) % 2) + 2 * ((i / 64) % 8);
+      orientation = stimulus_range(0, 1);
+      p = sliver(next_id++, orientation,
+                 lower_lines[orientation][stimulus_range(0, lower_lines[orientation].size() - 1)],
+                 upper_lines[orientation][stimulus_range(0, upper_lines[orientation].size() - 1)],
+                 bx, by);
+      rows_raw += raw_rows(p, bx, by, 0, 15);
+      model.expected_segment(p, bx, by, segment);
+      words_sent += segment.size();
+      send(p);
+    end
+    end_pass();
+    $display("INFO: %0.2f raw rows and %0.2f record words a bin", rows_raw / 768.0, words_sent / 768.0);
+    figure("virus_raw_rows_per_bin", rows_raw / 768.0);
+
+    for (int lane = 0; lane < 8; lane++)
+      base[lane] = lane_words[lane];
+    window_words = (4 * 85 * words_sent) / (768 * 100);
+    all_busy = 1'b0;
+    while (!all_busy && core_cycle < cycle_limit - 10) begin
+      @(negedge core_clk);
+      all_busy = 1'b1;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lane_words[lane] == base[lane])
+          all_busy = 1'b0;
+      end
+    end
+    start_ns = $realtime;
+    slowed   = 1'b0;
+    core_cycles(48);
+    while (!slowed && core_cycle < cycle_limit - 10) begin
+      @(negedge core_clk);
+      for (int lane = 0; lane < 8; lane++) begin
+        history[lane].push_back(lane_words[lane]);
+        if (history[lane].size() > 64) begin
+          if (history[lane][64] - history[lane][0] < longint'(window_words))
+            slowed = 1'b1;
+          void'(history[lane].pop_front());
+        end
+      end
+    end
+    end_ns = $realtime - 64.0 * core_period_ns;
+    if (end_ns <= start_ns + 100.0 * core_period_ns)
+      fail($sformatf("virus_raw: full-rate window of %0.1f ns is too short", end_ns - start_ns));
+    figure("virus_start_ns", start_ns);
+    figure("virus_end_ns", end_ns);
+    wait_passes(8000);
+  endtask
+
+  // --------------------------------------------------------------------------
   // mixed
   // --------------------------------------------------------------------------
 
@@ -1717,6 +1910,93 @@ module bin_tb;
     wait_passes(12000);
   endtask
 
+  // --------------------------------------------------------------------------
+  // drain
+  // --------------------------------------------------------------------------
+
+  // Each reader takes 19 fabric cycles and sends 4 beats for a raw segment,
+  // so the two give 8/19 = 0.421 beats a cycle. The floor lies between that
+  // and 4/19 + 4/20 = 0.411, so one more cycle a segment in either reader
+  // fails the test.
+  localparam int  DRAIN_BINS       = 640;
+  localparam int  DRAIN_MIN_WINDOW = 1000;
+  localparam real DRAIN_FLOOR      = 0.415;
+
+  // Raw bins of ten words for every tile in turn, far faster than the
+  // drainer takes them, with the L2 ready in every cycle. The test may
+  // follow another in the same run, so it takes the first free tag and sets
+  // its watchdog from the current cycle.
+  task automatic test_drain();
+    logic [3:0] offsets [32];
+    int         tag;
+    int         tile;
+    int         bx;
+    int         by;
+    longint     cycles;
+    longint     beats;
+    longint     words;
+    longint     bursts;
+    real        beat_rate;
+    real        burst_rate;
+
+    cycle_limit      = core_cycle + 12000;
+    aw_ready_percent = 100;
+    w_ready_percent  = 100;
+    b_delay_max      = 0;
+    aw_hold          = 1'b0;
+    w_hold           = 1'b0;
+    tag = 0;
+    while (tag < TAGS && tag_state[tag] != TAG_FREE)
+      tag++;
+    if (tag == TAGS) begin
+      fail("drain: no free tag");
+      return;
+    end
+
+    jitter_pattern(offsets);
+    configure(tag, 32, 16, offsets, 4096, 1'b0);
+    start_pass();
+    wait_sent(200);
+    wait_idle(40, 1000);
+
+    drain_watch_start();
+    for (int i = 0; i < DRAIN_BINS; i++) begin
+      tile = i % 8;
+      bx   = tile % 4 + 4 * ((i / 8) % 8);
+      by   = tile / 4 + 2 * ((i / 64) % 8);
+      send(dense_primitive(bx, by, bx, by, bx, by, i));
+    end
+    end_pass();
+    wait_passes(10000);
+    drain_watch = 1'b0;
+
+    cycles = drain_last - drain_first;
+    beats  = drain_end[0] - drain_start[0];
+    words  = drain_end[1] - drain_start[1];
+    bursts = drain_end[2] - drain_start[2];
+    $display("INFO: drain window of %0d fabric cycles from cycle %0d of the watch, all lanes loaded at %0d of its edges",
+             cycles, drain_first, drain_loaded);
+    $display("INFO: drain %0d W beats, %0d AW bursts, %0d words (%0.2f a beat), %0d beats in the whole pass",
+             beats, bursts, words, (beats > 0) ? real'(words) / beats : 0.0, drain_count[0]);
+    $display("INFO: drain idle W runs of 1, 2, 3 and 4 or more cycles: %0d %0d %0d %0d",
+             drain_gaps[0], drain_gaps[1], drain_gaps[2], drain_gaps[3]);
+    if (cycles < DRAIN_MIN_WINDOW || beats == 0) begin
+      fail($sformatf("drain: window of %0d fabric cycles with %0d W beats, at least %0d cycles and one beat expected",
+                     cycles, beats, DRAIN_MIN_WINDOW));
+      return;
+    end
+
+    beat_rate  = real'(beats) / cycles;
+    burst_rate = real'(bursts) / cycles;
+    $display("INFO: drain %0.4f W beats and %0.4f AW bursts a fabric cycle, %0.3f fabric cycles a beat",
+             beat_rate, burst_rate, real'(cycles) / beats);
+    if (beat_rate < DRAIN_FLOOR)
+      fail($sformatf("drain: %0.4f W beats a fabric cycle, below the floor of %0.3f", beat_rate, DRAIN_FLOOR));
+    figure("drain_beats_per_kcycle", 1000.0 * beat_rate);
+    figure("drain_bursts_per_kcycle", 1000.0 * burst_rate);
+    figure("drain_cycles_per_kbeat", 1000.0 * cycles / beats);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1738,29 +2018,12 @@ module bin_tb;
     $finish;
   endtask
 
-  initial begin
-    int unsigned seed;
-
-    seed = 1;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "sustained";
-    void'($value$plusargs("seed=%d", seed));
-    seed_all(seed);
-    clear_tags();
-    memory = new();
-    model  = new();
-    scan_mode = (test_name == "collision");
-    $display("INFO: test %s, seed %0d, core period %0.4f ns, scan_mode %b", test_name, seed, core_period_ns, scan_mode);
-
-    core_cycles(12);
-    #(0.13);
-    axi_rst_n  = 1'b1;
-    core_rst_n = 1'b1;
-
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "sustained":      test_sustained();
       "latency":        test_latency();
       "virus":          test_virus();
+      "virus_raw":      test_virus_raw();
       "mixed":          test_mixed();
       "core_reset":     test_core_reset();
       "axi_reset":      test_axi_reset();
@@ -1770,8 +2033,48 @@ module bin_tb;
       "overflow":       test_overflow();
       "axi_error":      test_axi_error();
       "stalls":         test_stalls();
-      default:          fail($sformatf("unknown test %s", test_name));
+      "drain":          test_drain();
+      default:          fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test takes one name or several joined by commas, run in turn. Only
+  // drain can follow another test, because the others take fixed tags and
+  // cycle limits.
+  initial begin
+    int unsigned seed;
+    string       tests [$];
+    int          from;
+
+    seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "sustained";
+    void'($value$plusargs("seed=%d", seed));
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    seed_all(seed);
+    clear_tags();
+    memory = new();
+    model  = new();
+    scan_mode = (tests[0] == "collision");
+    $display("INFO: test %s, seed %0d, core period %0.4f ns, scan_mode %b", test_name, seed, core_period_ns, scan_mode);
+
+    core_cycles(12);
+    #(0.13);
+    axi_rst_n  = 1'b1;
+    core_rst_n = 1'b1;
+
+    foreach (tests[i]) begin
+      if (i > 0 && tests[i] != "drain")
+        fail($sformatf("test %s cannot follow another test", tests[i]));
+      else
+        run_test(tests[i]);
+    end
 
     finish_run();
   end

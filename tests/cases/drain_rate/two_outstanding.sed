@@ -1,0 +1,4 @@
+# ============================================================================
+# two_outstanding.sed    Drainer limited to two outstanding bursts
+# ============================================================================
+s/^\(  localparam int OUTSTANDING_LIMIT = \)32;/\12;/
