@@ -98,6 +98,38 @@ top      ``bin_resets``       reset synchronizers and the pointer-clear handshak
 SRAMs, clock gates and synchronizers stand behind the wrappers
 ``bin_wbuf_ram``, ``bin_ptr_ram``, ``cell_clock_gate`` and ``cell_sync``.
 
+The units were sized before the RTL was written, for ``EVALUATORS`` at 32.
+The top's estimates are given below against its synthesis, as the record
+Top synthesis by unit (run 013) splits it. Cells are the top's own
+standard cells, without the tiles and SRAMs, and each synchronizer counts
+with the unit that holds it.
+
+=============================== ========== ========== ==========
+Unit                            Estimate   Synthesis  Flops
+=============================== ========== ========== ==========
+``bin_input``                   1,500      534        259
+``bin_distributor``             2,200      4,773      2,346
+``bin_return``                  2,000      2,145      1,064
+``bin_wbuf``, eight             2,400      10,812     3,232
+``bin_drainer``                 3,900      9,405      2,467
+``bin_lists``                   1,500      2,071      491
+``bin_resets`` and crossings    500        104        29
+port ties and copies            --         73         0
+total                           14,000     29,917     9,888
+=============================== ========== ========== ==========
+
+The top is sized at 29,917 cells in place of 14,000. Every used flop
+output takes an inverter, because ``DFFHQx4``, the kit's only flop with a
+true output, has no scan twin and is not used. The top's 9,888 flops and
+8,072 such inverters make 60% of its cells. The floorplan added registers
+that the estimate did not hold: an arm register under each tile's pins
+(2,048 flops), and a skid and a main register for the AXI beats in the
+middle channel and again beside the port (1,180 flops). Each write buffer
+also holds its read data, a two-entry queue and its 16 segment lengths in
+flops. With the tile at 28,060 cells (Tile synthesis and sizing, run 003),
+all levels hold 8 x 28,060 + 29,917 = 254,397 cells, against the 214,000
+estimated (8 x 25,000 + 14,000).
+
 3 Memories
 ==========
 
@@ -236,12 +268,24 @@ record stream               2 words a full bin, 10 a raw bin       1 word a cycl
 write-buffer read           0.11 words a fabric cycle a tile       1 word a fabric cycle
 AXI W beats                 0.44 a fabric cycle (full bins),       1 a fabric cycle
                             1.33 (raw bins)
+drainer on raw rows         as AXI W beats                         0.421 beats a fabric cycle
+                                                                   (measured, test ``drain``)
 pointer SRAM                0.44 accesses a fabric cycle each      1 access a cycle
 =========================== ====================================== ==========================
 
-Raw bins need more than the 307 Gb/s that the AXI port carries, so under a
-workload of raw rows the write buffers fill and the tiles stall. This is
-expected, and the power-virus window is taken before it happens.
+The capacity of the AXI port is nominal. The drainer's rate is measured by
+the testbench's ``drain`` test, which the sign-off runs as
+``test=sustained,drain`` (run 015). It counts the W beats accepted while
+every write buffer holds a whole segment that the drainer has not fetched,
+with the L2 ready on AW and W in every cycle and each response returned in
+the next. The drainer reached 0.421 beats a fabric cycle, one burst a beat
+and 2.37 fabric cycles a beat, which is 42% of the port. Each of the two
+readers takes 19 cycles for a raw segment and sends it in 4 beats.
+
+Raw bins need more than the drainer reaches and more than the 307 Gb/s that
+the AXI port carries, so under a workload of raw rows the write buffers
+fill and the tiles stall. This is expected, and the power-virus window is
+taken before it happens.
 
 5.3 Port budgets
 ----------------
@@ -283,7 +327,12 @@ The primitive stream enters on the hub's north edge, which is the notch's
 south edge, just east of the inner corner, on M5. The AXI4 port sits on the
 north edge of the long arm, next to the L2 router, with the AXI register
 slice in a strip beside it. The scan ports are on the short arm's outer
-(south) edge. Channels between tiles are at most 10 um wide, and the
+(south) edge. Both clocks and ``axi_rst_n`` enter on M4 on the long arm's
+inner edge, facing the notch, in the middle channel. From there the
+farthest register of either clock is about 440 um away, against 730 um
+from the hub's south edge, where the clocks entered until run 017, so the
+trees are shorter and less of each path's clock is unshared under the
+derate. Channels between tiles are at most 10 um wide, and the
 pipeline registers of the broadcast and the record streams sit in them.
 
 6.2 Power
@@ -293,7 +342,12 @@ Bumps stand on a 50 um grid over the whole L, with VDD and VSS alternating
 in a checkerboard. Each bump's 16 um landing pad on M9 feeds the sign-off
 analysis. The top grid is an M8/M9 mesh, with M7 straps over the tiles down
 to the tiles' M6 pins. A tile's grid is M1/M2 rails with M5/M6 straps,
-denser over the evaluator array.
+and the band of the evaluator array carries a second set of M6 straps.
+The evaluators draw about a tenth of the tile's power at the lowest
+density of any unit, so that band has the lowest drop. The tile's worst
+drop is at leaf clock buffers over the mask banks, whose 32 slot gates
+switch every cycle, and beside the packer (Tile power by unit and by
+workload, run 014).
 
 The static drop limit is 3% per rail at 1.25 times power-virus power.
 Static drop scales with current, so the limit at the measured power is

@@ -11,34 +11,38 @@ table below gives the stage that each reached and its main figures. Slack
 is at the slow corner with 5% derates, in ps, and hold at the fast corner.
 A dash marks a figure that the stage does not give.
 
-===== ============================= ============ ======== ======= ======= ========== ===== ============
-Run   Subject                       Stage        WNS      TNS     Hold    Overflow   DRC   Area (um2)
-===== ============================= ============ ======== ======= ======= ========== ===== ============
-001   top floorplan, fabric clock   placement    -436.2   -101172 --      0.095      --    6,448
-002   top power grid                floorplan    --       --      --      --         --    --
-003   tile synthesis, 32 evaluators synthesis    +5 [1]_  0       --      --         --    5,201
-004   tile, free placement          placement    +38.6    0       -0.3    0.100      --    6,291
-004   tile, evaluator region        placement    +27.1    0       -0.4    0.098      --    6,289
-004   tile, four chains, LVT flops  placement    +23.2    0       -0.4    0.097      --    6,280
-004   tile, eight chains            placement    +24.2    0       -0.3    0.097      --    6,280
-005   tile CI flow and checks       global place --       --      --      0.097      --    --
-006   flat timing, placed levels    placement    -435.9   -101544 -4.6    --         --    --
-007   tile outline, LVT gates       placement    +28.5    0       -0.4    0.097      --    6,291
-008   tile tree and hold repair     clock tree   +13.6    0       +9.7    --         --    6,929
-008   tile global routing           global route +11.8    0       +9.1    65 [2]_    --    7,052
-008   tile routed, hold ECO         final        +29.8    0       +8.2    --         0     7,095
-008   tile sign-off, func mode      final        +41.1    0       +7.2    --         0     7,051
-009   top, new outline and RTL cuts placement    +62.3    0       --      --         --    6,302 [3]_
+===== ============================= ============ ======== ======= ======= =========== ===== ============
+Run   Subject                       Stage        WNS      TNS     Hold    Overflow    DRC   Area (um2)
+===== ============================= ============ ======== ======= ======= =========== ===== ============
+001   top floorplan, fabric clock   placement    -436.2   -101172 --      0.095       --    6,448
+002   top power grid                floorplan    --       --      --      --          --    --
+003   tile synthesis, 32 evaluators synthesis    +5 [1]_  0       --      --          --    5,201
+004   tile, free placement          placement    +38.6    0       -0.3    0.100       --    6,291
+004   tile, evaluator region        placement    +27.1    0       -0.4    0.098       --    6,289
+004   tile, four chains, LVT flops  placement    +23.2    0       -0.4    0.097       --    6,280
+004   tile, eight chains            placement    +24.2    0       -0.3    0.097       --    6,280
+005   tile CI flow and checks       global place --       --      --      0.097       --    --
+006   flat timing, placed levels    placement    -435.9   -101544 -4.6    --          --    --
+007   tile outline, LVT gates       placement    +28.5    0       -0.4    0.097       --    6,291
+008   tile tree and hold repair     clock tree   +13.6    0       +9.7    --          --    6,929
+008   tile global routing           global route +11.8    0       +9.1    65 [2]_     --    7,052
+008   tile routed, hold ECO         final        +29.8    0       +8.2    --          0     7,095
+008   tile sign-off, func mode      final        +41.1    0       +7.2    --          0     7,051
+009   top, new outline and RTL cuts placement    +62.3    0       --      --          --    6,302 [3]_
 009   top, first route              global route --       --      --      48,262 [4]_ --    --
-009   top tree                      clock tree   +19.1    0       +10.0   --         --    6,644 [3]_
-009   top global routing            global route +4.0     0       +9.8    726 [4]_   --    8,238 [3]_
-009   top routed, hold repair       final        +23.4    0       +11.1   --         0     8,303 [3]_
-010   tile sign-off run 3, PASS     final        +41.1    0       +7.2    --         0     7,051
-010   top sign-off run 1            final        -47.4    --      --      --         --    --
-010   top sign-off run 3, PASS      final        +6.8     0       +11.1   --         0     8,203
-011   flat timing, routed levels    final        +6.8     0       +7.2    --         --    --
-012   mutant survivors, edge ties   bench        --       --      --      --         --    --
-===== ============================= ============ ======== ======= ======= ========== ===== ============
+009   top tree                      clock tree   +19.1    0       +10.0   --          --    6,644 [3]_
+009   top global routing            global route +4.0     0       +9.8    726 [4]_    --    8,238 [3]_
+009   top routed, hold repair       final        +23.4    0       +11.1   --          0     8,303 [3]_
+010   tile sign-off run 3, PASS     final        +41.1    0       +7.2    --          0     7,051
+010   top sign-off run 1            final        -47.4    --      --      --          --    --
+010   top sign-off run 3, PASS      final        +6.8     0       +11.1   --          0     8,203
+011   flat timing, routed levels    final        +6.8     0       +7.2    --          --    --
+012   mutant survivors, edge ties   bench        --       --      --      --          --    --
+013   top synthesis by unit         synthesis    -40 [1]_ --      --      --          --    4,580 [5]_
+014   tile power by unit, workloads final        --       --      --      --          --    7,051
+015   AXI drain rate, raw rows      bench        --       --      --      --          --    --
+016   top mutant invariants         bench        --       --      --      --          --    --
+===== ============================= ============ ======== ======= ======= =========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.
 .. [2] Gcell edges one track into the routing reserve, none short of tracks.
@@ -46,6 +50,7 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
    the tiles and SRAMs.
 .. [4] Tracks over the routing reserve after the global router's last
    iteration (22 edges short of tracks in the last row).
+.. [5] The top's own cells at synthesis, without the tiles and SRAMs.
 
 Run 001 gives the fabric clock, the worse of the two, and the core clock
 meets setup there. Area is the cell area that placement reports. Hold
