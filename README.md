@@ -70,8 +70,20 @@ floorplan, scan, Vt and placement checks and the equivalence proof, the
 early sign-off of both levels' constraints, the tile's scan shift and the
 reset simulation. `make signoff` rebuilds every level from a clean
 checkout and runs the whole sign-off of the tile, then the top (about an
-hour). `make handoff` writes each level's GDS, DEF, LEF, Liberty at SS, TT
-and FF, netlist, SPEF and SDC to `build/handoff`.
+hour). `make handoff` then writes the views that both sign-off runs passed
+to `build/handoff/bin_tile` and `build/handoff/bin_top`, and checks them:
+
+- routed database (`.odb`) and its DEF, GDS, LEF and final netlist
+- SPEF at SS (maximum RC), TT and FF (minimum RC), as sign-off extracted it
+- Liberty of the functional mode at SS, TT and FF
+- stand-alone SDC of each mode (func, shift, capture) at each corner
+- static IR drop map of each rail and its hot spots (`ir/`)
+- `MANIFEST.txt` with each file's size and SHA-256 and the commit
+
+It needs both sign-off reports with a PASS verdict and starts no layout
+stage. `make handoff-check-faults` shows the check failing on bad inputs,
+and `make handoff-sdc-compare` times both levels with the committed and
+the stand-alone SDC and compares the slack at every port.
 
 The project's own reports: `make flat-timing FLAT_STAGE=routed` times both
 routed levels flat, `make tile-clocks top-clocks` reports clock insertion
