@@ -12,6 +12,11 @@ include flow/flat.mk
 include flow/checks.mk
 include flow/reports.mk
 include flow/handoff.mk
+include flow/integration.mk
+include flow/units.mk
+include flow/drain.mk
+include flow/power.mk
+include flow/formal.mk
 
 .PHONY: all ci lint bench sram-views signoff signoff-tile signoff-top clean
 

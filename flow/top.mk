@@ -68,6 +68,7 @@ $(TOP_BUILD)/rtl.f: $(call hashed,$(TOP_RTL)) $(call hashed,flow/top.mk)
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/rtl.f $(call hashed,$(TOP_RTL)) $(call hashed,$(TOP_SDC)) $(call hashed,tools/synth.tcl) $(TILE_VIEW_DIR)/bin_tile_slow.lib
 	$(call synth_run,bin_top,$(TOP_BUILD)/rtl.f,$(TOP_SDC),$(TOP_BUILD),$(foreach lib,$(TOP_SRAM_LIBS) $(TILE_VIEW_DIR)/bin_tile_slow.lib,-lib $(lib)))
+	python3 scripts/cell_units.py --registers $@ > $(TOP_BUILD)/synth_units.txt
 
 # ============================================================================
 # Floorplan, macros, pins, power grid and scan swap
