@@ -102,7 +102,7 @@ C1   The first synthesis gives a tile about         high     A tile has eight ch
      11,100 flops, so four chains would each hold            each at most 1,500 flops. The top's own        in CI (chain count and
      about 2,800, against the limit of 1,500                 chains move to ports 64 to 71.                 length)
      flops (15 us of shift).
-C2   With both clocks entering on the hub's south   medium   Both clocks enter on M4 on the long arm's      run 016, sign-off of both
+C2   With both clocks entering on the hub's south   medium   Both clocks enter on M4 on the long arm's      run 017, sign-off of both
      edge, the trees reach the slice 520 um away,            inner edge in the middle channel, beside       levels at SS and FF
      insertion is 460 to 600 ps and mostly                   ``axi_rst_n``, about 440 um from the farthest
      unshared under the derate, and the top closes           register of either clock.
