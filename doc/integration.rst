@@ -16,8 +16,7 @@ specification.
 Every figure below names the run or the check that made it. The last
 whole sign-off of both levels is run 010, and flat timing across them is
 run 011. The tables marked as generated are written from the build results
-by ``make integration-tables``, so that they follow the layout, whose clock
-entry may still move before the final sign-off.
+by ``make integration-tables``, so that they follow the layout.
 
 1 Views
 =======
@@ -90,9 +89,11 @@ need the same 0.096 um inset.
 
 ``axi_rst_n`` enters on M4 on the notch's west edge, halfway up the arm,
 because it resets both the hub and the AXI register slice at the north
-end. The setup unit must leave a strip 2 um wide along the west edge of the
-notch in front of this pin, and a way from there to the chip's reset
-source.
+end. ``axi_clk`` and ``core_clk`` enter on M4 beside it, 0.96 um above and
+below, so that neither tree reaches more than about 440 um. The setup unit
+must leave a strip 2 um wide along the west edge of the notch in front of
+these three pins, and a way from there to the chip's clock and reset
+sources.
 
 2.3 Pins
 --------
@@ -106,8 +107,9 @@ Every signal pin is 0.024 um wide and 0.096 um deep.
 
 The AXI4 pins face the L2 router on the north edge of the long arm, with
 the handshake pins at its east end, nearest the register slice's reset.
-The clocks, ``core_rst_n`` and the scan pins stand on the hub's south edge
-in this layout.
+``core_rst_n`` and the scan pins stand on the hub's south edge. Both
+clocks enter beside ``axi_rst_n`` on the long arm's inner edge, facing the
+notch, in the middle channel (section 2.2).
 
 3 Power
 =======
@@ -251,9 +253,10 @@ The block's own constraints fix the reference of every budget at the mean
 clock arrival at the block's registers. They do so through a helper of the
 sign-off command (``at_mean_arrival``), which takes as reference pin the
 register clock pin whose arrival lies nearest the mean at every corner.
-The hand-off SDC does not need the helper. It carries the references as
-fixed values, taken from the routed design, and the integrator's timing
-must read it or the same values.
+The hand-off SDC does not need the helper. It is written for each mode and
+corner, and gives every port delay against the clock pin of the register
+that the sign-off chose at that corner in the routed design. Its times are
+in ps and its capacitances in fF, set by ``set_units``.
 
 6 Resets
 ========

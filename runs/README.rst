@@ -42,6 +42,7 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 014   tile power by unit, workloads final        --       --      --      --          --    7,051
 015   AXI drain rate, raw rows      bench        --       --      --      --          --    --
 016   top mutant invariants         bench        --       --      --      --          --    --
+017   clock entry, repair limits    final        +41.5    0       +12.0   --          --    8,141
 ===== ============================= ============ ======== ======= ======= =========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.

@@ -60,6 +60,10 @@ step top_early signoff_step signoff/bin_top.toml --early build/bin_top/synth.v -
 step sim_checks make --no-print-directory build/bin_tile/final.def sim-scan-tile SCAN_TILE_STAGES="gp final" sim-reset
 step tile_sources make --no-print-directory tile-sources-faults
 
+# Own checks and assertions, each seen to fail on its planted fault
+step own_check_faults make --no-print-directory cell-units-faults lef-pin-table-faults lef-outline-faults
+step assertion_faults make --no-print-directory invariant-faults drain-fault reset-timing-fault
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
