@@ -226,6 +226,23 @@ primitives are drawn from 7 to 22 lines of each kind instead of 163 to
 182 and vary less from one to the next. More raw rows therefore do not make more
 tile power, and the virus stays the worst workload found.
 
+The drop was then taken under both runs on the same routed tile, each in
+a configuration of its own (``signoff/power_workloads``, groups power and
+ir). The table below gives the worst point of each rail.
+
+============ ========= ========================================= =========================================
+Run          Power     VDD                                       VSS
+============ ========= ========================================= =========================================
+virus        8.628 mW  0.306% at ``clkbuf_leaf_17_core_clk``     0.309% at ``clkbuf_leaf_12_core_clk``
+virus_raw    8.402 mW  0.306% at ``clkbuf_leaf_17_core_clk``     0.303% at ``clkbuf_leaf_12_core_clk``
+============ ========= ========================================= =========================================
+
+The stimulus with the most raw rows does not raise the drop, because the
+worst points sit at leaf clock buffers whose current does not depend on
+the coverage. The sign-off's virus therefore stays the one of section 5,
+which draws the most current, and the top's drop was not taken again
+under ``virus_raw``.
+
 7 Not checked here
 ==================
 
@@ -237,4 +254,4 @@ searched, and a toggle count of the netlist over sliding windows did not
 track power (it was as high in idle stretches), so it was not used. The
 bound of section 6 assumes a triangle. The ``virus_raw`` run is not among
 the bench's twelve runs of the sign-off, so its configuration names it by
-plusargs (``+test=virus_raw``), and the drop check was not run on it.
+plusargs (``+test=virus_raw``), and its drop was taken on the tile only.
