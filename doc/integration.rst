@@ -14,8 +14,7 @@ Heartsease-BIN interface document, and the design in the Heartsease-BIN
 specification.
 
 Every figure below names the run or the check that made it. The last
-whole sign-off of both levels is run 010, and flat timing across them is
-run 011. The tables marked as generated are written from the build results
+whole sign-off of both levels is run 018, which also timed them flat. The tables marked as generated are written from the build results
 by ``make integration-tables``, so that they follow the layout.
 
 1 Views
@@ -157,23 +156,25 @@ origin and phase, or the block's drop figures do not hold.
 The static drop limit is 3% of the supply on each rail at 1.25 times the
 power-virus power, which is 2.4% at the power-virus power itself
 (Heartsease-BIN specification, section 6.2). The shares of the two levels
-and the drops of run 010 at the 0.7 V typical supply are given below.
+and the drops of run 018 at the 0.7 V typical supply are given below.
 
 =============================== ============= ============ ===================
-Share                           Limit         Run 010      Worst spot
+Share                           Limit         Run 018      Worst spot
 =============================== ============= ============ ===================
 inside a tile, from the top's   0.6%          0.31%        tile clock buffers
-M7 straps to its cells          (4.2 mV)      (2.17 mV)
-top, from the bumps to the      1.8%          1.47% VSS,   hub, write-buffer
-tiles' pins and its own cells   (12.6 mV)     1.40% VDD    SRAMs (10.30 mV)
-block, both shares added        2.4%          1.78%
-the same at 1.25 times power    3.0%          2.23%
+M7 straps to its cells          (4.2 mV)      (2.14 mV)
+top, from the bumps to the      1.8%          1.77% VSS,   hub, between write
+tiles' pins and its own cells   (12.6 mV)     1.39% VDD    buffers 4 and 5
+                                                           (12.38 mV)
+block, both shares added        2.4%          2.08%
+the same at 1.25 times power    3.0%          2.59%
 =============================== ============= ============ ===================
 
 The analysis takes every bump pad as an ideal source, so the drop of the
 chip's package and bumps comes on top of these figures. The figures rest
 on the SRAMs' estimated 5 mW each. The per-rail IR maps of the power-virus
-run are in the sign-off record of run 010.
+run, with their hot spots, are delivered in each level's ``ir/`` folder of
+the hand-off, and run 018 explains the top's worst spot.
 
 3.4 Power by workload
 ---------------------
@@ -185,17 +186,19 @@ table below. Figures that rest on the SRAMs' abstract views are estimates.
 
 .. include:: generated/bin_top_power.rst
 
-The workloads are summed up below. Power under the sustained and mixed
-workloads has not been analysed yet, and idle power is taken as the
-leakage alone, with the clocks stopped.
+The workloads are summed up below. The sustained and mixed workloads were
+analysed for one tile only, and idle power is taken as the leakage alone,
+with the clocks stopped.
 
-=================== =========== ========= ==========================
+=================== =========== ========= ==============================
 Workload            Power (mW)  Run       Note
-=================== =========== ========= ==========================
-power virus         155.2       010       estimate (SRAMs)
-sustained, mixed    --          --        not analysed
-idle, leakage only  2.51        010       estimate (SRAM leakage)
-=================== =========== ========= ==========================
+=================== =========== ========= ==============================
+power virus         155.1       018       estimate (SRAMs)
+power virus, tile   8.64        018       one tile
+sustained, tile     7.61        014       one tile, raw-bin pass
+mixed, tile         4.64        014       one tile, whole run
+idle, leakage only  2.51        018       estimate (SRAM leakage)
+=================== =========== ========= ==============================
 
 4 Clocks
 ========
@@ -216,7 +219,7 @@ the same time as the registers outside that talk to them. The port budgets
 of section 5 count from this mean, so any error in the balance is taken
 from the logic outside. The mean leaves out the tiles, whose own tree
 sits behind their clock pins, and flat timing of the routed levels
-(run 011) found no failing path across their boundary.
+(run 018) found no failing path across their boundary.
 
 5 Port budgets and constraints
 ==============================
@@ -415,15 +418,14 @@ device LVS                          the kit has no deck, so the sign-off traced
                                     no device
 DRC                                 the kit's deck ran on sampled windows, 308
                                     of the top's 1,537 and 36 of the tile's 121
-                                    (run 010)
+                                    (run 018)
 SRAM views                          abstracts with typical-only timing and no
                                     layout, whose timing is derated by 10% and
                                     whose power (5 mW each) is an estimate
 LEF obstructions                    the abstract obstructs every layer over the
-                                    whole bounding box, the notch included, so
-                                    it must be replaced by one that follows the
-                                    L before the setup unit is placed
-sustained and idle power            not analysed, and idle is taken as leakage
+                                    whole L, and leaves the notch free
+sustained and idle power            analysed for one tile only (run 014), and
+                                    idle is taken as leakage
 reset timing                        measured on the RTL at the nominal
                                     frequencies, not on the routed netlist
 drain rate                          measured on raw rows with an L2 that is

@@ -2,9 +2,9 @@
 .. 011_flat_timing_routed.rst    Flat timing of the routed top and tiles
 .. ===========================================================================
 
-===============================
+================================
 011 Flat timing of routed levels
-===============================
+================================
 
 The routed top of run 010 was timed flat with eight copies of the routed
 tile, both as their sign-off runs wrote them: each level's final netlist

@@ -43,6 +43,8 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 015   AXI drain rate, raw rows      bench        --       --      --      --          --    --
 016   top mutant invariants         bench        --       --      --      --          --    --
 017   clock entry, repair limits    final        +41.5    0       +12.0   --          --    8,141
+018   tile sign-off, clean, PASS    final        +41.1    0       +11.4   --          0     7,109
+018   top sign-off, clean, PASS     final        +41.5    0       +12.0   --          0     8,141
 ===== ============================= ============ ======== ======= ======= =========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.

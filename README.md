@@ -12,54 +12,66 @@ top level (`bin_top`) that also holds ten SRAMs.
 
 ## Status
 
-Both levels are signed off: `make signoff` on a clean checkout of commit
-`8accbea` rebuilt both levels and ended in `SIGNOFF PASS` for the tile and
-then the top, in every mode at SS, TT and FF, with static IR within each
-level's share. The RTL is frozen (see below), and `signoff/pending` is
-empty. The figures below come from commit `8accbea` and name the run that
-made each (the whole runs of run 010 gave the same figures). Figures that rest on
-the SRAMs' abstract, typical-only models are estimates.
+Both levels are signed off, and release 1.0 is described in
+[doc/release.rst](doc/release.rst). `make signoff` on a clean checkout of
+commit `fda4c94` rebuilt both levels from RTL and ended in `SIGNOFF PASS`
+for the tile and then the top, in every mode at SS, TT and FF, with static
+IR within each level's share (run 018, 37 minutes). `make handoff` then
+wrote and checked every hand-off view. The RTL is frozen (see below). The
+figures below come from commit `fda4c94` and name the run that made each.
+Figures that rest on the SRAMs' abstract, typical-only models are
+estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, tile | 1.06 GHz, slack >= 0 | +41.1 ps, every mode | run 010, sign-off |
-| core_clk and axi_clk setup at SS, top | 1.06 and 1.2 GHz, slack >= 0 | +6.8 ps (axi_clk), every mode | run 010, sign-off |
-| hold at FF | slack >= 0 | +7.2 ps tile, +11.1 ps top | run 010, sign-off |
-| flat timing across the hierarchy | slack >= 0 | +6.8 ps setup (SS), +7.2 ps hold (FF), no failing end | run 011 |
-| Static IR drop, top (bumps to tile pins) | 1.8% at power-virus power | 1.47% (VSS), 1.40% (VDD) | run 010, sign-off |
-| Static IR drop, tile (from the top's M7 straps) | 0.6% | 0.31% | run 010, sign-off |
+| core_clk setup at SS, tile | 1.06 GHz, slack >= 0 | +41.1 ps, every mode | run 018, sign-off |
+| core_clk and axi_clk setup at SS, top | 1.06 and 1.2 GHz, slack >= 0 (goal +20 ps) | +41.5 ps (axi_clk), every mode | run 018, sign-off |
+| hold at FF | slack >= 0 (goal +10 ps) | +11.4 ps tile, +12.0 ps top | run 018, sign-off |
+| flat timing across the hierarchy | slack >= 0 | +40.3 ps setup (SS), +3.6 ps hold (FF), no failing end | run 018, flat timing |
+| Static IR drop, top (bumps to tile pins) | 1.8% at power-virus power | 1.77% (VSS), 1.39% (VDD) | run 018, sign-off |
+| Static IR drop, tile (from the top's M7 straps) | 0.6% | 0.31% (VDD), 0.30% (VSS) | run 018, sign-off |
 | Throughput, normalized to a 16-cycle bin | at most 2,000 cycles a kilobin | 2,000 | testbench, `sustained` |
 | First record latency | at most 16 core cycles | 10 | testbench, `latency` |
-| SLVT share of cells | at most 28% | 13.2% tile, 7.3% top | own Vt check, final layouts |
-| Tile starting utilization | 58% | 58% of the post-scan-swap cell area, 104.0 um square; 68.4% routed | run 007, run 010 |
+| AXI drain rate, raw rows, L2 always ready | (port capacity 1 beat a fabric cycle) | 0.421 beats a fabric cycle | testbench, `drain` (run 015) |
+| SLVT share of cells | at most 28% | 12.9% tile, 6.4% top | own Vt check, final layouts |
+| Outline | tile 10,818 um2, top 148,747 um2 (bounding box) | 10,817.9 and 148,746.8 um2 | run 018, sign-off goals |
+| Tile starting utilization | 58% | 58% of the post-scan-swap cell area, 104.0 um square; 69.0% routed | run 007, run 018 |
 | Channels between tiles | at most 10 um | 9.93 um between rows, 2.26 um between columns | specification, section 6.4 |
 | Scan chain length | at most 1,500 flops | 1,398 (tile), 1,275 (top) | own floorplan and scan checks |
-| Clock slew at register pins, TT | 60 ps | 57.6 ps tile, 44.6 ps top | run 010, sign-off |
-| Coverage | 90% of lines | 99.7% lines, 98.5% branches | run 010, sign-off |
-| Cells, tile | 25,000 planned, 1.5 times at most | 28,060 | run 003 |
-| Cells, top's own logic | 28,000 (size limit 1.5 times) | 29,917 | run 010, sign-off |
-| Power, power-virus window | (no limit) | 155.2 mW top, 8.63 mW a tile; estimate | run 010, sign-off |
+| Clock slew at register pins, TT | 60 ps | 57.9 ps tile, 49.0 ps top | run 018, sign-off |
+| Coverage | 90% of lines | 99.7% lines, 98.6% branches (top) | run 018, sign-off |
+| Cells, tile | 25,000 planned | 28,060 | run 003, run 018 |
+| Cells, top's own logic | 14,000 planned | 29,907 | run 013, run 018 |
+| Power, power-virus window, TT | (no limit) | 155.1 mW top, 8.64 mW a tile; estimate | run 018, sign-off |
 
 Per-rail IR maps of the power-virus run, with their hot spots, are in
-`doc/images/ir_*.png` and run 010 lists the hot spot that was cleared.
+`doc/images/ir_*.png`; run 010 lists the hot spot that was cleared and run
+018 the one that now sets the top's VSS figure.
 
 ### Open
 
-- Four mutants of the top survive the mutation check. Run 012 argues,
-  by reasoning and simulation but with no formal proof, that none can
-  change an output. The two tile survivors are killed by the `mixed` run.
-- The top closes setup with 6.8 ps at SS, on the AXI path's climb from
-  the middle channel to the register slice.
+- The top's VSS drop is 1.77% against its 1.8% share, at the hub's logic
+  between write buffers 4 and 5, midway between the VSS bumps (run 018).
+  It was 1.47% in run 010. In a 35 x 30 um window there, the new layout
+  holds 1.59 mW against 1.26 mW, mostly the two drainer readers' logic and
+  eight more clock buffers (run 018).
+- Mutant 8 of the top's draw survives. Its invariant is asserted in the
+  RTL and proved on the issue stage, but the argument also needs a
+  drainer-level assumption that has no proof (run 016). Mutants 13, 25 and
+  101 are proved equivalent under written interface assumptions, and the
+  sign-off still counts them as survivors.
+- The limits' comment plans 14,000 cells for the top with a ceiling of
+  twice that, while the sign-off reads its setting as the plan with a
+  ceiling of 1.5 times (42,000). The top has 29,907 cells (run 013), over
+  the comment's ceiling and within the setting's. The sign-off accepts no
+  pending row under a passing check, so the item stands here.
+- The drainer issues single-beat bursts with ID 0 and reaches 0.421 beats
+  a fabric cycle; a workload of raw rows fills the write buffers, as the
+  specification expects.
 - The kit has no antenna rules and no device-level LVS deck, and the
-  sign-off's DRC sampled windows of each layout (run 010, section 4).
-
-### RTL freeze
-
-The RTL is frozen at commit `cf5a027`. From then on an RTL change needs a
-reason from a report, a review or a failing test. The tile outline is
-104.009 um square, from 58% of its post-scan-swap cell area, and the top is
-an L of 283.392 x 70.2 um (hub) and 214.704 x 524.88 um (long arm), as the
-specification derives in section 6.4.
+  sign-off's DRC sampled windows of each layout (36 of 121 for the tile,
+  308 of 1,537 for the top). The kit's extraction has one RC set, so the
+  SPEF of the three corners are the same file.
 
 ## Building and testing
 
