@@ -49,7 +49,9 @@ The release stands on run 018, a clean checkout of commit ``fda4c94``
 built with ``make signoff`` in 37 minutes, which ended in ``SIGNOFF PASS``
 for the tile and then for the top. Between that commit and the release
 only documents and the tool layer's README changed, none of which a build
-step reads. Run 018 gives the figures below.
+step reads. Run 019 repeated ``make signoff`` and ``make handoff`` on a
+clean checkout of the release commit itself and gave the same figures.
+Run 018 gives the figures below.
 
 ============================== ============== ==============
 Figure                         Tile           Top

@@ -45,6 +45,7 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 017   clock entry, repair limits    final        +41.5    0       +12.0   --          --    8,141
 018   tile sign-off, clean, PASS    final        +41.1    0       +11.4   --          0     7,109
 018   top sign-off, clean, PASS     final        +41.5    0       +12.0   --          0     8,141
+019   release 1.0 sign-off, PASS    final        +41.5    0       +12.0   --          0     8,141
 ===== ============================= ============ ======== ======= ======= =========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.

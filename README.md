@@ -12,12 +12,14 @@ top level (`bin_top`) that also holds ten SRAMs.
 
 ## Status
 
-Both levels are signed off, and release 1.0 is described in
-[doc/release.rst](doc/release.rst). `make signoff` on a clean checkout of
-commit `fda4c94` rebuilt both levels from RTL and ended in `SIGNOFF PASS`
-for the tile and then the top, in every mode at SS, TT and FF, with static
-IR within each level's share (run 018, 37 minutes). `make handoff` then
-wrote and checked every hand-off view. The RTL is frozen (see below). The
+Both levels are signed off. Release 1.0 is commit `c1b2c03`, tagged
+`v1.0`, and [doc/release.rst](doc/release.rst) describes it. `make
+signoff` on a clean checkout of commit `fda4c94` rebuilt both levels from
+RTL and ended in `SIGNOFF PASS` for the tile and then the top, in every
+mode at SS, TT and FF, with static IR within each level's share (run 018,
+37 minutes), and `make handoff` then wrote and checked every hand-off
+view. The same on a clean checkout of the release commit gave the same
+figures, with the lock check read as well (run 019). The RTL is frozen (see below). The
 figures below come from commit `fda4c94` and name the run that made each.
 Figures that rest on the SRAMs' abstract, typical-only models are
 estimates.
