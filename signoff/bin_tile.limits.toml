@@ -5,8 +5,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size is 25,000 cells; the ceiling is twice that
-cells = 50000
+# Planned size at 32 evaluators; the sign-off allows 1.5 times the setting
+cells = 25000
 
 # ----------------------------------------------------------------------------
 # Static IR drop

@@ -5,8 +5,10 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size of the top's own logic is 14,000 cells; the ceiling is twice that
-cells = 28000
+# Planned size of the top's own logic, without tiles and SRAMs, as corrected
+# after its first synthesis (specification, section 2: 14,000 estimated,
+# 29,917 synthesized). The sign-off allows 1.5 times the setting.
+cells = 30000
 
 # ----------------------------------------------------------------------------
 # Static IR drop
