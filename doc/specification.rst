@@ -270,6 +270,10 @@ AXI W beats                 0.44 a fabric cycle (full bins),       1 a fabric cy
                             1.33 (raw bins)
 drainer on raw rows         as AXI W beats                         0.421 beats a fabric cycle
                                                                    (measured, test ``drain``)
+drainer on full bins        as AXI W beats                         2,000 cycles a kilobin in
+                                                                   every steady window
+                                                                   (measured, test
+                                                                   ``sustained``)
 pointer SRAM                0.44 accesses a fabric cycle each      1 access a cycle
 =========================== ====================================== ==========================
 
@@ -281,6 +285,14 @@ with the L2 ready on AW and W in every cycle and each response returned in
 the next. The drainer reached 0.421 beats a fabric cycle, one burst a beat
 and 2.37 fabric cycles a beat, which is 42% of the port. Each of the two
 readers takes 19 cycles for a raw segment and sends it in 4 beats.
+
+The ``sustained`` test takes its figure over lane 0's words 16 to 112,
+which the slack of the write buffers can cover. It therefore also measures
+the nine 64-word windows of lane 0 from its word 160 to its word 736, after
+every lane has written 128 words, normalizes each to the walk time of lane
+0's first six bins, and fails if any of them exceeds 2,000 cycles a
+kilobin. Run with the simulator and with Verilator, the worst window took
+512 core cycles for 256 bins, which is 2,000 cycles a kilobin.
 
 Raw bins need more than the drainer reaches and more than the 307 Gb/s that
 the AXI port carries, so under a workload of raw rows the write buffers

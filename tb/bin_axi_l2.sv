@@ -58,6 +58,16 @@ module bin_axi_l2 (
 
   longint  cycle = 0;
 
+  // Slow L2, off by default: +l2_w_every=N offers W ready in at most one
+  // fabric cycle of N, whatever the test sets
+  int      w_every = 1;
+
+  initial begin
+    void'($value$plusargs("l2_w_every=%d", w_every));
+    if (w_every < 1)
+      w_every = 1;
+  end
+
   // Previous cycle, for the handshake rules
   logic         aw_waiting;
   logic [39:0]  aw_last_address;
@@ -227,7 +237,7 @@ module bin_axi_l2 (
 
       // Ready for the next cycle
       awready <= !aw_hold && (memory_range(1, 100) <= aw_ready_percent);
-      wready  <= !w_hold && (memory_range(1, 100) <= w_ready_percent);
+      wready  <= !w_hold && (memory_range(1, 100) <= w_ready_percent) && (cycle % w_every == 0);
     end
   end
 

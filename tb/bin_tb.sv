@@ -903,6 +903,9 @@ module bin_tb;
     int         waited;
     bit         done;
     real        worst;
+    real        walk_cycles;
+    real        steady_worst;
+    real        normalized;
     int         tile;
     int         bx;
     int         by;
@@ -916,11 +919,20 @@ module bin_tb;
 
     // Whole grid, 64 bins a tile, measured over lane 0's bins 8 to 56
     base = lane_words[0];
+    for (int lane = 0; lane < 8; lane++)
+      lane_base[lane] = lane_words[lane];
     send(full_primitive(0, 0, 31, 15));
 
     // Columns 0 to 4, where lanes 0 and 4 take 16 bins and the others 8
     send(full_primitive(0, 0, 4, 15));
-    end_pass();
+
+    // Lane 0's bins 1 to 6 fit in an empty buffer's 16 segments, so their
+    // time is the tile's walk whatever the drainer does. The steady windows
+    // are normalized to it rather than to full_bin_cycles, which a slow
+    // drainer lengthens as well.
+    lane_window(0, base + 2, base + 14, cycles, words);
+    walk_cycles = cycles / 6.0;
+    $display("INFO: lane 0 in an empty buffer, %0d core cycles for 6 bins", cycles);
 
     lane_window(0, base + 16, base + 16 + 96, cycles, words);
     per_kbin = 1000.0 * cycles / (words / 2.0);
@@ -930,6 +942,41 @@ module bin_tb;
     $display("INFO: lane 0 alone, %0d core cycles for 10 bins", cycles);
     figure("cycles_per_kbin", per_kbin);
     figure("full_bin_cycles", per_bin);
+
+    // Five more whole grids, sent only now so that lane 0 ends its columns
+    // alone as before
+    for (int i = 0; i < 5; i++)
+      send(full_primitive(0, 0, 31, 15));
+    end_pass();
+
+    // A drainer a little slower than the tiles can pass the first window on
+    // the slack of the buffers and their length FIFOs. These windows start
+    // at lane 0's word 160, once every lane has written 128 words, and each
+    // is held to the goal on its own.
+    waited = 0;
+    while (lane_words[0] < base + 160 && waited < 8000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane_words[lane] < lane_base[lane] + 128)
+        fail($sformatf("sustained: lane %0d at its word %0d when the steady windows start",
+                       lane, lane_words[lane] - lane_base[lane]));
+    end
+    steady_worst = 0.0;
+    for (longint start = 160; start + 64 <= 736; start += 64) begin
+      lane_window(0, base + start, base + start + 64, cycles, words);
+      per_kbin   = 1000.0 * cycles / (words / 2.0);
+      normalized = per_kbin * 16.0 / walk_cycles;
+      $display("INFO: steady, lane 0 words %0d to %0d, %0d core cycles, %0d words (%0d bins), %0.1f cycles a kilobin",
+               start, start + 64, cycles, words, words / 2, per_kbin);
+      if (normalized > 2000.0)
+        fail($sformatf("sustained: steady window at lane 0 words %0d to %0d, %0.1f cycles a kilobin normalized, above the goal of 2000",
+                       start, start + 64, normalized));
+      if (per_kbin > steady_worst)
+        steady_worst = per_kbin;
+    end
+    figure("steady_cycles_per_kbin", steady_worst);
     wait_passes(6000);
 
     // Raw bins of ten words, one even and one odd lane at a time so that
