@@ -14,9 +14,20 @@ KIT_MODELS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODELS   := models/fakeregfile_128x64.sv models/fakeram7_128x64.sv
 
 .PHONY: sim-checks sim-scan sim-scan-tile sim-scan-top scan-shift-run \
-	sim-reset sim-reset-top sim-reset-tile sim-check-faults
+	sim-reset sim-reset-top sim-reset-tile sim-reset-top-final sim-check-faults
 
-sim-checks: sim-scan sim-reset
+sim-checks: sim-scan sim-reset sim-reset-top-final
+
+# ============================================================================
+# Netlists
+# ============================================================================
+# Each level writes its netlist beside its DEF, so the DEF's rule makes it
+
+build/bin_tile/bin_tile_gp.v: build/bin_tile/bin_tile_gp.def
+build/bin_tile/bin_tile_placed.v: build/bin_tile/bin_tile_placed.def
+build/bin_tile/final.v: build/bin_tile/final.def
+build/bin_top/bin_top_gp.v: build/bin_top/bin_top_gp.def
+build/bin_top/final.v: build/bin_top/final.def
 
 # ============================================================================
 # Cell models
@@ -41,18 +52,22 @@ $(CHECK_CELLS):
 # ============================================================================
 # Each chain is traced in the netlist for its length and polarity, and a
 # random stream is shifted through every chain at once with scan_en high.
+# Both levels are shifted in their final netlists. SCAN_TILE_STAGES can add
+# the tile's earlier stages (gp, placed).
 
-SCAN_TILE_STAGES ?= gp placed final
+SCAN_TILE_STAGES ?= final
 scan_tile_netlist_gp     := build/bin_tile/bin_tile_gp.v
 scan_tile_netlist_placed := build/bin_tile/bin_tile_placed.v
 scan_tile_netlist_final  := build/bin_tile/final.v
+SCAN_TILE_NETLISTS := $(foreach stage,$(SCAN_TILE_STAGES),$(or $(scan_tile_netlist_$(stage)),\
+	$(error SCAN_TILE_STAGES holds $(stage), not gp, placed or final)))
 
-SCAN_TOP_NETLIST ?= build/bin_top/bin_top_gp.v
+SCAN_TOP_NETLIST ?= build/bin_top/final.v
 SCAN_TOP_TILE    ?= build/bin_tile/final.v
 
 sim-scan: sim-scan-tile sim-scan-top
 
-sim-scan-tile: $(CHECK_CELLS)
+sim-scan-tile: $(CHECK_CELLS) $(SCAN_TILE_NETLISTS)
 	@status=0; \
 	$(foreach stage,$(SCAN_TILE_STAGES),echo "== bin_tile, $(scan_tile_netlist_$(stage))"; \
 		$(MAKE) --no-print-directory scan-shift-run SCAN_LEVEL=bin_tile \
@@ -61,7 +76,7 @@ sim-scan-tile: $(CHECK_CELLS)
 
 # The top's netlist holds the tile as an instance of a module that only the
 # tile's own netlist defines
-sim-scan-top: $(CHECK_CELLS)
+sim-scan-top: $(CHECK_CELLS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE)
 	@echo "== bin_top, $(SCAN_TOP_NETLIST) with $(SCAN_TOP_TILE)"
 	$(MAKE) --no-print-directory scan-shift-run SCAN_LEVEL=bin_top \
 		SCAN_NETLISTS="$(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE)" SCAN_RUN=$(CHECK_BUILD)/scan_top
@@ -72,6 +87,7 @@ scan_top_sources = $(if $(filter bin_top,$(SCAN_LEVEL)),+define+SCAN_TOP $(abspa
 scan-shift-run: $(CHECK_CELLS)
 	rm -rf $(SCAN_RUN)
 	mkdir -p $(SCAN_RUN)
+	ls $(SCAN_NETLISTS) > /dev/null
 	python3 scripts/check_scan_shift.py prepare --top $(SCAN_LEVEL) \
 		$(addprefix --netlist ,$(SCAN_NETLISTS)) --out $(SCAN_RUN)
 	printf '%s\n' $(scan_top_sources) $(abspath tb/scan_shift_tb.sv $(CHECK_CELLS) $(SCAN_NETLISTS)) > $(SCAN_RUN)/sim.f
@@ -85,13 +101,27 @@ scan-shift-run: $(CHECK_CELLS)
 # ============================================================================
 # Reset from unknown
 # ============================================================================
-# The top's RTL with both resets, then each alone, and the tile's netlist
-# with its one reset. A run passes only on the bench's own PASS line.
+# The top with both resets, then each alone, and the tile with its one
+# reset. The top runs from its RTL and from its final netlist with the
+# tile's, the tile from its final netlist. A run passes only on the bench's
+# own PASS line.
 
-RESET_TOP_RTL      ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/bin_top.json'))['files']))")
-RESET_TILE_NETLIST ?= build/bin_tile/bin_tile_gp.v
-RESET_TOP_RUN      ?= $(CHECK_BUILD)/reset_top
-RESET_TILE_RUN     ?= $(CHECK_BUILD)/reset_tile
+RESET_TOP_RTL       ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/bin_top.json'))['files']))")
+RESET_TOP_NETLIST   ?= build/bin_top/final.v
+RESET_TOP_TILE      ?= build/bin_tile/final.v
+RESET_TILE_NETLIST  ?= build/bin_tile/final.v
+RESET_TOP_RUN       ?= $(CHECK_BUILD)/reset_top
+RESET_TOP_FINAL_RUN ?= $(CHECK_BUILD)/reset_top_final
+RESET_TILE_RUN      ?= $(CHECK_BUILD)/reset_tile
+
+# $(call reset_run,RUN,BENCH,OPTIONS,OUTPUTS) runs the bench on RUN/sim.f
+# and shows the bench's lines and those of the OUTPUTS
+reset_run = status=0; \
+	(cd $(1) && timeout $(CHECK_TIMEOUT) $(call sim_check_run,sim.f,$(2),$(3))) > $(1)/sim.log 2>&1 \
+		|| { status=1; echo "reset check: the simulation failed"; tail -5 $(1)/sim.log; }; \
+	grep -E '^(reset_check|$(4))' $(1)/sim.log; \
+	grep -q '^reset_check: PASS' $(1)/sim.log || status=1; \
+	exit $$status
 
 sim-reset: sim-reset-top sim-reset-tile
 
@@ -104,38 +134,39 @@ sim-reset-top:
 		$(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v \
 		$(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(abspath tb/reset_monitor.sv tb/reset_check_tb.sv) \
 		> $(RESET_TOP_RUN)/sim.f
-	status=0; \
-	(cd $(RESET_TOP_RUN) && timeout $(CHECK_TIMEOUT) $(call sim_check_run,sim.f,reset_check_tb)) \
-		> $(RESET_TOP_RUN)/sim.log 2>&1 || status=1; \
-	grep -E '^(reset_check|output|prim_|m_axi_)' $(RESET_TOP_RUN)/sim.log; \
-	grep -q '^reset_check: PASS' $(RESET_TOP_RUN)/sim.log || status=1; \
-	exit $$status
+	$(call reset_run,$(RESET_TOP_RUN),reset_check_tb,,output|prim_|m_axi_)
 
-sim-reset-tile: $(CHECK_CELLS)
+sim-reset-top-final: $(CHECK_CELLS) $(RESET_TOP_NETLIST) $(RESET_TOP_TILE)
+	rm -rf $(RESET_TOP_FINAL_RUN)
+	mkdir -p $(RESET_TOP_FINAL_RUN)
+	ls $(RESET_TOP_NETLIST) $(RESET_TOP_TILE) > /dev/null
+	printf '%s\n' $(abspath tb/bin_probe_pkg.sv $(SRAM_MODELS) $(CHECK_CELLS) $(RESET_TOP_NETLIST) $(RESET_TOP_TILE) \
+		tb/reset_monitor.sv tb/reset_check_tb.sv) > $(RESET_TOP_FINAL_RUN)/sim.f
+	$(call reset_run,$(RESET_TOP_FINAL_RUN),reset_check_tb,$(sim_gate_options),output|prim_|m_axi_)
+
+sim-reset-tile: $(CHECK_CELLS) $(RESET_TILE_NETLIST)
 	rm -rf $(RESET_TILE_RUN)
 	mkdir -p $(RESET_TILE_RUN)
+	ls $(RESET_TILE_NETLIST) > /dev/null
 	printf '%s\n' $(abspath $(CHECK_CELLS) $(RESET_TILE_NETLIST) tb/reset_monitor.sv tb/reset_check_tile_tb.sv) \
 		> $(RESET_TILE_RUN)/sim.f
-	test -f $(RESET_TILE_NETLIST)
-	status=0; \
-	(cd $(RESET_TILE_RUN) && timeout $(CHECK_TIMEOUT) $(call sim_check_run,sim.f,reset_check_tile_tb,$(sim_gate_options))) \
-		> $(RESET_TILE_RUN)/sim.log 2>&1 || status=1; \
-	grep -E '^(reset_check|output|bc_|rec_)' $(RESET_TILE_RUN)/sim.log; \
-	grep -q '^reset_check: PASS' $(RESET_TILE_RUN)/sim.log || status=1; \
-	exit $$status
+	$(call reset_run,$(RESET_TILE_RUN),reset_check_tile_tb,$(sim_gate_options),output|bc_|rec_)
 
 # ============================================================================
 # Planted faults
 # ============================================================================
 # Each check must fail on a deliberate bad input from tests/cases. The
 # target fails if a check passes on any of them, or fails for another
-# reason than the one planted.
+# reason than the one planted. The netlists are prerequisites of this
+# target, so the runs in a sub-make take them as they stand (make -o) and
+# start no layout stage.
 
 CHECK_FAULTS := $(CHECK_BUILD)/faults
 SCAN_CASES   := tests/cases/scan_shift
 RESET_CASES  := tests/cases/reset_check
 
-sim-check-faults: $(CHECK_CELLS)
+sim-check-faults: $(CHECK_CELLS) $(scan_tile_netlist_gp) $(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE) \
+		$(RESET_TOP_NETLIST) $(RESET_TOP_TILE) $(RESET_TILE_NETLIST)
 	rm -rf $(CHECK_FAULTS)
 	mkdir -p $(CHECK_FAULTS)
 	@echo "== scan shift: the tile's chains 2 and 5 crossed at their 100th flop"
@@ -182,4 +213,11 @@ sim-check-faults: $(CHECK_CELLS)
 		RESET_TILE_RUN=$(CHECK_FAULTS)/reset_tile > $(CHECK_FAULTS)/reset_tile.txt 2>&1
 	grep -E '^rec_valid .*FAIL' $(CHECK_FAULTS)/reset_tile.txt
 	grep -E '^reset_check: FAIL' $(CHECK_FAULTS)/reset_tile.txt
+	@echo "== reset: the top netlist's aw_valid register holds its value"
+	python3 $(RESET_CASES)/plant_register_hold.py --netlist $(RESET_TOP_NETLIST) --top bin_top \
+		--register 'u_drainer.u_slice.aw_valid$$_*' --out $(CHECK_FAULTS)/top_hold.v
+	! $(MAKE) --no-print-directory -o $(RESET_TOP_TILE) sim-reset-top-final RESET_TOP_NETLIST=$(CHECK_FAULTS)/top_hold.v \
+		RESET_TOP_FINAL_RUN=$(CHECK_FAULTS)/reset_top_final > $(CHECK_FAULTS)/reset_top_final.txt 2>&1
+	grep -E '^m_axi_awvalid .*FAIL' $(CHECK_FAULTS)/reset_top_final.txt
+	grep -E '^reset_check: FAIL' $(CHECK_FAULTS)/reset_top_final.txt
 	@echo "sim-check-faults: every check failed on its planted fault"

@@ -102,7 +102,7 @@ $(FLAT_BUILD)/placed/bin_top.spef: $(FLAT_TOP_PLACED).def $(FLAT_TILE_LEF) \
 # Every tile copy is given the tile's parasitics under its instance path.
 # Each session takes FLAT_THREADS threads.
 
-.PHONY: flat-timing flat-timing-faults flat-clean
+.PHONY: flat-timing flat-goals flat-timing-faults flat-goals-faults flat-clean
 
 # $(call flat_env,CORNER,REPORT) sets the session's inputs
 flat_env = FLAT_STAGE=$(FLAT_STAGE) FLAT_CORNER=$(1) FLAT_MODES='$(FLAT_MODES)' FLAT_CLOCKS='$(FLAT_CLOCKS)' \
@@ -127,6 +127,52 @@ $(FLAT_REPORTS): $(FLAT_BUILD)/$(FLAT_STAGE)/%.rpt: $(FLAT_TOP_NETLIST) $(FLAT_T
 
 $(foreach corner,$(FLAT_CORNERS),$(eval $(FLAT_BUILD)/$(FLAT_STAGE)/$(corner).rpt: \
 	$(call flat_top_spef,$(corner)) $(call flat_tile_spef,$(corner))))
+
+# ============================================================================
+# Slack goals
+# ============================================================================
+# At every end in every mode, setup at the slow corner and hold at the fast
+# corner hold their goal. Each figure is the worst slack of the corner's
+# summary line, which covers all modes and path groups.
+
+FLAT_SETUP_GOAL_PS ?= 20
+FLAT_HOLD_GOAL_PS  ?= 10
+
+# $(call flat_goal,REPORT,SIDE,GOAL) fails unless the report's summary
+# gives the SIDE's slack, at GOAL ps or more
+flat_goal = { test -s $(1) || { echo "flat_goals: FAIL, cannot read $(1)"; false; }; } && \
+	awk -v side=$(2) -v goal=$(3) -v report=$(1) ' \
+	/^flat_timing (placed|routed) (slow|fast): setup / { \
+		lines++; \
+		split($$0, part, ", "); \
+		for (i = 1; i <= 2; i++) { \
+			text = part[i]; \
+			sub(/^flat_timing [a-z]+ [a-z]+: /, "", text); \
+			if (split(text, word, " ") >= 4 && word[1] == side && word[3] == "ps" \
+					&& word[2] ~ /^-?[0-9]+(\.[0-9]+)?$$/) { \
+				slack = word[2]; where = substr(text, index(text, "(")); found++; \
+			} \
+		} \
+	} \
+	END { \
+		if (lines != 1 || found != 1) { \
+			printf "flat_goals: FAIL, no single %s figure in the summary of %s\n", side, report; exit 1; \
+		} \
+		verdict = slack + 0 >= goal + 0 ? "pass" : "FAIL"; \
+		printf "flat_goals: %s  %s %+.1f ps %s in %s, goal %+g ps\n", verdict, side, slack, where, report, goal; \
+		exit (verdict != "pass"); \
+	}' $(1)
+
+# $(call flat_goals,FOLDER) checks the slow and fast reports in FOLDER
+flat_goals = status=0; \
+	$(call flat_goal,$(1)/slow.rpt,setup,$(FLAT_SETUP_GOAL_PS)) || status=1; \
+	$(call flat_goal,$(1)/fast.rpt,hold,$(FLAT_HOLD_GOAL_PS)) || status=1; \
+	if [ $$status -ne 0 ]; then echo "flat_goals: FAIL, a goal is missed or its figure unread"; \
+	else echo "flat_goals: PASS, setup and hold slack at their goals"; fi; \
+	exit $$status
+
+flat-goals: $(FLAT_REPORTS)
+	@$(call flat_goals,$(FLAT_BUILD)/$(FLAT_STAGE))
 
 # ============================================================================
 # Planted faults
@@ -157,6 +203,27 @@ flat-timing-faults: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(call flat_top_spe
 		drivers without parasitics in u_tile3 )
 	@$(call flat_fault,black_box,FLAT_LIBS='$(call flat_libs,SS)',black boxes after the link)
 	@$(call flat_fault,missing_section,FLAT_CLOCKS='$(FLAT_CLOCKS) fabric_clk',has no figures for fabric_clk)
+
+# The goal check on summaries in tests/cases/flat_goals, and on the
+# stage's own reports with each goal raised over the measured slack
+FLAT_GOAL_CASES := tests/cases/flat_goals
+
+flat-goals-faults: $(FLAT_REPORTS)
+	rm -rf $(FLAT_FAULTS)/goals
+	mkdir -p $(FLAT_FAULTS)/goals
+	@echo "== hold below its goal at the fast corner"
+	@! ( $(call flat_goals,$(FLAT_GOAL_CASES)/low_hold) ) > $(FLAT_FAULTS)/goals/low_hold.txt
+	grep -E '^flat_goals: pass  setup \+[0-9.]+ ps' $(FLAT_FAULTS)/goals/low_hold.txt
+	grep -E '^flat_goals: FAIL  hold \+3\.6 ps \(func core_clk\)' $(FLAT_FAULTS)/goals/low_hold.txt
+	@echo "== summary line cut short"
+	@! ( $(call flat_goals,$(FLAT_GOAL_CASES)/cut_summary) ) > $(FLAT_FAULTS)/goals/cut_summary.txt
+	grep -E '^flat_goals: FAIL, no single setup figure' $(FLAT_FAULTS)/goals/cut_summary.txt
+	@echo "== goals raised over the $(FLAT_STAGE) slack"
+	! $(MAKE) --no-print-directory flat-goals FLAT_SETUP_GOAL_PS=1000 FLAT_HOLD_GOAL_PS=1000 \
+		> $(FLAT_FAULTS)/goals/raised.txt 2>&1
+	grep -E '^flat_goals: FAIL  setup .* goal \+1000 ps' $(FLAT_FAULTS)/goals/raised.txt
+	grep -E '^flat_goals: FAIL  hold .* goal \+1000 ps' $(FLAT_FAULTS)/goals/raised.txt
+	@echo "flat-goals-faults: the goal check failed on each planted fault"
 
 flat-clean:
 	rm -rf $(FLAT_BUILD)

@@ -519,8 +519,10 @@ def check_layers(target, design, lef, report):
 # ----------------------------------------------------------------------------
 
 class Netlist:
-    def __init__(self, design, lef):
+    def __init__(self, design, lef, inverters=False):
         self.macros = lef[0]
+        self.inverters = inverters
+        self.inverters_passed = 0
         self.components = design["components"]
         self.nets = design["nets"]
         self.net_of = {}
@@ -563,21 +565,28 @@ class Netlist:
         return (re.match(r"^(BUF|HB)", self.components[inst]["master"]) is not None
                 and set(pins) - {"VDD", "VSS"} == {"A", "Y"})
 
-    def scan_successors(self, net, depth=0):
-        """Scan inputs and scan output ports that a net reaches through buffers."""
+    def is_inverter(self, inst):
+        pins = self.master(inst)["pins"]
+        return (re.match(r"^(INV|CKINV)", self.components[inst]["master"]) is not None
+                and set(pins) - {"VDD", "VSS"} == {"A", "Y"})
+
+    def scan_successors(self, net, depth=0, inverted=0):
+        """Scan inputs and scan output ports that a net reaches through buffers,
+        each with the number of inverters on the way."""
         found = []
         for inst, pin in self.nets.get(net, []):
             if inst == "PIN":
                 if pin.startswith("scan_out"):
-                    found.append((inst, pin))
+                    found.append((inst, pin, inverted))
             elif pin == "SI" and self.is_scan_flop(inst):
-                found.append((inst, pin))
+                found.append((inst, pin, inverted))
             elif self.master(inst)["class"].startswith("BLOCK") and pin.startswith("scan_in"):
-                found.append((inst, pin))
-            elif pin == "A" and self.is_buffer(inst):
+                found.append((inst, pin, inverted))
+            elif pin == "A" and (self.is_buffer(inst) or (self.inverters and self.is_inverter(inst))):
                 if depth >= 64:
                     raise CheckError(f"more than 64 buffers in a row after net {net}")
-                found.extend(self.scan_successors(self.net_of.get((inst, "Y")), depth + 1))
+                found.extend(self.scan_successors(self.net_of.get((inst, "Y")), depth + 1,
+                                                  inverted + int(self.is_inverter(inst))))
         return found
 
     def follow(self, start, end_port, through):
@@ -592,7 +601,8 @@ class Netlist:
                 raise CheckError(f"the chain from {start} forks at net {net}")
             if not successors:
                 return flops, False
-            inst, pin = successors[0]
+            inst, pin, inverted = successors[0]
+            self.inverters_passed += inverted
             if inst == "PIN":
                 return flops, pin == end_port
             if pin == "SI":
@@ -604,8 +614,8 @@ class Netlist:
         return flops, False
 
 
-def check_chains(target, design, lef, report):
-    netlist = Netlist(design, lef)
+def check_chains(target, design, lef, report, inverters=False):
+    netlist = Netlist(design, lef, inverters)
     chains = target["chains"]
     on_chain = set()
     through_count = {}
@@ -616,7 +626,9 @@ def check_chains(target, design, lef, report):
                 report.failed(f"chain {number} has no ports {start} and {end}")
                 continue
             through = []
+            inverters_before = netlist.inverters_passed
             flops, closed = netlist.follow(start, end, through)
+            inverted = netlist.inverters_passed - inverters_before
             on_chain.update(flops)
             for inst in through:
                 through_count[inst] = through_count.get(inst, 0) + 1
@@ -635,7 +647,8 @@ def check_chains(target, design, lef, report):
             if problems:
                 report.failed(f"chain {number} on {clock}: {'; '.join(problems)}")
             else:
-                report.passed(f"chain {number} on {clock}: {len(flops)} flops")
+                inverter_text = f", {inverted} inverters" if inverted else ""
+                report.passed(f"chain {number} on {clock}: {len(flops)} flops{inverter_text}")
 
     for number in chains.get("passing", []):
         start, end = f"scan_in[{number}]", f"scan_out[{number}]"
@@ -675,6 +688,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--through-inverters", action="store_true",
+                        help="let chains run through inverters, which timing repair inserts after placement")
     args = parser.parse_args()
 
     target = LEVELS[args.level]
@@ -690,7 +705,7 @@ def main():
         check_pins(target, design, report)
         check_macros(target, design, lef, report)
         check_layers(target, design, lef, report)
-        check_chains(target, design, lef, report)
+        check_chains(target, design, lef, report, args.through_inverters)
     except (CheckError, KeyError, IndexError, ValueError) as error:
         print(f"check_floorplan: FAIL  cannot complete the check: {error!r}")
         return 1

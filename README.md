@@ -82,10 +82,22 @@ runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the tile's flow to global placement with the project's own
 floorplan, scan, Vt and placement checks and the equivalence proof, the
 early sign-off of both levels' constraints, the tile's scan shift and the
-reset simulation. `make signoff` rebuilds every level from a clean
-checkout and runs the whole sign-off of the tile, then the top (about an
-hour). `make handoff` then writes the views that both sign-off runs passed
-to `build/handoff/bin_tile` and `build/handoff/bin_top`, and checks them:
+reset simulation.
+
+`make signoff` rebuilds every level from a clean checkout and runs the
+whole sign-off of the tile, then the top (about an hour). The project's own
+checks then run on the final layouts of both levels: the routed flat timing
+and its slack goals, the scan shift and reset simulations of the final
+netlists, the Vt mix, the floorplan and scan checks, and the spare cell
+check. Every step runs even after another has failed, and a step that
+cannot run fails. The design is signed off only when both sign-off runs end
+in `SIGNOFF PASS` and every own check passes. The last line names the steps
+that failed and those that passed, and `build/signoff_steps` holds the log
+of each step and a summary with its command and result.
+`make signoff-steps-faults` shows the step runner failing on planted faults.
+
+`make handoff` then writes the views that both sign-off runs passed to
+`build/handoff/bin_tile` and `build/handoff/bin_top`, and checks them:
 
 - routed database (`.odb`) and its DEF, GDS, LEF and final netlist
 - SPEF at SS (maximum RC), TT and FF (minimum RC), as sign-off extracted it
@@ -102,14 +114,21 @@ the stand-alone SDC and compares the slack at every port.
 The project's own reports: `make flat-timing FLAT_STAGE=routed` times both
 routed levels flat, `make tile-clocks top-clocks` reports clock insertion
 and skew at every corner, and `make ir-maps` draws the drop maps from the
-sign-off's results. Each has a `-faults` target that shows it failing on a
-bad input.
+sign-off's results. `make flat-goals FLAT_STAGE=routed` holds the flat
+timing to the goals at every end in every mode, at least +20 ps of setup
+slack at the slow corner and +10 ps of hold slack at the fast corner. Each
+has a `-faults` target that shows it failing on a bad input.
 
 `make sim-checks` shifts a random stream through every scan chain of the
-tile's netlists (after global placement, after placement and routed) and of
-the top's netlist, and simulates the top's RTL and the tile's netlist from
-unknown through their resets. `make sim-check-faults` shows each of these
-checks failing on the bad inputs in `tests/cases`.
+final netlists of the tile and of the top, and simulates from unknown
+through their resets the top's RTL, the top's final netlist with the
+tile's, and the tile's final netlist. `SCAN_TILE_STAGES="gp placed final"`
+adds the tile's earlier netlists to the scan shift. `make sim-check-faults`
+shows each of these checks failing on the bad inputs in `tests/cases`. The
+floorplan, scan and Vt checks of the placed levels run on the final DEFs as
+`make final-floorplan-tile final-floorplan-top final-vt-tile final-vt-top`,
+with the chains traced through the inverters that timing repair inserts,
+and `make final-check-faults` shows the chain trace failing.
 
 The project needs the machine's `signoff` command (the sign-off of record:
 only its `SIGNOFF PASS` counts), OpenROAD-flow-scripts with the ASAP7
