@@ -419,6 +419,117 @@ of that height, and the hub's east-west wiring runs above them. It reaches
 stand under their pins and the pointer SRAMs stand between two bump
 columns.
 
+6.5 Spare cells
+---------------
+
+Both levels carry clusters of spare cells, so that a later ECO can be made
+in the metal layers alone. A tile holds 19 clusters of 22 cells, which is
+418 cells and 1.5% of its 28,060 cells at synthesis. The top holds 26
+clusters, which is 572 cells and 1.9% of its own 29,907. The spares are
+added after global placement and scan stitching, so no spare flop is on a
+scan chain, and every later stage of the flow keeps them.
+
+Each cluster holds the cells below, with the tie of each input.
+
+===== ======================= ===== ==================================
+Kind  Cell                    Count Inputs
+===== ======================= ===== ==================================
+inv   ``INVx1_ASAP7_75t_L``   2     low
+buf   ``BUFx2_ASAP7_75t_L``   1     low
+nand2 ``NAND2x1_ASAP7_75t_L`` 2     high
+nor2  ``NOR2x1_ASAP7_75t_L``  2     low
+nand3 ``NAND3x1_ASAP7_75t_L`` 1     high
+nor3  ``NOR3x1_ASAP7_75t_L``  1     low
+and2  ``AND2x2_ASAP7_75t_L``  1     high
+or2   ``OR2x2_ASAP7_75t_L``   1     low
+aoi21 ``AOI21x1_ASAP7_75t_L`` 1     A1 and A2 high, B low
+oai21 ``OAI21x1_ASAP7_75t_L`` 1     B high, A1 and A2 low
+aoi22 ``AOI22x1_ASAP7_75t_L`` 1     high
+oai22 ``OAI22x1_ASAP7_75t_L`` 1     low
+mux   ``AO22x1_ASAP7_75t_L``  1     high
+xor   ``XOR2x2_ASAP7_75t_L``  1     low
+xnor  ``XNOR2x2_ASAP7_75t_L`` 1     low
+flop  ``SDFHx1_ASAP7_75t_L``  2     D, SI and SE low, CLK on its clock
+tiehi ``TIEHIx1_ASAP7_75t_L`` 1     --
+tielo ``TIELOx1_ASAP7_75t_L`` 1     --
+===== ======================= ===== ==================================
+
+The mix follows the fixes that a metal-only ECO makes in this design: an
+enable inverted or gated, a term added to a condition, a select changed
+and a register bit added. The NAND and NOR gates of two and three inputs,
+one AND2, one OR2 and the four AOI and OAI cells cover the conditions, and
+a three-input AND or OR is a NAND3 or NOR3 with an inverter. The kit has no
+multiplexer cell. A spare select is therefore an AO22x1 with one of the
+cluster's inverters on its select, as the design's own test-mode selects
+are built, while synthesis builds its selects from AO32x1 with one input
+doubled. XOR2 and XNOR2 serve compares and parity, which the evaluators and
+counters use, and the buffer drives a longer ECO net. The two flops are the
+design's own scan flop. Every cell is LVT, the flavour of the flops and the
+clock tree, and none is on a level's dont-use list.
+
+Every input is tied to the cluster's own tie cells, which stand in its
+middle, and every spare lies within 10 um of both. An input of an AND is
+tied high and any other input low, so that an ECO can use a gate for fewer
+inputs than it has and leave the rest on their ties. Outputs are left
+open. The combinational spares, the ties and the tie nets are dont_touch,
+so repair neither resizes, removes nor buffers them. The spare flops are
+not, because the clock tree builder stops at a dont_touch sink. Their CLK
+is connected before the tree is built to the root of the clock that most
+of the unit's 32 nearest flops use, which in a tile is always
+``core_clk``. Where a quarter or more of those flops use the top's other
+clock, as in the write buffers, the second spare flop takes that clock.
+
+A unit gets clusters in proportion to its cells, at least one, from 1.5%
+of the tile's cells and 1.2% of the top's. They stand at k-means centres
+of the unit's cells after global placement, each moved onto the nearest
+cell of the unit that lies at least 8 um from every other cluster. In the
+tile, a cluster in the evaluator array joins its placement region, since
+detailed placement would otherwise move it out. The clusters of the tile's
+routed layout stand as below, at the mean of their cells' centres.
+
+================ ======== =================================================
+Region           Clusters Locations (um)
+================ ======== =================================================
+``u_input``      3        (62, 9), (12, 22), (52, 102)
+``u_setup``      8        (49, 15), (26, 21), (71, 28), (14, 59), (16, 83),
+                          (47, 94), (69, 94), (86, 88)
+``u_stepper``    1        (26, 81)
+``u_evaluators`` 4        (38, 45), (40, 69), (66, 46), (66, 69)
+``u_mask``       1        (95, 58)
+``u_encoder``    1        (97, 27)
+``u_packer``     1        (88, 14)
+================ ======== =================================================
+
+At the top, the hub, each tile column's half of the three channels between
+tile rows and of the AXI slice's strip, and the surroundings of every SRAM
+up to 15 um from its edges must also hold a cluster, and each that the
+units' clusters miss gets one of its own. Twenty clusters belong to units,
+one to each and two to the distributor, and six to such areas. The
+clusters of the top's routed layout are spread over its areas as below.
+
+========= ======== ========= ==========
+Area      Clusters West (um) East (um)
+========= ======== ========= ==========
+hub       18       --        --
+channel 1 2        (49, 180) (127, 174)
+channel 2 2        (58, 289) (117, 289)
+channel 3 2        (95, 404) (143, 408)
+strip     2        (39, 519) (109, 521)
+========= ======== ========= ==========
+
+In the hub, each write buffer, both readers, the issue, control, lists,
+input and reset units and the distributor have a cluster among their own
+cells. Write buffers 0 and 2 share one at (37, 39), and both pointer SRAMs
+one at (249, 36). Every SRAM then has a cluster within 15 um.
+
+An ECO connects the spares in metal alone. It moves an input from its tie
+to the new signal and takes the output to its new loads, and leaves the
+cells, their placement and every base layer as they are. The spares'
+supplies are already connected and the spare flops already clocked. The
+location and clock of every cluster of the delivered layouts are listed in
+the Heartsease-BIN integration notes. The project's spare check reads each
+routed database and holds it to this section.
+
 
 7 RTL freeze
 ============

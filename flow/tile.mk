@@ -89,7 +89,8 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_BUILD)/synth.v $(call hashed,$(TILE_SDC)
 tile-gp: $(TILE_BUILD)/bin_tile_gp.def
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb \
-		$(call hashed,flow/tile/global_place_post.tcl) $(call hashed,flow/scripts/scan_stitch.tcl)
+		$(call hashed,flow/tile/global_place_post.tcl) $(call hashed,flow/scripts/scan_stitch.tcl) \
+		$(call hashed,flow/scripts/spare_cells.tcl)
 	$(tile_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TILE_BUILD)/bin_tile_gp.def: $(TILE_RESULTS)/3_3_place_gp.odb

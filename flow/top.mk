@@ -89,7 +89,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(call hashed,$(TOP_SDC)) $
 top-gp: $(TOP_BUILD)/bin_top_gp.def
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb \
-		$(call hashed,flow/top/global_place.tcl) $(call hashed,flow/scripts/scan_stitch.tcl)
+		$(call hashed,flow/top/global_place.tcl) $(call hashed,flow/scripts/scan_stitch.tcl) \
+		$(call hashed,flow/scripts/spare_cells.tcl)
 	$(top_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP_BUILD)/bin_top_gp.def: $(TOP_RESULTS)/3_3_place_gp.odb

@@ -69,6 +69,7 @@ LEVELS = {
     },
 }
 
+SPARE_FLOP = re.compile(r"^spare_\w+_flop_\d+$")
 SYNCHRONIZER = re.compile(r"(^|[./])(capture_q|sync_q)(\[|$|\$|[./])")
 
 
@@ -674,6 +675,10 @@ def check_chains(target, design, lef, report, inverters=False):
                   if re.match(r"^(DFF|SDF|ASYNC)", component["master"])]
     plain = [name for name in sequential if not netlist.is_scan_flop(name)]
     missed = [name for name in sequential if netlist.is_scan_flop(name) and name not in on_chain]
+    spares = [name for name in missed if SPARE_FLOP.match(name)]
+    missed = [name for name in missed if not SPARE_FLOP.match(name)]
+    if spares:
+        report.passed(f"{len(spares)} spare flops stand on no chain")
     if plain:
         report.failed(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
     if missed:

@@ -17,6 +17,8 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+\w*_ASAP7_75t_[A-Z]+$")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)\w*_ASAP7_75t_[A-Z]+$")
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)\w*_ASAP7_75t_[A-Z]+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_[A-Z]+$")
+# Spare flops of the ECO clusters stand on no chain by design
+SPARE_FLOP = re.compile(r"^spare_\w+_flop_\d+$")
 
 # Bits compared after each chain has filled
 CHECK_BITS = 256
@@ -224,10 +226,13 @@ class Connections:
             self.join(target, source)
         self.loads = defaultdict(list)
         self.scan_flops = []
+        self.spare_flops = []
         self.plain_flops = []
         self.blocks = []
         for instance in module.instances:
-            if SCAN_FLOP.match(instance.master):
+            if SCAN_FLOP.match(instance.master) and SPARE_FLOP.match(instance.name):
+                self.spare_flops.append(instance)
+            elif SCAN_FLOP.match(instance.master):
                 self.scan_flops.append(instance)
             elif PLAIN_FLOP.match(instance.master):
                 self.plain_flops.append(instance)
@@ -374,7 +379,10 @@ class Tracer:
             chains.append(chain)
 
         problems = []
-        orphans = len(connections.scan_flops) - len(used_flops)
+        orphans = len([flop for flop in connections.scan_flops if flop.name not in used_flops])
+        spares_on_chains = [flop.name for flop in connections.spare_flops if flop.name in used_flops]
+        if spares_on_chains:
+            problems.append(f"{name}: spare flop {spares_on_chains[0]} lies on a chain")
         if orphans:
             problems.append(f"{name}: {orphans} scan flops lie on no chain")
         if connections.plain_flops:

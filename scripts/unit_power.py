@@ -14,6 +14,8 @@ from collections import defaultdict
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 CLOCK_TREE = "clock tree"
 FILL = "fill/tap"
+SPARES = "spare cells"
+SPARE = re.compile(r"^spare_\w+_\d+_[a-z0-9]+_\d+$")
 OWN = "tile level"
 
 
@@ -258,6 +260,8 @@ def assign_units(layout, cells, synthesized, clocks, passing):
             units[name] = FILL
         elif name in tree:
             units[name] = CLOCK_TREE
+        elif SPARE.match(name):
+            units[name] = SPARES
         elif own_unit(name, synthesized):
             units[name] = owned[name] = own_unit(name, synthesized)
 
@@ -328,7 +332,7 @@ def report(power, layout, cells, units, args):
         row[4] += total
         row[5] += box_area(boxes[name])
         square_power[squares[name]][unit] += total
-        if unit not in (FILL, CLOCK_TREE):
+        if unit not in (FILL, CLOCK_TREE, SPARES):
             square_area[squares[name]][unit] += box_area(boxes[name])
     owner = {square: max(areas, key=areas.get) for square, areas in square_area.items()}
     block = sum(row[4] for row in totals.values())

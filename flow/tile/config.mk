@@ -65,6 +65,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/detail_place_post.tcl
 
+# Spare clusters after global placement, 1.5% of the units' cells, spread
+# over each unit in proportion to its cells
+export SPARE_FRACTION = 0.015
+export SPARE_UNITS    = input=u_input setup=u_setup stepper=u_stepper evaluators=u_evaluators \
+                        mask=u_mask encoder=u_encoder packer=u_packer
+
 # ============================================================================
 # Clock tree and repair
 # ============================================================================

@@ -88,6 +88,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
 
+# Spare clusters after global placement, in proportion to each unit's
+# cells and at least one a unit. The areas that must each hold a cluster
+# as well are set in global_place.tcl.
+export SPARE_FRACTION = 0.012
+export SPARE_UNITS    = input=u_input distributor=u_distributor return=u_return resets=u_resets \
+                        reader0=u_drainer.reader[0].u_reader reader1=u_drainer.reader[1].u_reader \
+                        control=u_drainer.u_control issue=u_drainer.u_issue lists=u_drainer.u_lists \
+                        slice=u_drainer.u_slice stage=u_drainer.u_stage \
+                        wbuf0=u_wbuf0 wbuf1=u_wbuf1 wbuf2=u_wbuf2 wbuf3=u_wbuf3 \
+                        wbuf4=u_wbuf4 wbuf5=u_wbuf5 wbuf6=u_wbuf6 wbuf7=u_wbuf7
+
 # ============================================================================
 # Clock trees and repair
 # ============================================================================

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl    Scan stitching and release of the placement regions
+# global_place.tcl    Scan stitching, region release and spare cells
 # ============================================================================
 
 source $::env(SCAN_SCRIPTS_DIR)/scan_stitch.tcl
@@ -15,6 +15,65 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Besides the units' own clusters, the hub, each tile column's half of the
+# channels between tile rows and of the AXI slice's strip, and the
+# surroundings of every SRAM must hold one. Boxes are in database units,
+# from the placed macros. An SRAM's box reaches 12 um past its edges,
+# inside the 15 um that the spare check allows, so that legalization
+# cannot take a cluster out of reach.
+
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set sram_reach [expr {round(12.0 * $dbu)}]
+
+set tile_rows {}
+set tile_columns {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$master getName] eq "bin_tile"} {
+    dict set tile_rows [$box yMin] [$box yMax]
+    dict set tile_columns [$box xMin] [$box xMax]
+  } else {
+    lappend srams $inst
+  }
+}
+set row_bottoms    [lsort -integer [dict keys $tile_rows]]
+set column_wests   [lsort -integer [dict keys $tile_columns]]
+set arm_east       [dict get $tile_columns [lindex $column_wests end]]
+set column_between [expr {([dict get $tile_columns [lindex $column_wests 0]] + [lindex $column_wests 1]) / 2}]
+
+proc arm_halves {name south north west between east} {
+  list [list ${name}_west $west $south $between $north] [list ${name}_east $between $south $east $north]
+}
+
+set spare_areas {}
+lappend spare_areas [list hub [$core xMin] [$core yMin] [$core xMax] [lindex $row_bottoms 0]]
+for {set row 1} {$row < [llength $row_bottoms]} {incr row} {
+  set south [dict get $tile_rows [lindex $row_bottoms [expr {$row - 1}]]]
+  lappend spare_areas {*}[arm_halves channel$row $south [lindex $row_bottoms $row] \
+    [$core xMin] $column_between $arm_east]
+}
+lappend spare_areas {*}[arm_halves strip [dict get $tile_rows [lindex $row_bottoms end]] [$core yMax] \
+  [$core xMin] $column_between $arm_east]
+foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
+  if {![regexp {u_(wbuf[0-9]+|ptr[0-9]+)} [$sram getName] -> label]} {
+    error "global_place: no spare area name for [$sram getName]"
+  }
+  set box [$sram getBBox]
+  lappend spare_areas [list sram_$label [expr {[$box xMin] - $sram_reach}] [expr {[$box yMin] - $sram_reach}] \
+    [expr {[$box xMax] + $sram_reach}] [expr {[$box yMax] + $sram_reach}]]
+}
+
+source $::env(SCAN_SCRIPTS_DIR)/spare_cells.tcl
 
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
 write_verilog $::env(RESULTS_DIR)/3_3_place_gp.v

@@ -1,0 +1,6 @@
+# ============================================================================
+# short_cluster.sed    Takes one cell off a cluster of a spare summary
+# ============================================================================
+# Deliberate test input for the spare tables. The second line of the
+# summary is its first cluster.
+2s/\t22$/\t21/
