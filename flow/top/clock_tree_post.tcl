@@ -122,6 +122,15 @@ read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Flat timing of both routed levels counts the tiles' registers, 95% of
+# all, into the mean clock arrival that the port budgets count from, and
+# the tree reaches them about 7 ps before the top's own registers at FF.
+# The primitive stream's inputs are therefore repaired against a minimum
+# delay 10 ps under the SDC's, whose budgets stay as they are.
+set port_hold_margin 10.0
+set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$port_hold_margin}] \
+  [get_ports {prim_valid prim_data*}]
+
 puts "== clock tree before repair =="
 report_clock_latency -digits 1
 report_clock_skew -setup -digits 1

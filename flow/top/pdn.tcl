@@ -33,6 +33,66 @@ set hub_pairs [expr {int(($notch_y - $core_south - 3.11 - 1.4) / 5.4) + 1}]
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.856 -pitch 5.40 -offset 3.11 \
   -number_of_straps $hub_pairs
 
+# Rows stop 1.62 um short of each SRAM, and the grid makes no via inside
+# a macro's placement halo, so the rails beside an SRAM end up to 5 um past
+# the last via to M5. The SRAMs' clock buffers and the logic beside their
+# pins sit on those dead ends, which set the worst drop of both rails in
+# run 018. A pair of M5 straps is added just outside the halo at every such
+# row end in the hub.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+lassign $::env(CORE_AREA) core_west
+set hub_top [expr {round($notch_y * $dbu)}]
+set row_ends {}
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $hub_top} {
+    continue
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    if {[$macro yMin] >= [$box yMax] || [$macro yMax] <= [$box yMin]} {
+      continue
+    }
+    set halo [$inst getHalo]
+    set halo_west [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+    set halo_east [expr {$halo eq "NULL" ? 0 : [$halo xMax]}]
+    if {abs([$macro xMin] - [$box xMax]) < round(2.0 * $dbu)} {
+      dict set row_ends [expr {min([$box xMax], [$macro xMin] - $halo_west)}] west
+    }
+    if {abs([$box xMin] - [$macro xMax]) < round(2.0 * $dbu)} {
+      dict set row_ends [expr {max([$box xMin], [$macro xMax] + $halo_east)}] east
+    }
+  }
+}
+dict for {edge side} $row_ends {
+  set edge_um [expr {$edge / double($dbu)}]
+
+  # Distance from the row end back to the last regular strap with vias
+  set phase [expr {fmod($edge_um - $core_west - 1.20, 5.40)}]
+  if {$side eq "west"} {
+    set reach [expr {$phase - 0.192 - 0.06}]
+    if {$reach < 0} {
+      set reach [expr {$reach + 5.40}]
+    }
+    set vdd_centre [expr {$edge_um - 0.25 - 0.192}]
+  } else {
+    set reach [expr {5.40 - $phase - 0.06}]
+    if {$reach < 0} {
+      set reach [expr {$reach + 5.40}]
+    }
+    set vdd_centre [expr {$edge_um + 0.25}]
+  }
+  if {$reach < 1.0} {
+    continue
+  }
+  puts [format "pdn: M5 pair at the %s row end x = %.3f um, %.2f um past the last via" $side $edge_um $reach]
+  add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 \
+    -offset [expr {$vdd_centre - $core_west}] -number_of_straps 1
+}
+
 # M7 runs over the tiles too. The column pitch is exactly eight periods, so
 # every tile sees the same straps at the same place.
 set m7_pitch [expr {$::env(TILE_COLUMN_PITCH) / 8.0}]
