@@ -68,19 +68,23 @@ bench: sram-views
 # runs both as steps of scripts/signoff_steps.sh, followed by the own checks
 # on the final layouts, and passes only if every step passes.
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures
+SIGNOFF_FLAGS ?=
+
 SIGNOFF_TILE_INPUTS := tile-final tile-views tile-sources
 SIGNOFF_TOP_INPUTS  := top-final top-bumps sram-views
 
 signoff-tile: $(SIGNOFF_TILE_INPUTS)
-	signoff run signoff/bin_tile.toml
+	signoff run signoff/bin_tile.toml $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-tile $(SIGNOFF_TOP_INPUTS)
-	signoff run signoff/bin_top.toml
+	signoff run signoff/bin_top.toml $(SIGNOFF_FLAGS)
 
 # The step runner signs off the top after its own tile step, so a tile
 # that failed is not run a second time
 signoff-top-alone: $(SIGNOFF_TOP_INPUTS)
-	signoff run signoff/bin_top.toml
+	signoff run signoff/bin_top.toml $(SIGNOFF_FLAGS)
 
 signoff:
 	bash scripts/signoff_steps.sh
