@@ -55,6 +55,19 @@ proc add_pdn_stripe {args} {
 foreach command {add_global_connection global_connect add_pdn_connect add_pdn_ring} {
   proc $command {args} {}
 }
+# The script finds the rows and macros beside which it adds straps in the
+# database. This shell has none, so those straps are left out, and the M7
+# straps do not depend on them.
+proc empty_block {method args} {
+  switch $method {
+    getDbUnitsPerMicron { return 1000 }
+    getRows - getInsts { return {} }
+    default { error "empty_block: no $method here" }
+  }
+}
+namespace eval ord {
+  proc get_db_block {} { return empty_block }
+}
 source [lindex $argv 0]
 """
 
