@@ -4,14 +4,16 @@
 
 # Routing took hold on scan links between neighbouring flops down to about
 # 1 ps at the fast corner. The few paths under the margin get hold cells
-# here, on extracted wires, and are routed again.
-set hold_margin  14
-set setup_margin 25
+# here, on extracted wires, and are routed again. This repair's extraction
+# lumps the resistance of long clock nets otherwise than the sign-off's,
+# which read a scan link's hold up to 15 ps and the worst setup path up to
+# 28 ps below this repair's figures in run 020, hence the wide margins.
+set hold_margin  30
+set setup_margin 40
 
 # The routed stage loads no dont-use list, so without this the repair drew
 # 1,020 RVT cells in run 010, among them a slow RVT delay cell in the
-# worst setup path. Sign-off's extraction read the worst setup path 17 ps
-# below this repair's own estimate, hence the setup margin.
+# worst setup path.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 
