@@ -379,7 +379,19 @@ proc spare_inside {point box} {
   expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
 }
 
+# Legalization moves a cluster's cells by up to a few microns, so a point
+# counts for an area only if it lies that far inside: 4 um, or a quarter of
+# the area's width or height where that is less.
+proc spare_inset {box} {
+  lassign $box x0 y0 x1 y1
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inset_x [expr {min(4.0 * $dbu, ($x1 - $x0) / 4.0)}]
+  set inset_y [expr {min(4.0 * $dbu, ($y1 - $y0) / 4.0)}]
+  list [expr {$x0 + $inset_x}] [expr {$y0 + $inset_y}] [expr {$x1 - $inset_x}] [expr {$y1 - $inset_y}]
+}
+
 proc spare_covered {box taken} {
+  set box [spare_inset $box]
   foreach point $taken {
     if {[spare_inside $point $box]} {
       return 1
@@ -399,10 +411,11 @@ foreach area $spare_areas {
   }
   set best_label ""
   set best_points {}
+  set inner [spare_inset $box]
   foreach label $labels {
     set inside {}
     foreach point $unit_points($label) {
-      if {[spare_inside $point $box]} {
+      if {[spare_inside $point $inner]} {
         lappend inside $point
       }
     }
