@@ -14,8 +14,9 @@ Heartsease-BIN interface document, and the design in the Heartsease-BIN
 specification.
 
 Every figure below names the run or the check that made it. The last
-whole sign-off of both levels is run 018, which also timed them flat. The tables marked as generated are written from the build results
-by ``make integration-tables``, so that they follow the layout.
+whole sign-off of both levels is run 021, which also timed them flat. The
+tables marked as generated are written from the build results by ``make
+integration-tables``, so that they follow the layout.
 
 1 Views
 =======
@@ -127,7 +128,8 @@ top     M8        2.0              6.0        mesh, east-west
 top     M7        0.544            13.284     over the whole L, down to the tiles'
                                               M6 pins (eight straps a tile column)
 top     M6        0.288            5.4        hub, channels and strip
-top     M5        0.120            5.4        hub, channels and strip
+top     M5        0.120            5.4        hub, channels and strip, and a pair
+                                              at each row end beside an SRAM
 top     M1, M2    0.018            cell rows  rails
 tile    M6        0.288            5.4        pins, fed where the top's M7 straps
                                               cross them, a second set over the
@@ -156,25 +158,26 @@ origin and phase, or the block's drop figures do not hold.
 The static drop limit is 3% of the supply on each rail at 1.25 times the
 power-virus power, which is 2.4% at the power-virus power itself
 (Heartsease-BIN specification, section 6.2). The shares of the two levels
-and the drops of run 018 at the 0.7 V typical supply are given below.
+and the drops of run 021 at the 0.7 V typical supply are given below.
 
 =============================== ============= ============ ===================
-Share                           Limit         Run 018      Worst spot
+Share                           Limit         Run 021      Worst spot
 =============================== ============= ============ ===================
-inside a tile, from the top's   0.6%          0.31%        tile clock buffers
-M7 straps to its cells          (4.2 mV)      (2.14 mV)
-top, from the bumps to the      1.8%          1.77% VSS,   hub, between write
-tiles' pins and its own cells   (12.6 mV)     1.39% VDD    buffers 4 and 5
-                                                           (12.38 mV)
-block, both shares added        2.4%          2.08%
-the same at 1.25 times power    3.0%          2.59%
+inside a tile, from the top's   0.6%          0.32%        tile clock buffers
+M7 straps to its cells          (4.2 mV)      (2.27 mV)
+top, from the bumps to the      1.8%          1.43% VSS,   pins of the upper
+tiles' pins and its own cells   (12.6 mV)     1.38% VDD    pointer SRAM
+                                                           (10.03 mV)
+block, both shares added        2.4%          1.76%
+the same at 1.25 times power    3.0%          2.20%
 =============================== ============= ============ ===================
 
 The analysis takes every bump pad as an ideal source, so the drop of the
 chip's package and bumps comes on top of these figures. The figures rest
 on the SRAMs' estimated 5 mW each. The per-rail IR maps of the power-virus
 run, with their hot spots, are delivered in each level's ``ir/`` folder of
-the hand-off, and run 018 explains the top's worst spot.
+the hand-off. Run 020 explains the spots beside the SRAMs, cleared for
+release 1.1 by M5 straps at the ends of the rows beside each SRAM.
 
 3.4 Power by workload
 ---------------------
@@ -193,11 +196,11 @@ with the clocks stopped.
 =================== =========== ========= ==============================
 Workload            Power (mW)  Run       Note
 =================== =========== ========= ==============================
-power virus         155.1       018       estimate (SRAMs)
-power virus, tile   8.64        018       one tile
+power virus         157.3       021       estimate (SRAMs)
+power virus, tile   8.82        021       one tile
 sustained, tile     7.61        014       one tile, raw-bin pass
 mixed, tile         4.64        014       one tile, whole run
-idle, leakage only  2.51        018       estimate (SRAM leakage)
+idle, leakage only  2.43        021       estimate (SRAM leakage)
 =================== =========== ========= ==============================
 
 4 Clocks
@@ -218,8 +221,11 @@ mean arrival of its corner, so that the block's registers see the clock at
 the same time as the registers outside that talk to them. The port budgets
 of section 5 count from this mean, so any error in the balance is taken
 from the logic outside. The mean leaves out the tiles, whose own tree
-sits behind their clock pins, and flat timing of the routed levels
-(run 018) found no failing path across their boundary.
+sits behind their clock pins. Flat timing counts the tiles' registers
+into the mean as well, and at FF reads it 7 ps earlier than the top's own,
+so the top repairs the primitive stream's inputs with 10 ps of hold in
+hand (run 020). Flat timing of the routed levels (run 021) found at least
++23.8 ps of setup at SS and +10.6 ps of hold at FF at every end.
 
 5 Port budgets and constraints
 ==============================
@@ -404,8 +410,28 @@ the routed tiles in simulation (``make integration-scan-shift``), and every
 chain returned it with the length and polarity above. Clock gates take
 ``scan_en`` on their test enable.
 
-9 Not checked
+9 Spare cells
 =============
+
+Both levels carry clusters of spare cells for a metal-only ECO
+(Heartsease-BIN specification, section 6.5). Every cluster holds the same
+22 LVT cells, among them two spare scan flops and its own tie cells. The
+inputs are tied and the outputs open, the combinational spares and ties
+are dont_touch, and the spare flops are clocked and stand on no scan
+chain, so they load the clock trees as ordinary sinks and add no shift
+cycle. An ECO moves a spare's input from its tie to the new signal in
+metal, and needs neither a new cell nor a new placement. The tile's mix
+and clusters are given in the generated tables below.
+
+.. include:: generated/bin_tile_spares.rst
+
+The top's clusters are given below. The location of a cluster is the mean
+of its cells' centres in the routed layout, in um from the top's origin.
+
+.. include:: generated/bin_top_spares.rst
+
+10 Not checked
+==============
 
 The checks below were not run, or ran only in part.
 
@@ -418,7 +444,7 @@ device LVS                          the kit has no deck, so the sign-off traced
                                     no device
 DRC                                 the kit's deck ran on sampled windows, 308
                                     of the top's 1,537 and 36 of the tile's 121
-                                    (run 018)
+                                    (run 021)
 SRAM views                          abstracts with typical-only timing and no
                                     layout, whose timing is derated by 10% and
                                     whose power (5 mW each) is an estimate

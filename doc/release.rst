@@ -1,16 +1,18 @@
 .. ===========================================================================
-.. release.rst    Release 1.0 of Heartsease-BIN
+.. release.rst    Releases of Heartsease-BIN
 .. ===========================================================================
 
 =============================
-Heartsease-BIN release 1.0
+Heartsease-BIN release 1.1
 =============================
 
-Release 1.0 delivers the coverage-mask binning unit as the hardened block
+Release 1.1 delivers the coverage-mask binning unit as the hardened block
 ``bin_top`` with eight copies of the hardened tile ``bin_tile``, signed off
 in ASAP7 at SS, TT and FF in the functional, scan shift and scan capture
-modes, with static IR drop within each level's share. It is tagged
-``v1.0``, and the README names its commit.
+modes, with static IR drop within each level's share. Both levels now
+carry spare cells for a metal-only ECO. The RTL is unchanged from release
+1.0 and stays frozen at ``cf5a027``. The release is tagged ``v1.1``, and
+the README names its commit. Release 1.0 stays tagged ``v1.0``.
 
 1 Contents
 ==========
@@ -25,8 +27,8 @@ Folder                 Contents
                        apart from assertions
 ``tb/``, ``models/``   testbench, reference model and SRAM models
 ``constraints/``       SDC of each level, serving every mode
-``flow/``              floorplan, power grid, placement, clock tree and scan
-                       scripts, and the make files of every step
+``flow/``              floorplan, power grid, placement, spare-cell, clock tree
+                       and scan scripts, and the make files of every step
 ``formal/``            proofs of the invariants behind three equivalent mutants
 ``signoff/``           sign-off configurations, the locked limits and feed points
 ``doc/``               specification, interface, design review, integration
@@ -35,56 +37,122 @@ Folder                 Contents
 ``tools/``             the tool layer and its versions
 ====================== ==========================================================
 
-``make signoff`` rebuilds both levels from RTL and signs them off, and
-``make handoff`` then writes the views that the integrator receives: each
-level's routed database and DEF, GDS, LEF, final netlist, SPEF at SS, TT
-and FF, Liberty at SS, TT and FF, a stand-alone SDC for every mode and
-corner, the drop maps with their hot spots, and a manifest with sizes,
-checksums and the commit. The integration notes describe their use.
+``make signoff`` rebuilds both levels from RTL, signs them off and runs
+the project's own checks on the final layouts. ``make handoff`` then
+writes the views that the integrator receives: each level's routed
+database and DEF, GDS, LEF, final netlist, SPEF at SS, TT and FF, Liberty
+at SS, TT and FF, a stand-alone SDC for every mode and corner, the drop
+maps with their hot spots, and a manifest with sizes, checksums and the
+commit. The integration notes describe their use.
 
-2 Sign-off
+2 Changes from release 1.0
+==========================
+
+The changes and their reasons are listed below. None of them touches the
+RTL, the port budgets, the outlines, the pin sides or the channels.
+
+=============================== ===========================================
+Change                          Reason
+=============================== ===========================================
+spare cells in both levels      a late functional fix can be made in metal
+                                alone (specification, section 6.5)
+M5 straps at the rows' ends     the rails beside each SRAM ended up to 5 um
+beside the SRAMs                past their last via, and set the top's
+                                worst drop (VSS 1.77% in 1.0)
+cut resistance in the layout    the layout tool read vias as free, so its
+tool's extraction               repair saw clock branches up to 18 ps early
+hold repair of the primitive    flat timing counts the tiles' registers into
+inputs 10 ps under the SDC      the mean clock arrival, which the tree
+                                reaches 7 ps early at FF (+3.6 ps in 1.0)
+repair after routing held to    the layout tool's extraction lumps long
++30 ps of hold and +40 ps of    clock nets otherwise than the sign-off's,
+setup at the top                which read up to 28 ps worse
+steady windows in the           the old window lay inside the buffers'
+``sustained`` test              slack and did not show that the drainer
+                                keeps up
+own checks in ``make signoff``  the flat timing, scan shift, reset, Vt,
+                                floorplan and spare checks of the final
+                                layouts ran by hand before
+limits copied from the lock     the planned cells are 25,000 for the tile
+                                and 30,000 for the top, allowed 1.5 times
+=============================== ===========================================
+
+3 Sign-off
 ==========
 
-The release stands on run 018, a clean checkout of commit ``fda4c94``
-built with ``make signoff`` in 37 minutes, which ended in ``SIGNOFF PASS``
-for the tile and then for the top. Between that commit and the release
-only documents and the tool layer's README changed, none of which a build
-step reads. Run 019 repeated ``make signoff`` and ``make handoff`` on a
-clean checkout of the release commit itself and gave the same figures.
-Run 018 gives the figures below.
+The release stands on run 021, a clean checkout of commit ``1c46686``
+built with ``make signoff`` in 52 minutes, which ended in ``SIGNOFF PASS``
+for the tile and then for the top and passed every own check of the final
+layouts. Between that commit and the release only the record of run 021
+and documents changed, none of which a build step reads. Run 021 gives the
+figures below.
 
 ============================== ============== ==============
 Figure                         Tile           Top
 ============================== ============== ==============
-setup slack at SS              +41.1 ps       +41.5 ps
-hold slack at FF               +11.4 ps       +12.0 ps
-static IR drop, worst rail     0.31%          1.77%
+setup slack at SS              +24.4 ps       +28.3 ps
+hold slack at FF               +11.4 ps       +10.6 ps
+flat timing, setup / hold      --             +23.8 / +10.6 ps
+static IR drop, worst rail     0.32%          1.43%
 share of the IR limit          0.6%           1.8%
-power, virus window, TT        8.64 mW        155.1 mW
+power, virus window, TT        8.82 mW        157.3 mW
+spare cells                    418 (1.5%)     660 (2.2%)
 DRC violations (sampled)       0              0
 line and branch coverage       99.4%, 98.1%   99.7%, 98.6%
 mutants caught                 30 of 30       27 of 30
 ============================== ============== ==============
 
+``make handoff`` then wrote the 46 views and its check passed.
+
 The SRAMs have abstract, typical-only models, so every figure that
 involves them, power and drop among them, is an estimate.
 
-3 Known limitations
+4 Known limitations
 ===================
 
 The items below are open in this release. None of them fails a check of
 the sign-off.
 
-- The top's VSS drop is 1.77% against its 1.8% share, at the hub's logic
-  between write buffers 4 and 5 (run 018).
-- Mutant 8 of the top's draw survives. Its invariant is asserted and
-  proved on the issue stage under a drainer-level assumption that has no
-  proof (run 016).
-- The limits file plans 14,000 cells for the top with a ceiling of twice
-  that in its comment, while its setting is read as a ceiling of 42,000.
-  The top has 29,907 cells (run 013).
+- The top's hold at FF is +10.6 ps at sign-off and in flat timing, on a
+  scan link inside the top (``u_return``), against the goal of +10 ps. The
+  layout tool's extraction spreads the resistance of long clock nets
+  otherwise than the sign-off's, so its repair after routing reads hold on
+  such links 12 to 15 ps better than the sign-off does. Its margin is
+  +30 ps, but it stopped at +10.8 ps in its own figures (run 020).
+- The top's VDD drop beside the east side of write buffer 3 fell only from
+  1.39% to 1.33%, and it is the weakest place of that rail after the
+  SRAMs' pins. The first clean trial with spares read 1.507% there, above
+  the goal of 1.5% (run 020).
+- The top's spares are 660 cells, 2.2% of its own 29,805, a little over
+  the 1% to 2% asked, because every area beside an SRAM, in the hub, the
+  channels and the strip holds a cluster of 22 cells.
+- Mutant 8 of the top's draw survives. Its invariant is asserted in the
+  RTL and proved on the issue stage, but the argument also needs a
+  drainer-level assumption that has no proof (run 016). Mutants 13, 25 and
+  101 are proved equivalent under written interface assumptions, and the
+  sign-off still counts them as survivors.
+- The sign-off's throughput goal divides by the full-bin time, which a
+  slow drainer lengthens too, so that goal alone cannot show a slow
+  drainer. The ``sustained`` test's steady windows are therefore normalized
+  to the walk time of lane 0's first bins, which fit in an empty buffer.
+  In the four-state simulator the raw-bin figure is 16.45 cycles against
+  the test's bound of 16.5.
 - The drainer issues single-beat bursts with ID 0 and reaches 0.421 beats
-  a fabric cycle on raw rows (run 015).
-- The kit has no antenna rules and no device-level LVS deck, the sign-off's
-  DRC ran on sampled windows (36 of 121 for the tile, 308 of 1,537 for the
-  top), and the kit's extraction has one RC set for all three corners.
+  a fabric cycle; a workload of raw rows fills the write buffers, as the
+  specification expects.
+- Release 1.0 builds from its tag, but its limits files are those of that
+  time, so its lock check fails against the present locked limits.
+- The kit has no antenna rules and no device-level LVS deck, and the
+  sign-off's DRC sampled windows of each layout (36 of 121 for the tile, 308 of 1,537 for the top). The kit's
+  extraction has one RC set, so the SPEF of the three corners are the same
+  file.
+
+5 Release 1.0
+=============
+
+Release 1.0 is commit ``c1b2c03``, tagged ``v1.0``. It stands on run 018,
+a clean checkout of commit ``fda4c94``, and run 019 repeated its sign-off
+on the release commit with the same figures: setup +41.1 ps (tile) and
++41.5 ps (top) at SS, hold +11.4 ps and +12.0 ps at FF, and a worst drop
+of 0.31% and 1.77%. It carries no spare cells. Its limits files hold the
+settings of that time, so its lock check fails against the present lock.

@@ -371,6 +371,14 @@ analysis reads copies of the SRAM views with the placeholder internal power
 removed and timing unchanged, so that each SRAM counts 5 mW plus its stated
 leakage.
 
+Rows stop 1.62 um short of every SRAM, and the grid places no via inside
+an SRAM's placement halo, so the rails beside an SRAM would end up to 5 um
+past their last via to M5, under the SRAM's clock buffer and the logic at
+its pins. Those dead ends set the top's worst drop of both rails until
+run 020. A pair of M5 straps therefore stands just outside the halo at
+each such row end in the hub, and the top's worst drop is held to 1.5% on
+each rail, which leaves margin for a late fix.
+
 6.3 Scan
 --------
 
@@ -424,8 +432,8 @@ columns.
 
 Both levels carry clusters of spare cells, so that a later ECO can be made
 in the metal layers alone. A tile holds 19 clusters of 22 cells, which is
-418 cells and 1.5% of its 28,060 cells at synthesis. The top holds 26
-clusters, which is 572 cells and 1.9% of its own 29,907. The spares are
+418 cells and 1.5% of its 28,060 cells at synthesis. The top holds 30
+clusters, which is 660 cells and 2.2% of its own 29,805 (run 021). The spares are
 added after global placement and scan stitching, so no spare flop is on a
 scan chain, and every later stage of the flow keeps them.
 
@@ -484,51 +492,39 @@ of the tile's cells and 1.2% of the top's. They stand at k-means centres
 of the unit's cells after global placement, each moved onto the nearest
 cell of the unit that lies at least 8 um from every other cluster. In the
 tile, a cluster in the evaluator array joins its placement region, since
-detailed placement would otherwise move it out. The clusters of the tile's
-routed layout stand as below, at the mean of their cells' centres.
+detailed placement would otherwise move it out. The tile's clusters are
+shared among its units as below.
 
-================ ======== =================================================
-Region           Clusters Locations (um)
-================ ======== =================================================
-``u_input``      3        (62, 9), (12, 22), (52, 102)
-``u_setup``      8        (49, 15), (26, 21), (71, 28), (14, 59), (16, 83),
-                          (47, 94), (69, 94), (86, 88)
-``u_stepper``    1        (26, 81)
-``u_evaluators`` 4        (38, 45), (40, 69), (66, 46), (66, 69)
-``u_mask``       1        (95, 58)
-``u_encoder``    1        (97, 27)
-``u_packer``     1        (88, 14)
-================ ======== =================================================
+================ ========
+Unit             Clusters
+================ ========
+``u_input``      3
+``u_setup``      8
+``u_stepper``    1
+``u_evaluators`` 4
+``u_mask``       1
+``u_encoder``    1
+``u_packer``     1
+================ ========
 
 At the top, the hub, each tile column's half of the three channels between
 tile rows and of the AXI slice's strip, and the surroundings of every SRAM
 up to 15 um from its edges must also hold a cluster, and each that the
-units' clusters miss gets one of its own. Twenty clusters belong to units,
-one to each and two to the distributor, and six to such areas. The
-clusters of the top's routed layout are spread over its areas as below.
-
-========= ======== ========= ==========
-Area      Clusters West (um) East (um)
-========= ======== ========= ==========
-hub       18       --        --
-channel 1 2        (49, 180) (127, 174)
-channel 2 2        (58, 289) (117, 289)
-channel 3 2        (95, 404) (143, 408)
-strip     2        (39, 519) (109, 521)
-========= ======== ========= ==========
-
-In the hub, each write buffer, both readers, the issue, control, lists,
-input and reset units and the distributor have a cluster among their own
-cells. Write buffers 0 and 2 share one at (37, 39), and both pointer SRAMs
-one at (249, 36). Every SRAM then has a cluster within 15 um.
+units' clusters miss gets one of its own. In the layout of run 021, twenty
+clusters belong to units, one to each and two to the distributor, and ten
+to such areas: both halves of channel 1 and of the strip, the west half of
+channel 2, the east half of channel 3, and one beside each pointer SRAM and
+beside write buffers 0 and 2. A cluster counts for an area only 4 um inside
+it, so that legalization cannot take it out. The location and clock of
+every cluster of the delivered layouts are listed in the Heartsease-BIN
+integration notes.
 
 An ECO connects the spares in metal alone. It moves an input from its tie
 to the new signal and takes the output to its new loads, and leaves the
 cells, their placement and every base layer as they are. The spares'
 supplies are already connected and the spare flops already clocked. The
-location and clock of every cluster of the delivered layouts are listed in
-the Heartsease-BIN integration notes. The project's spare check reads each
-routed database and holds it to this section.
+project's spare check reads each routed database and holds it to this
+section.
 
 
 7 RTL freeze

@@ -46,6 +46,11 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 018   tile sign-off, clean, PASS    final        +41.1    0       +11.4   --          0     7,109
 018   top sign-off, clean, PASS     final        +41.5    0       +12.0   --          0     8,141
 019   release 1.0 sign-off, PASS    final        +41.5    0       +12.0   --          0     8,141
+020   top, row-end straps           final        +49.8    0       +9.6    --          --    --
+020   clean trial, spares           final        +9.0     0       +6.9    --          0     8,211
+020   top, repair margins 30/40     final        +28.3    0       +10.6   --          --    --
+021   tile sign-off, 1.1, PASS      final        +24.4    0       +11.4   --          0     7,039
+021   top sign-off, 1.1, PASS       final        +28.3    0       +10.6   --          0     8,629
 ===== ============================= ============ ======== ======= ======= =========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.

@@ -12,68 +12,84 @@ top level (`bin_top`) that also holds ten SRAMs.
 
 ## Status
 
-Both levels are signed off. Release 1.0 is commit `c1b2c03`, tagged
-`v1.0`, and [doc/release.rst](doc/release.rst) describes it. `make
-signoff` on a clean checkout of commit `fda4c94` rebuilt both levels from
-RTL and ended in `SIGNOFF PASS` for the tile and then the top, in every
-mode at SS, TT and FF, with static IR within each level's share (run 018,
-37 minutes), and `make handoff` then wrote and checked every hand-off
-view. The same on a clean checkout of the release commit gave the same
-figures, with the lock check read as well (run 019). The RTL is frozen (see below). The
-figures below come from commit `fda4c94` and name the run that made each.
-Figures that rest on the SRAMs' abstract, typical-only models are
+Both levels are signed off with spare cells in. Release 1.1 is tagged
+`v1.1`, and [doc/release.rst](doc/release.rst) describes it and what
+changed from release 1.0 (`c1b2c03`, tagged `v1.0`). `make
+signoff` on a clean checkout of commit `1c46686` rebuilt both levels from
+RTL, ended in `SIGNOFF PASS` for the tile and then the top, in every mode
+at SS, TT and FF, and passed every own check of the final layouts (run
+021, 52 minutes). `make handoff` then wrote and checked every
+hand-off view. The release commit adds to `1c46686` only the record of that
+run and documents, which no build step reads. The RTL is frozen (see
+below). The figures below come from run 021 on commit `1c46686` and name
+the check that made each. Figures that rest on the SRAMs' abstract, typical-only models are
 estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, tile | 1.06 GHz, slack >= 0 | +41.1 ps, every mode | run 018, sign-off |
-| core_clk and axi_clk setup at SS, top | 1.06 and 1.2 GHz, slack >= 0 (goal +20 ps) | +41.5 ps (axi_clk), every mode | run 018, sign-off |
-| hold at FF | slack >= 0 (goal +10 ps) | +11.4 ps tile, +12.0 ps top | run 018, sign-off |
-| flat timing across the hierarchy | slack >= 0 | +40.3 ps setup (SS), +3.6 ps hold (FF), no failing end | run 018, flat timing |
-| Static IR drop, top (bumps to tile pins) | 1.8% at power-virus power | 1.77% (VSS), 1.39% (VDD) | run 018, sign-off |
-| Static IR drop, tile (from the top's M7 straps) | 0.6% | 0.31% (VDD), 0.30% (VSS) | run 018, sign-off |
-| Throughput, normalized to a 16-cycle bin | at most 2,000 cycles a kilobin | 2,000 | testbench, `sustained` |
+| core_clk setup at SS, tile | 1.06 GHz, slack >= 0 (goal +20 ps) | +24.4 ps, every mode | run 021, sign-off |
+| core_clk and axi_clk setup at SS, top | 1.06 and 1.2 GHz, slack >= 0 (goal +20 ps) | +28.3 ps (axi_clk), every mode | run 021, sign-off |
+| hold at FF | slack >= 0 (goal +10 ps) | +11.4 ps tile, +10.6 ps top | run 021, sign-off |
+| flat timing across the hierarchy | goal +20 ps setup (SS), +10 ps hold (FF) at every end | +23.8 ps setup (SS), +10.6 ps hold (FF), no end below either goal | run 021, flat timing |
+| Static IR drop, top (bumps to tile pins) | 1.8% at power-virus power (goal 1.5%) | 1.43% (VSS), 1.38% (VDD) | run 021, sign-off |
+| Static IR drop, tile (from the top's M7 straps) | 0.6% | 0.32% | run 021, sign-off |
+| Both levels at 1.25 times power | 3% | (0.32% + 1.43%) x 1.25 = 2.20% | run 021 |
+| Throughput, normalized to a 16-cycle bin | at most 2,000 cycles a kilobin | 2,000 in the first window and in every steady window | testbench, `sustained` |
 | First record latency | at most 16 core cycles | 10 | testbench, `latency` |
 | AXI drain rate, raw rows, L2 always ready | (port capacity 1 beat a fabric cycle) | 0.421 beats a fabric cycle | testbench, `drain` (run 015) |
-| SLVT share of cells | at most 28% | 12.9% tile, 6.4% top | own Vt check, final layouts |
-| Outline | tile 10,818 um2, top 148,747 um2 (bounding box) | 10,817.9 and 148,746.8 um2 | run 018, sign-off goals |
-| Tile starting utilization | 58% | 58% of the post-scan-swap cell area, 104.0 um square; 69.0% routed | run 007, run 018 |
+| SLVT share of cells | at most 28% | 11.9% tile, 7.6% top | own Vt check, final layouts |
+| Spare cells | about 1% to 2% of each level's cells | 418 in 19 clusters (1.5%) tile, 660 in 30 clusters (2.2%) top | own spare check, final layouts |
+| Outline | tile 10,818 um2, top 148,747 um2 (bounding box) | 10,817.9 and 148,746.8 um2 | run 021, sign-off goals |
+| Tile starting utilization | 58% | 58% of the post-scan-swap cell area, 104.0 um square; 68.3% routed | run 007, run 021 |
 | Channels between tiles | at most 10 um | 9.93 um between rows, 2.26 um between columns | specification, section 6.4 |
 | Scan chain length | at most 1,500 flops | 1,398 (tile), 1,275 (top) | own floorplan and scan checks |
-| Clock slew at register pins, TT | 60 ps | 57.9 ps tile, 49.0 ps top | run 018, sign-off |
-| Coverage | 90% of lines | 99.7% lines, 98.6% branches (top) | run 018, sign-off |
-| Cells, tile | 25,000 planned | 28,060 | run 003, run 018 |
-| Cells, top's own logic | 14,000 planned | 29,907 | run 013, run 018 |
-| Power, power-virus window, TT | (no limit) | 155.1 mW top, 8.64 mW a tile; estimate | run 018, sign-off |
+| Clock slew at register pins, TT | 60 ps | 50.4 ps tile, 40.5 ps top | run 021, sign-off |
+| Coverage | 90% of lines | 99.7% lines, 98.6% branches (top) | run 021, sign-off |
+| Cells, tile | 25,000 planned, 1.5 times allowed | 28,060 | run 021, sign-off |
+| Cells, top's own logic | 30,000 planned, 1.5 times allowed | 29,805 | run 021, sign-off |
+| Power, power-virus window, TT | (no limit) | 157.3 mW top, 8.82 mW a tile; estimate | run 021, sign-off |
 
 Per-rail IR maps of the power-virus run, with their hot spots, are in
-`doc/images/ir_*.png`; run 010 lists the hot spot that was cleared and run
-018 the one that now sets the top's VSS figure.
+`doc/images/ir_*.png`. Run 010 lists the hot spot that was cleared then,
+and run 020 the one beside the SRAMs that was cleared for release 1.1.
+Both levels carry clusters of spare cells for a metal-only ECO, which the
+specification (section 6.5) and the integration notes (section 9) list.
 
 ### Open
 
-- The top's VSS drop is 1.77% against its 1.8% share, at the hub's logic
-  between write buffers 4 and 5, midway between the VSS bumps (run 018).
-  It was 1.47% in run 010. In a 35 x 30 um window there, the new layout
-  holds 1.59 mW against 1.26 mW, mostly the two drainer readers' logic and
-  eight more clock buffers (run 018).
+- The top's hold at FF is +10.6 ps at sign-off and in flat timing, on a
+  scan link inside the top (`u_return`), against the goal of +10 ps. The
+  layout tool's extraction spreads the resistance of long clock nets
+  otherwise than the sign-off's, so its repair after routing reads hold on
+  such links 12 to 15 ps better than the sign-off does. Its margin is
+  +30 ps, but it stopped at +10.8 ps in its own figures (run 020).
+- The top's VDD drop beside the east side of write buffer 3 fell only from
+  1.39% to 1.33%, and it is the weakest place of that rail after the
+  SRAMs' pins. The first clean trial with spares read 1.507% there, above
+  the goal of 1.5% (run 020).
+- The top's spares are 660 cells, 2.2% of its own 29,805, a little over
+  the 1% to 2% asked, because every area beside an SRAM, in the hub, the
+  channels and the strip holds a cluster of 22 cells.
 - Mutant 8 of the top's draw survives. Its invariant is asserted in the
   RTL and proved on the issue stage, but the argument also needs a
   drainer-level assumption that has no proof (run 016). Mutants 13, 25 and
   101 are proved equivalent under written interface assumptions, and the
   sign-off still counts them as survivors.
-- The limits' comment plans 14,000 cells for the top with a ceiling of
-  twice that, while the sign-off reads its setting as the plan with a
-  ceiling of 1.5 times (42,000). The top has 29,907 cells (run 013), over
-  the comment's ceiling and within the setting's. The sign-off accepts no
-  pending row under a passing check, so the item stands here.
+- The sign-off's throughput goal divides by the full-bin time, which a
+  slow drainer lengthens too, so that goal alone cannot show a slow
+  drainer. The `sustained` test's steady windows are therefore normalized
+  to the walk time of lane 0's first bins, which fit in an empty buffer.
+  In the four-state simulator the raw-bin figure is 16.45 cycles against
+  the test's bound of 16.5.
 - The drainer issues single-beat bursts with ID 0 and reaches 0.421 beats
   a fabric cycle; a workload of raw rows fills the write buffers, as the
   specification expects.
+- Release 1.0 builds from its tag, but its limits files are those of that
+  time, so its lock check fails against the present locked limits.
 - The kit has no antenna rules and no device-level LVS deck, and the
-  sign-off's DRC sampled windows of each layout (36 of 121 for the tile,
-  308 of 1,537 for the top). The kit's extraction has one RC set, so the
-  SPEF of the three corners are the same file.
+  sign-off's DRC sampled windows of each layout (36 of 121 for the tile, 308 of 1,537 for the top). The kit's
+  extraction has one RC set, so the SPEF of the three corners are the same
+  file.
 
 ## Building and testing
 
