@@ -84,7 +84,8 @@ The release stands on run 021, a clean checkout of commit ``1c46686``
 built with ``make signoff`` in 52 minutes, which ended in ``SIGNOFF PASS``
 for the tile and then for the top and passed every own check of the final
 layouts. Between that commit and the release only the record of run 021
-and documents changed, none of which a build step reads. Run 021 gives the
+and documents changed, and ``make signoff`` on a clean checkout of the
+release commit ``320cf0b`` passed every step again with the same figures. Run 021 gives the
 figures below.
 
 ============================== ============== ==============

@@ -113,7 +113,21 @@ rewritten ``runs/signoff.csv`` in it.
 then redrew the drop maps and the layout pictures and wrote the generated
 tables of the integration notes from this run.
 
-4 Not checked
+4 The release commit
+====================
+
+``make signoff``, without ``--record``, then ran on a clean checkout of the
+release commit ``320cf0b`` itself, which adds the renewed record and the
+documents to ``1c46686``. It passed every step in 2,669 s, the record
+check included, with every figure above unchanged.
+
+.. code-block:: text
+
+   SIGNOFF PASS bin_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS bin_top: 31 passed; not applicable: frozen, antenna, faults
+   signoff: PASS, 12 passed (signoff_tile signoff_top flat_timing scan_tile scan_top reset_tile reset_top vt_tile vt_top floorplan_tile floorplan_top spare_cells)
+
+5 Not checked
 =============
 
 The sign-off's DRC sampled windows of each layout, the kit has no antenna

@@ -51,6 +51,7 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 020   top, repair margins 30/40     final        +28.3    0       +10.6   --          --    --
 021   tile sign-off, 1.1, PASS      final        +24.4    0       +11.4   --          0     7,039
 021   top sign-off, 1.1, PASS       final        +28.3    0       +10.6   --          0     8,629
+021   top, release commit, PASS     final        +28.3    0       +10.6   --          0     8,629
 ===== ============================= ============ ======== ======= ======= =========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.

@@ -19,8 +19,9 @@ signoff` on a clean checkout of commit `1c46686` rebuilt both levels from
 RTL, ended in `SIGNOFF PASS` for the tile and then the top, in every mode
 at SS, TT and FF, and passed every own check of the final layouts (run
 021, 52 minutes). `make handoff` then wrote and checked every
-hand-off view. The release commit adds to `1c46686` only the record of that
-run and documents, which no build step reads. The RTL is frozen (see
+hand-off view. The release commit `320cf0b` adds to `1c46686` only the record of that
+run and documents, and `make signoff` on a clean checkout of it passed
+every step again with the same figures. The RTL is frozen (see
 below). The figures below come from run 021 on commit `1c46686` and name
 the check that made each. Figures that rest on the SRAMs' abstract, typical-only models are
 estimates.
