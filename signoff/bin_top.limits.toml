@@ -107,6 +107,12 @@ figure = "sustained_cycles_per_kbin"
 value  = "bench_cycles_per_kbin * 16 / bench_full_bin_cycles"
 max    = 2000
 
+# The same rate in steady state, once every write buffer has filled and the
+# drainer sets the pace; evaluators are fixed at 32, so a bin takes 16 cycles
+[[goal]]
+figure = "bench_steady_cycles_per_kbin"
+max    = 2000
+
 # First record in a write buffer, for a primitive inside one block
 [[goal]]
 figure = "bench_first_record_cycles"
