@@ -155,8 +155,26 @@ proc clock_port {net} {
   return ""
 }
 
+# Drivers of a net other than the terminal of the given id
+proc drivers {net id} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getId] != $id && [$iterm getIoType] in {OUTPUT INOUT}} {
+      lappend found [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      lappend found [$bterm getName]
+    }
+  }
+  return $found
+}
+
 set spare_total 0
 set flop_total 0
+set kind_total [dict create]
+set used_kinds [dict create]
 dict for {cluster members} $clusters {
   set kinds [dict create]
   set ties [dict create]
@@ -216,13 +234,17 @@ dict for {cluster members} $clusters {
     dict set tie_nets [$net getName] $kind
   }
 
-  # Inputs tied, outputs open, flops clocked and free
+  # Each spare used or left. A used spare drives loads and may have its
+  # inputs on signal nets. A left one keeps its inputs on the ties and its
+  # output open, and the dont_touch it was inserted with.
   set clocks {}
   set points {}
+  set used_cells {}
   foreach member $members {
     lassign $member kind inst
     set name [$inst getName]
     incr spare_total
+    dict incr kind_total $kind
     lappend points [center $inst]
     if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
       fail "$name is [$inst getPlacementStatus]"
@@ -232,25 +254,54 @@ dict for {cluster members} $clusters {
     }
     if {$kind eq "flop"} {
       incr flop_total
+    }
+
+    # Output
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set others [drivers $net [$iterm getId]]
+      if {[llength $others]} {
+        fail "output [[$iterm getMTerm] getName] of $name shares [$net getName] with [join $others {, }]"
+      }
+      set loads 0
+      foreach load [$net getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+          incr loads
+        }
+      }
+      foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "OUTPUT"} {
+          incr loads
+        }
+      }
+      if {$loads > 0} {
+        set used 1
+        puts "spare_check: $name ($kind) is used, it drives $loads loads on [$net getName]"
+      }
+    }
+    if {$used} {
+      lappend used_cells $name
+      dict incr used_kinds $kind
+    } elseif {$kind eq "flop"} {
       if {[$inst isDoNotTouch]} {
         fail "spare flop $name is dont_touch, which stops the clock tree builder"
       }
     } elseif {![$inst isDoNotTouch]} {
       fail "$name is not dont_touch"
     }
+
+    # Inputs
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] in {POWER GROUND}} {
+      if {[$mterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} {
         continue
       }
       set pin [$mterm getName]
       set net [$iterm getNet]
-      if {[$iterm isOutputSignal]} {
-        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-          fail "output $pin of $name is not open, it drives [$net getName]"
-        }
-        continue
-      }
       if {$kind eq "flop" && $pin eq "CLK"} {
         set port [expr {$net eq "NULL" ? "" : [clock_port $net]}]
         if {$port eq ""} {
@@ -260,13 +311,24 @@ dict for {cluster members} $clusters {
         }
         continue
       }
-      if {$net eq "NULL" || ![dict exists $tie_nets [$net getName]]} {
-        fail "input $pin of $name is not tied to its cluster's ties"
-      } elseif {$kind eq "flop" && [dict get $tie_nets [$net getName]] ne "tielo"} {
-        fail "input $pin of spare flop $name is not tied low"
+      if {$net eq "NULL"} {
+        if {$used} {
+          fail "input $pin of used spare $name is unconnected"
+        } else {
+          fail "input $pin of $name is not tied to its cluster's ties"
+        }
+      } elseif {[dict exists $tie_nets [$net getName]]} {
+        if {!$used && $kind eq "flop" && [dict get $tie_nets [$net getName]] ne "tielo"} {
+          fail "input $pin of spare flop $name is not tied low"
+        }
+      } elseif {!$used} {
+        fail "$name is half-connected, input $pin is on [$net getName] and its output is open"
+      } elseif {[llength [drivers $net [$iterm getId]]] == 0} {
+        fail "input $pin of used spare $name is on [$net getName], which nothing drives"
       }
     }
   }
+  set used_of($cluster) $used_cells
 
   # Reach of the ties
   dict for {kind tie} $ties {
@@ -296,8 +358,12 @@ dict for {cluster members} $clusters {
 # ============================================================================
 
 set clusters_in [dict create]
+set spares_in [dict create]
+set used_in [dict create]
 foreach cluster [dict keys $clusters] {
   dict incr clusters_in $region_of($cluster)
+  dict incr spares_in $region_of($cluster) $size_of($cluster)
+  dict incr used_in $region_of($cluster) [llength $used_of($cluster)]
 }
 foreach region $regions {
   if {![dict exists $clusters_in $region] || [dict get $clusters_in $region] == 0} {
@@ -383,7 +449,7 @@ if {$check_areas} {
 
 if {[info exists ::env(SPARE_SUMMARY)] && $::env(SPARE_SUMMARY) ne ""} {
   set channel [open $::env(SPARE_SUMMARY) w]
-  puts $channel "# cluster\tregion\tunit\tarea\tsrams\tclock\tx_um\ty_um\tcells"
+  puts $channel "# cluster\tregion\tunit\tarea\tsrams\tclock\tx_um\ty_um\tcells\tused"
   foreach cluster [lsort -dictionary [dict keys $clusters]] {
     set coarse "-"
     set near {}
@@ -401,15 +467,34 @@ if {[info exists ::env(SPARE_SUMMARY)] && $::env(SPARE_SUMMARY) ne ""} {
     set unit [expr {[info exists unit_of($cluster)] ? $unit_of($cluster) : "-"}]
     puts $channel [join [list $cluster $region_of($cluster) $unit $coarse \
       [expr {[llength $near] ? [join [lsort -dictionary $near] ,] : "-"}] $clocks_of($cluster) \
-      [format %.2f [expr {$x / double($dbu)}]] [format %.2f [expr {$y / double($dbu)}]] $size_of($cluster)] \t]
+      [format %.2f [expr {$x / double($dbu)}]] [format %.2f [expr {$y / double($dbu)}]] $size_of($cluster) \
+      [expr {[llength $used_of($cluster)] ? [join [lsort -dictionary $used_of($cluster)] ,] : "-"}]] \t]
   }
   puts $channel "# mix\t[join [lmap {kind master count} $mix { list $kind $master $count }] \t]"
   close $channel
 }
 
+# ============================================================================
+# Use
+# ============================================================================
+
+set used_total 0
 foreach region [lsort -dictionary [dict keys $clusters_in]] {
+  set spares [dict get $spares_in $region]
+  set used [dict get $used_in $region]
+  incr used_total $used
   puts "spare_check: region $region holds [dict get $clusters_in $region] clusters"
+  puts "spare_check: region $region uses $used of $spares spares, [expr {$spares - $used}] left"
 }
+foreach {kind master count} $mix {
+  if {$kind in {tiehi tielo} || ![dict exists $kind_total $kind]} {
+    continue
+  }
+  set used [expr {[dict exists $used_kinds $kind] ? [dict get $used_kinds $kind] : 0}]
+  set spares [dict get $kind_total $kind]
+  puts "spare_check: kind $kind uses $used of $spares spares, [expr {$spares - $used}] left"
+}
+puts "spare_check: [$block getName] uses $used_total of $spare_total spares, [expr {$spare_total - $used_total}] left"
 if {$failures} {
   puts "spare_check: FAIL, $failures problems with the spares of [$block getName] in $::env(SPARE_DB)"
   exit 1
