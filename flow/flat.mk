@@ -3,13 +3,14 @@
 # ============================================================================
 # Runs from the repository root. FLAT_STAGE=placed reads both levels'
 # placed netlists with parasitics estimated from their placement, and
-# FLAT_STAGE=routed reads the sign-off runs' netlists and extraction.
+# FLAT_STAGE=routed reads the sign-off runs' netlists and extraction, the
+# top's from the run FLAT_TOP_RUN.
 
 ifndef pnr_script
 include tools/tools.mk
 endif
 
-FLAT_BUILD   := build/flat
+FLAT_BUILD   ?= build/flat
 FLAT_STAGE   ?= placed
 FLAT_MODES   := func shift capture
 FLAT_CLOCKS  := core_clk axi_clk
@@ -46,6 +47,7 @@ FLAT_LIBS_fast := $(call flat_libs,FF) $(FLAT_SRAM_LIBS)
 # ----------------------------------------------------------------------------
 
 FLAT_SIGNOFF_DIR ?= build/signoff
+FLAT_TOP_RUN     ?= bin_top
 
 FLAT_TOP_PLACED  ?= build/bin_top/bin_top_placed
 FLAT_TILE_PLACED ?= build/bin_tile/bin_tile_placed
@@ -61,12 +63,12 @@ flat_tile_spef     = $(FLAT_BUILD)/placed/bin_tile.spef
 $(FLAT_TOP_NETLIST): $(FLAT_TOP_PLACED).def
 $(FLAT_TILE_NETLIST): $(FLAT_TILE_PLACED).def
 else ifeq ($(FLAT_STAGE),routed)
-FLAT_TOP_NETLIST  := $(FLAT_SIGNOFF_DIR)/bin_top/layout/final.v
+FLAT_TOP_NETLIST  := $(FLAT_SIGNOFF_DIR)/$(FLAT_TOP_RUN)/layout/final.v
 FLAT_TILE_NETLIST := $(FLAT_SIGNOFF_DIR)/bin_tile/layout/final.v
 # The sign-off names its extraction by the kit's corner tags
 flat_tag_slow      := SS
 flat_tag_fast      := FF
-flat_top_spef      = $(FLAT_SIGNOFF_DIR)/bin_top/parasitics/$(flat_tag_$(1)).spef
+flat_top_spef      = $(FLAT_SIGNOFF_DIR)/$(FLAT_TOP_RUN)/parasitics/$(flat_tag_$(1)).spef
 flat_tile_spef     = $(FLAT_SIGNOFF_DIR)/bin_tile/parasitics/$(flat_tag_$(1)).spef
 else
 $(error FLAT_STAGE must be placed or routed)

@@ -5,6 +5,7 @@
 # The hand-off is made from what both sign-off runs passed, so it depends
 # on their reports and starts no layout stage. The sources of each level
 # may be given elsewhere with the HANDOFF_TILE_* and HANDOFF_TOP_* names.
+# The top is release 1.2's: the ECO's layout and its sign-off run.
 
 HANDOFF         := build/handoff
 HANDOFF_WORK    := build/handoff_work
@@ -13,9 +14,12 @@ SIGNOFF_RUNS    ?= build/signoff
 
 HANDOFF_TILE_DB    ?= $(TILE_RESULTS)/6_final.odb
 HANDOFF_TILE_BUILD ?= $(TILE_BUILD)
-HANDOFF_TOP_DB     ?= $(TOP_RESULTS)/6_final.odb
-HANDOFF_TOP_BUILD  ?= $(TOP_BUILD)
-HANDOFF_TOP_VIEWS  ?= $(TOP_VIEW_DIR)
+HANDOFF_TOP_DB     ?= $(TOP_ORFS)/results/asap7/bin_top/eco/6_final.odb
+HANDOFF_TOP_BUILD  ?= build/bin_top_eco
+HANDOFF_TOP_VIEWS  ?= build/bin_top_eco/views
+HANDOFF_TOP_RUN    ?= bin_top-eco
+HANDOFF_TOP_CONFIG ?= signoff/bin_top_eco.toml
+HANDOFF_TOP_MAKE   ?= eco-views
 
 TOP_VIEW_DIR := $(TOP_BUILD)/views
 TOP_VIEWS    := $(TOP_VIEW_DIR)/bin_top.lef \
@@ -86,14 +90,14 @@ define handoff_copy
 	for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in SS) role=slow;; TT) role=typical;; FF) role=fast;; esac; \
 	  cp $(4)/$(1)_$$role.lib $(HANDOFF)/$(1)/$(1)_$$corner.lib || exit 1; \
-	  cp $(SIGNOFF_RUNS)/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
+	  cp $(SIGNOFF_RUNS)/$(handoff_run_$(1))/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
 	done
 endef
 
 # $(call handoff_sdc,LEVEL,MODE,CORNER,DATABASE) writes one stand-alone SDC.
 # The first session of a level also writes the database's own DEF.
 define handoff_sdc
-	SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNER=$(3) SDC_DB=$(4) SDC_SIGNOFF=$(SIGNOFF_RUNS)/$(1) \
+	SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNER=$(3) SDC_DB=$(4) SDC_SIGNOFF=$(SIGNOFF_RUNS)/$(handoff_run_$(1)) \
 		SDC_LIBS='$(call handoff_libs_$(1),$(3))' SDC_OUT=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
 		SDC_DEF=$(if $(filter func_SS,$(2)_$(3)),$(HANDOFF_WORK)/$(1).def) \
 		$(pnr_script) scripts/write_standalone_sdc.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 \
@@ -101,19 +105,23 @@ define handoff_sdc
 
 endef
 
-handoff_check_args = --signoff $(SIGNOFF_RUNS) \
-	--config bin_tile=signoff/bin_tile.toml --config bin_top=signoff/bin_top.toml \
+# Each level's sign-off run
+handoff_run_bin_tile := bin_tile
+handoff_run_bin_top  := $(HANDOFF_TOP_RUN)
+
+handoff_check_args = --signoff $(SIGNOFF_RUNS) --run bin_top=$(HANDOFF_TOP_RUN) \
+	--config bin_tile=signoff/bin_tile.toml --config bin_top=$(HANDOFF_TOP_CONFIG) \
 	--database-def bin_tile=$(HANDOFF_WORK)/bin_tile.def --database-def bin_top=$(HANDOFF_WORK)/bin_top.def
 
 # The drop maps are drawn by reports.mk from the same layouts
 handoff_ir_sources = TILE_BUILD=$(HANDOFF_TILE_BUILD) TILE_VIEW_DIR=$(HANDOFF_TILE_BUILD) \
-	TOP_BUILD=$(HANDOFF_TOP_BUILD) IR_SIGNOFF=$(SIGNOFF_RUNS)
+	TOP_BUILD=$(HANDOFF_TOP_BUILD) IR_SIGNOFF=$(SIGNOFF_RUNS) IR_TOP_RUN=$(HANDOFF_TOP_RUN)
 
 handoff: THREADS = $(HANDOFF_THREADS)
-handoff: $(SIGNOFF_RUNS)/bin_tile/report.json $(SIGNOFF_RUNS)/bin_top/report.json
-	python3 scripts/check_handoff.py --verdicts --signoff $(SIGNOFF_RUNS)
+handoff: $(SIGNOFF_RUNS)/bin_tile/report.json $(SIGNOFF_RUNS)/$(HANDOFF_TOP_RUN)/report.json
+	python3 scripts/check_handoff.py --verdicts --signoff $(SIGNOFF_RUNS) --run bin_top=$(HANDOFF_TOP_RUN)
 	@for view in $(HANDOFF_TOP_VIEWS)/bin_top.lef $(foreach corner,slow typical fast,$(HANDOFF_TOP_VIEWS)/bin_top_$(corner).lib); do \
-	  test $$view -nt $(HANDOFF_TOP_DB) || { echo "handoff: FAIL $$view is not newer than $(HANDOFF_TOP_DB); run make top-views"; exit 1; }; \
+	  test $$view -nt $(HANDOFF_TOP_DB) || { echo "handoff: FAIL $$view is not newer than $(HANDOFF_TOP_DB); run make $(HANDOFF_TOP_MAKE)"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/bin_tile/ir $(HANDOFF)/bin_top/ir $(HANDOFF_WORK)
@@ -190,7 +198,7 @@ handoff-check-faults:
 	rm -rf $(HANDOFF_FAULT_LOGS)/signoff
 	mkdir -p $(HANDOFF_FAULT_LOGS)/signoff/bin_top
 	ln -s $(abspath $(SIGNOFF_RUNS))/bin_tile $(HANDOFF_FAULT_LOGS)/signoff/bin_tile
-	sed -f $(HANDOFF_CASES)/failed_verdict.sed $(SIGNOFF_RUNS)/bin_top/report.json > $(HANDOFF_FAULT_LOGS)/signoff/bin_top/report.json
+	sed -f $(HANDOFF_CASES)/failed_verdict.sed $(SIGNOFF_RUNS)/$(HANDOFF_TOP_RUN)/report.json > $(HANDOFF_FAULT_LOGS)/signoff/bin_top/report.json
 	! python3 scripts/check_handoff.py --verdicts --signoff $(HANDOFF_FAULT_LOGS)/signoff > $(HANDOFF_FAULT_LOGS)/verdict.txt 2>&1
 	grep '^check_handoff: FAIL bin_top: the sign-off verdict in .* is FAIL, not PASS' $(HANDOFF_FAULT_LOGS)/verdict.txt
 	@echo "handoff-check-faults: the check failed on every planted fault"

@@ -139,6 +139,7 @@ tile-sources-faults:
 IR_MAP_BUILD  := build/ir_maps
 IR_MAP_IMAGES ?= doc/images
 IR_SIGNOFF    ?= build/signoff
+IR_TOP_RUN    ?= bin_top
 IR_SUPPLY     ?= 0.7
 TILE_IR_LIMIT ?= $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/bin_tile.limits.toml)
 TOP_IR_LIMIT  ?= $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/bin_top.limits.toml)
@@ -160,7 +161,7 @@ tile-ir-map:
 # The top's cells fill only the channels and the strip below the tiles, so
 # its map is drawn larger and with finer bins than the tile's.
 top-ir-map:
-	$(call ir_map,bin_top,$(IR_SIGNOFF)/bin_top/ir,$(TOP_BUILD)/final.def) --limit $(TOP_IR_LIMIT) \
+	$(call ir_map,bin_top,$(IR_SIGNOFF)/$(IR_TOP_RUN)/ir,$(TOP_BUILD)/final.def) --limit $(TOP_IR_LIMIT) \
 		--map-size 600 --bin 3 --image-dir $(IR_MAP_IMAGES) --report $(IR_MAP_BUILD)/bin_top.txt
 
 # ----------------------------------------------------------------------------

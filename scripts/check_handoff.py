@@ -45,9 +45,10 @@ def sha256(path, skip_comments=False):
 
 
 class Checker:
-    def __init__(self, folder, signoff):
+    def __init__(self, folder, signoff, runs):
         self.folder = folder
         self.signoff = signoff
+        self.runs = runs
         self.failures = []
         self.hashes = {}
 
@@ -67,8 +68,11 @@ class Checker:
     # Sign-off runs
     # ------------------------------------------------------------------------
 
+    def run(self, level):
+        return os.path.join(self.signoff, self.runs.get(level, level))
+
     def report(self, level):
-        path = os.path.join(self.signoff, level, "report.json")
+        path = os.path.join(self.run(level), "report.json")
         try:
             with open(path, encoding="utf-8") as handle:
                 report = json.load(handle)
@@ -191,7 +195,7 @@ class Checker:
                 self.fail(f"{level}/{level}.odb is not the layout that was signed off (its DEF differs)")
         for corner in CORNERS:
             name = f"{level}/{level}_{corner}.spef"
-            signed_path = os.path.join(self.signoff, level, "parasitics", f"{corner}.spef")
+            signed_path = os.path.join(self.run(level), "parasitics", f"{corner}.spef")
             if not os.path.isfile(signed_path):
                 self.fail(f"{level}: cannot read the sign-off parasitics {signed_path}")
             elif os.path.isfile(self.path(name)) and self.digest(self.path(name)) != self.digest(signed_path):
@@ -261,6 +265,8 @@ def main():
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--config", action="append", default=[], metavar="LEVEL=TOML")
     parser.add_argument("--database-def", action="append", default=[], metavar="LEVEL=DEF")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=RUN",
+                        help="the level's sign-off run folder, if not named after the level")
     parser.add_argument("--verdicts", action="store_true", help="check only that both sign-off runs passed")
     args = parser.parse_args()
 
@@ -274,8 +280,9 @@ def main():
             print(f"check_handoff: FAIL cannot read {path}: {error}")
             return 1
     database_defs = dict(entry.partition("=")[::2] for entry in args.database_def)
+    runs = dict(entry.partition("=")[::2] for entry in args.run)
 
-    checker = Checker(args.folder or ".", args.signoff)
+    checker = Checker(args.folder or ".", args.signoff, runs)
     reports = {level: checker.report(level) for level in LEVELS}
     if args.verdicts:
         if checker.failures:
