@@ -379,6 +379,30 @@ so the write buffers fill and the tiles stall (Heartsease-BIN
 specification, section 5.2). Other workloads give other rates, and an L2
 that withholds ready or delays its responses lowers them.
 
+7.1 Pool usage
+--------------
+
+From release 1.2 the done word tells how much of its pool a pass used
+(Heartsease-BIN interface, section 6.3). Bits [30:19] count the chunks
+taken modulo 4,096, and bit 18 is set when no chunk was left at the end of
+the pass. The driver computes the chunks used as below, with the pool size
+that it sent in the pass's pool packet, taken as 4,096 above that.
+
+=========== =========== ==============================================
+Bit 18      Bit 16      Chunks used
+=========== =========== ==============================================
+0           0           bits [30:19]; the pool was large enough
+1           0           the pool size; the pass fitted exactly
+1           1           the pool size; records were dropped, so the
+                        next pool must be larger by an amount that the
+                        done word does not give
+=========== =========== ==============================================
+
+Bit 18 is needed to tell a pool of 4,096 chunks used up from a pass that
+took no chunk, since both read 0 in bits [30:19]. Where bit 18 is set,
+bits [30:19] equal the pool size modulo 4,096, which a driver may check.
+Each chunk is 512 bytes.
+
 8 Test
 ======
 
@@ -415,8 +439,8 @@ chain returned it with the length and polarity above. Clock gates take
 
 Both levels carry clusters of spare cells for a metal-only ECO
 (Heartsease-BIN specification, section 6.5). Every cluster holds the same
-22 LVT cells, among them two spare scan flops and its own tie cells. The
-inputs are tied and the outputs open, the combinational spares and ties
+22 LVT cells, among them two spare scan flops and its own tie cells. In
+release 1.1 the inputs are tied and the outputs open, the combinational spares and ties
 are dont_touch, and the spare flops are clocked and stand on no scan
 chain, so they load the clock trees as ordinary sinks and add no shift
 cycle. An ECO moves a spare's input from its tie to the new signal in
@@ -425,10 +449,19 @@ and clusters are given in the generated tables below.
 
 .. include:: generated/bin_tile_spares.rst
 
-The top's clusters are given below. The location of a cluster is the mean
-of its cells' centres in the routed layout, in um from the top's origin.
+The top's clusters in release 1.1 are given below. The location of a
+cluster is the mean of its cells' centres in the routed layout, in um from
+the top's origin.
 
 .. include:: generated/bin_top_spares.rst
+
+Release 1.2 is a metal-only ECO of the top that uses some of these
+spares for the new fields of the done word (Heartsease-BIN specification,
+section 8). The used spares have their inputs on signal nets and drive
+loads, and every other spare is as before. The clusters of the ECO's
+layout, with the spares that it uses, are given below.
+
+.. include:: generated/bin_top_eco_spares.rst
 
 10 Not checked
 ==============

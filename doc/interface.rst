@@ -363,8 +363,19 @@ Bits    Field
 [15:0]  passes ended since the fabric-side reset, this one included
 [16]    pool overflow in this pass
 [17]    AXI error response in this pass
+[18]    pool used up: no chunk of the pass's pool was left when the
+        pass ended, a pool size of 0 included (release 1.2)
+[30:19] chunks taken: the number of chunks that the pass took from
+        its pool, modulo 4,096 (release 1.2)
 other   0
 ======= ===========================================================
+
+Bits [30:18] are the change of release 1.2. Release 1.1 wrote them as 0,
+and the driver then knew only that a pass had overflowed its pool, not how
+much of the pool it had used, so it could not size the next frame's pool.
+A pool of 4,096 chunks that is used up reads 0 chunks taken with bit 18
+set. A pass that overflows has taken every chunk of its pool, so bit 16
+set implies bit 18 set.
 
 6.4 AXI use
 -----------
