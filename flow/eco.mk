@@ -67,7 +67,8 @@ ECO_SPEF    := $(ECO_START_SIGNOFF)/parasitics/SS.spef
 
 eco_env = ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_START=$(abspath $(ECO_START)) \
 	ECO_SPEF=$(abspath $(ECO_SPEF)) TILE_VIEW_DIR=$(abspath $(TILE_VIEW_DIR)) \
-	PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(TOP_PLATFORM)
+	PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(TOP_PLATFORM) \
+	ECO_ROUTE_HOOK=$(abspath tools/hooks/eco_detail_route.tcl)
 
 .PHONY: eco-start-parasitics eco-edit eco-route eco-final
 
@@ -89,7 +90,8 @@ $(ECO_RESULTS)/6_eco_2_grt.odb: $(ECO_START) $(ECO_SPEF) $(call hashed,flow/top/
 
 eco-route: $(ECO_RESULTS)/6_eco_3_route.odb
 
-$(ECO_RESULTS)/6_eco_3_route.odb: $(ECO_RESULTS)/6_eco_2_grt.odb $(call hashed,flow/top/eco_route.tcl)
+$(ECO_RESULTS)/6_eco_3_route.odb: $(ECO_RESULTS)/6_eco_2_grt.odb $(call hashed,flow/top/eco_route.tcl) \
+		$(call hashed,tools/hooks/eco_detail_route.tcl)
 	$(eco_env) $(pnr_script) flow/top/eco_route.tcl > $(ECO_BUILD)/eco_route.log 2>&1 \
 		|| { tail -20 $(ECO_BUILD)/eco_route.log; exit 1; }
 	grep '^eco_route:' $(ECO_BUILD)/eco_route.log

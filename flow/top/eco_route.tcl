@@ -20,12 +20,17 @@ source $::env(PROJECT_DIR)/flow/top/set_rc.tcl
 
 set cells [llength [$block getInsts]]
 
-# Wires that are sound stay. The kit has no antenna rules, and any cure is
-# held to metal, since a diode or repeater would be a new cell.
-detailed_route -output_drc $out/eco_route_drc.rpt -bridge_antennas -verbose 1
-set left [finish_route]
+# Wires that are sound stay, and only the touched nets are routed. The kit
+# has no antenna rules, so the route inserts no diode, and the cell count
+# below shows that nothing was added.
+detailed_route -output_drc $out/eco_route_drc.rpt -verbose 1
+
+# Marker mending and the wiring check set eco_markers_left and
+# eco_wiring_faults
+source $::env(ECO_ROUTE_HOOK)
+set left $::eco_markers_left
+set faults $::eco_wiring_faults
 puts "eco_route: $left router markers left"
-set faults [check_wiring]
 puts "eco_route: $faults wiring faults"
 
 if {[llength [$block getInsts]] != $cells} {
