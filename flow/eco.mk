@@ -83,7 +83,7 @@ $(ECO_SPEF): $(ECO_START) $(TOP_BUILD)/final.def
 eco-edit: $(ECO_RESULTS)/6_eco_2_grt.odb
 
 $(ECO_RESULTS)/6_eco_2_grt.odb: $(ECO_START) $(ECO_SPEF) $(call hashed,flow/top/eco_edit.tcl)
-	mkdir -p $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_BUILD)
 	$(eco_env) $(pnr_script) flow/top/eco_edit.tcl > $(ECO_BUILD)/eco_edit.log 2>&1 \
 		|| { tail -20 $(ECO_BUILD)/eco_edit.log; exit 1; }
 	grep '^eco:' $(ECO_BUILD)/eco_edit.log
