@@ -3,19 +3,126 @@
 .. ===========================================================================
 
 =============================
-Heartsease-BIN release 1.1
+Heartsease-BIN release 1.2
 =============================
 
-Release 1.1 delivers the coverage-mask binning unit as the hardened block
+Release 1.2 delivers the coverage-mask binning unit as the hardened block
 ``bin_top`` with eight copies of the hardened tile ``bin_tile``, signed off
 in ASAP7 at SS, TT and FF in the functional, scan shift and scan capture
-modes, with static IR drop within each level's share. Both levels now
-carry spare cells for a metal-only ECO. The RTL is unchanged from release
-1.0 and stays frozen at ``cf5a027``. The release is tagged ``v1.1``, and
-the README names its commit. Release 1.0 stays tagged ``v1.0``.
+modes, with static IR drop within each level's share. Its done word gains
+two fields, pool used up and chunks taken, so that the driver can size the
+next frame's pool. The change is a metal-only ECO of release 1.1's top on
+its spare cells. The tile, the base layers of the top and the frozen RTL of
+release 1.1 are unchanged, and the change is carried as patches on them.
+Each release is named by its commit, given in the README for release 1.2
+and below for the earlier ones. No tag is part of the delivered
+repository; a tag ``v1.2`` would mark the release commit.
 
 1 Contents
 ==========
+
+The release holds the sources from which every view is rebuilt. Besides
+the folders of release 1.1 (section 5.1), ``eco/`` holds the patches of
+the RTL, the reference model and the testbench, which the build applies to
+a copy of the sources. ``make signoff`` rebuilds release 1.1's levels, signs
+them off, makes and signs off the ECO, and runs the project's own checks
+on every final layout. ``make handoff`` then writes release 1.2's views:
+the tile's and the ECO's top, each with its routed database and DEF, GDS,
+LEF, final netlist, SPEF, Liberty and stand-alone SDC, the drop maps and a
+manifest.
+
+2 Changes from release 1.1
+==========================
+
+The changes and their reasons are listed below.
+
+=============================== ===========================================
+Change                          Reason
+=============================== ===========================================
+done word bit 18, pool used up, the driver could not tell how much of its
+and bits [30:19], chunks taken  pool a pass used, so it could not size the
+                                next frame's pool
+the fields written in lane 0    the done word's strobe opens lane 0 alone,
+only                            and this keeps the ECO to 13 joins
+a metal-only ECO of the top on  the base layers of release 1.1 are
+37 spare cells                  released; nothing is added, removed, moved
+                                or resized (specification, section 8)
+terms formed beside the         a first layout that led those outputs across
+allocator's registers and       the hub took setup at SS to +11.0 ps
+``held_done``                   (run 022)
+patched testbench with five     every pass's done word is checked for both
+directed cases                  fields, the wrap at 4,096 chunks included
+sign-off configuration          the ECO is signed off against the top's
+``bin_top-eco`` with a frozen   locked limits, with its base layers held
+table                           to release 1.1's routed layout
+steady-state rate in the top's  the sign-off itself now holds the steady
+locked limits                   windows to 2,000 cycles a kilobin
+=============================== ===========================================
+
+3 Sign-off
+==========
+
+The release stands on run 023, a clean checkout of the release commit
+built with ``make signoff``, which ended in ``SIGNOFF PASS`` for the tile,
+for the top of release 1.1 and for the ECO's configuration ``bin_top-eco``,
+and passed every own check on the final layouts of the tile and of both
+tops. The ECO's frozen check passed on unchanged base layers, placement,
+clock tree, pins, pin order, outline and ports. Run 023 gives the figures
+below.
+
+============================== ============== ============== ==============
+Figure                         Tile           Top, 1.1       Top, ECO
+============================== ============== ============== ==============
+setup slack at SS              +24.4 ps       +28.3 ps       +28.3 ps
+hold slack at FF               +11.4 ps       +10.6 ps       +10.6 ps
+flat timing, setup / hold      --             +23.8 / +10.6  +23.8 / +10.6
+static IR drop, worst rail     0.32%          1.43%          1.43%
+share of the IR limit          0.6%           1.8%           1.8%
+power, virus window, TT        8.82 mW        157.3 mW       157.3 mW
+spare cells used               0 of 418       0 of 660       37 of 660
+cells added, removed, moved    --             --             0, 0, 0
+nets routed again              --             --             114
+DRC violations (sampled)       0              0              0
+line and branch coverage       99.4%, 98.1%   99.7%, 98.6%   99.7%, 98.6%
+mutants caught                 30 of 30       27 of 30       27 of 30
+============================== ============== ============== ==============
+
+``make eco-views handoff`` then wrote the views of the tile and the ECO's
+top and its check passed. The SRAMs have abstract, typical-only models, so
+every figure that involves them, power and drop among them, is an
+estimate.
+
+4 Known limitations
+===================
+
+The items below are open in this release. None of them fails a check of
+the sign-off.
+
+- The top's hold at FF stays at +10.6 ps, on a scan link inside the top
+  (``u_return``), against the goal of +10 ps. The ECO did not lower it.
+- The bench checks the done word's 8 bytes in lane 0 only. Lanes 1 to 3 of
+  that beat go out under a closed strobe and are not checked. A pass with
+  a pool size of 0 and only blank segments is not tested, because the
+  interface does not say whether such a segment overflows. The reference
+  model's self-test was updated and passes in the simulator, but no make
+  target runs it.
+- The sign-off's DRC samples 308 of the top's 1,537 windows, so not every
+  net that the ECO routed again lies in a window that the deck read. The
+  router's own rule check and the wiring check found nothing on them.
+- The top's spares are 2.2% of its cells; 623 are left after the ECO.
+- Mutant 8 survives and mutants 13, 25 and 101 are counted as survivors,
+  as in release 1.1; no mutant fell on a line that release 1.2 changed.
+- Release 1.1's other limitations (section 5.4) stand, apart from the
+  steady-state rate, which the locked limits now hold.
+
+5 Release 1.1
+=============
+
+Release 1.1 is commit ``320cf0b``. It carries the spare cells that release
+1.2 uses, and its sections follow.
+
+5.1 Contents
+------------
 
 The release holds the sources from which every view is rebuilt, listed in
 the table below. No netlist, database, GDS, SPEF or log is committed.
@@ -45,8 +152,8 @@ at SS, TT and FF, a stand-alone SDC for every mode and corner, the drop
 maps with their hot spots, and a manifest with sizes, checksums and the
 commit. The integration notes describe their use.
 
-2 Changes from release 1.0
-==========================
+5.2 Changes from release 1.0
+----------------------------
 
 The changes and their reasons are listed below. None of them touches the
 RTL, the port budgets, the outlines, the pin sides or the channels.
@@ -77,8 +184,8 @@ limits copied from the lock     the planned cells are 25,000 for the tile
                                 and 30,000 for the top, allowed 1.5 times
 =============================== ===========================================
 
-3 Sign-off
-==========
+5.3 Sign-off
+------------
 
 The release stands on run 021, a clean checkout of commit ``1c46686``
 built with ``make signoff`` in 52 minutes, which ended in ``SIGNOFF PASS``
@@ -108,8 +215,8 @@ mutants caught                 30 of 30       27 of 30
 The SRAMs have abstract, typical-only models, so every figure that
 involves them, power and drop among them, is an estimate.
 
-4 Known limitations
-===================
+5.4 Known limitations
+---------------------
 
 The items below are open in this release. None of them fails a check of
 the sign-off.
@@ -121,8 +228,8 @@ the sign-off.
   such links 12 to 15 ps better than the sign-off does. Its margin is
   +30 ps, but it stopped at +10.8 ps in its own figures (run 020).
 - The top's VDD drop beside the east side of write buffer 3 fell only from
-  1.39% to 1.33%, and it is the weakest place of that rail after the
-  SRAMs' pins. The first clean trial with spares read 1.507% there, above
+  1.39% to 1.36% in run 021 (run 020's table), and it is the weakest place
+  of that rail after the SRAMs' pins. The first clean trial with spares read 1.507% there, above
   the goal of 1.5% (run 020).
 - The top's spares are 660 cells, 2.2% of its own 29,805, a little over
   the 1% to 2% asked, because every area beside an SRAM, in the hub, the
@@ -141,17 +248,17 @@ the sign-off.
 - The drainer issues single-beat bursts with ID 0 and reaches 0.421 beats
   a fabric cycle; a workload of raw rows fills the write buffers, as the
   specification expects.
-- Release 1.0 builds from its tag, but its limits files are those of that
-  time, so its lock check fails against the present locked limits.
+- Release 1.0 builds from its commit, but its limits files are those of
+  that time, so its lock check fails against the present locked limits.
 - The kit has no antenna rules and no device-level LVS deck, and the
   sign-off's DRC sampled windows of each layout (36 of 121 for the tile, 308 of 1,537 for the top). The kit's
   extraction has one RC set, so the SPEF of the three corners are the same
   file.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-Release 1.0 is commit ``c1b2c03``, tagged ``v1.0``. It stands on run 018,
+Release 1.0 is commit ``c1b2c03``. It stands on run 018,
 a clean checkout of commit ``fda4c94``, and run 019 repeated its sign-off
 on the release commit with the same figures: setup +41.1 ps (tile) and
 +41.5 ps (top) at SS, hold +11.4 ps and +12.0 ps at FF, and a worst drop

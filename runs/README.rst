@@ -54,6 +54,8 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 021   top, release commit, PASS     final        +28.3    0       +10.6   --          0     8,629
 022   top ECO, first layout         final        +11.0    0       +10.6   --          --    8,629
 022   top ECO, terms at registers   final        +28.3    0       +10.6   --          --    8,629
+023   tile, 1.2, PASS               final        +24.4    0       +11.4   --          0     7,039
+023   top ECO sign-off, 1.2, PASS   final        +28.3    0       +10.6   --          0     8,629
 ===== ============================= ============ ======== ======= ======= =========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.
