@@ -26,16 +26,27 @@ order and passed. Commit ``a2d3f5d`` makes the folder in the edit step.
 Every other step passed, and the figures below were recorded in
 ``runs/signoff.csv``.
 
-The release commit adds to that commit the fix, this record, the renewed
-sign-off record and the documents. ``make signoff`` on a clean checkout of
-the release commit is the sign-off of the release. Its result is added
-below when it ends.
+The release commit ``635fd25`` adds to that commit the fix, this record,
+the renewed sign-off record and the documents. ``make signoff`` on a clean
+checkout of it, without ``--record``, is the sign-off of the release. It
+passed every step in 65 minutes, with every figure the same as below, and
+the record check of all three sign-off runs compared them with
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS bin_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS bin_top: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS bin_top-eco: 32 passed; not applicable: antenna, faults
+   signoff: PASS, 20 passed (signoff_tile signoff_top flat_timing scan_tile scan_top reset_tile
+     reset_top vt_tile vt_top floorplan_tile floorplan_top spare_cells eco_layout signoff_eco
+     flat_timing_eco scan_eco reset_eco vt_eco floorplan_eco spare_eco)
 
 1 Figures
 =========
 
-The figures of the run on ``85f2119`` are given below against release 1.1
-(run 021). The tile and the top of release 1.1 came out as in run 021.
+The figures of both runs are given below against release 1.1 (run 021).
+The tile and the top of release 1.1 came out as in run 021.
 
 ============================== ============ ============ ============
 Figure                         Tile         Top, 1.1     Top, ECO
@@ -74,9 +85,10 @@ RTL. The frozen check passed with no exception.
    check_floorplan: PASS, bin_top meets its floorplan and scan targets
    spare_check: bin_top uses 37 of 660 spares, 623 left
 
-``make eco-views handoff`` then wrote 46 views of the tile and the ECO's
-top, and its check passed. ``make handoff-check-faults`` failed the check
-on each of its planted faults.
+On both checkouts ``make eco-views handoff`` then wrote 46 views of the
+tile and the ECO's top, and its check passed. On ``85f2119``,
+``make handoff-check-faults`` failed the check on each of its planted
+faults.
 
 .. code-block:: text
 

@@ -18,15 +18,16 @@ done word. [doc/release.rst](doc/release.rst) describes it and what
 changed from release 1.1 (commit `320cf0b`) and release 1.0 (commit
 `c1b2c03`). Releases are named by their commits; the repository holds no
 tag, and a tag `v1.2` would mark the release commit. `make signoff` on a
-clean checkout of the release commit rebuilt both levels from RTL, made
+clean checkout of the release commit `635fd25` rebuilt both levels from RTL, made
 the ECO on the rebuilt top, ended in `SIGNOFF PASS` for `bin_tile`,
 `bin_top` and `bin_top-eco` in every mode at SS, TT and FF, with the ECO's
 frozen check passing on unchanged base layers, and passed every own check
-of the final layouts (run 023). `make eco-views handoff` then wrote and
+of the final layouts (run 023, 65 minutes). `make eco-views handoff` then wrote and
 checked every hand-off view of the tile and the ECO's top. The RTL of
 release 1.1 is frozen (see below), and the change is carried as patches
-in `eco/`. The figures below are the tile's and the ECO's from run 023,
-and name the check that made each. Figures that rest on the SRAMs'
+in `eco/`. The figures below are the tile's and the ECO's from run 023
+on commit `635fd25`, and name the check that made each. Later commits add
+only the record of that run. Figures that rest on the SRAMs'
 abstract, typical-only models are estimates.
 
 | Target (specification) | Limit | Measured | Source |
