@@ -22,7 +22,7 @@ RTL, signed both off, made the ECO on the rebuilt top, signed it off as
 The ECO's edit step wrote its log into ``build/bin_top_eco``, which only
 the ECO's synthesis creates, and in a clean checkout the layout step ran
 first. The sign-off step then built the synthesis and the layout in that
-order and passed. Commit ``a2d3f5d`` makes the folder in the edit step.
+order and passed. Commit ``db37e59`` makes the folder in the edit step.
 Every other step passed, and the figures below were recorded in
 ``runs/signoff.csv``.
 
