@@ -18,8 +18,7 @@ include flow/drain.mk
 include flow/power.mk
 include flow/formal.mk
 -include flow/spares.mk
-include flow/eco.mk
--include flow/eco_bench.mk
+include flow/done_word.mk
 
 .PHONY: all ci lint bench sram-views signoff signoff-tile signoff-top signoff-top-alone \
 	final-vt-tile final-vt-top final-floorplan-tile final-floorplan-top final-check-faults \

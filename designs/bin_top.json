@@ -75,7 +75,7 @@
       "+test=end_after_full",
       "+test=pool_change",
       "+test=collision",
-      "+test=overflow",
+      "+test=overflow,pool_exact,pool_empty,pool_overflow,no_chunk,pool_wrap",
       "+test=axi_error",
       "+test=stalls"
     ]

@@ -382,7 +382,7 @@ that withholds ready or delays its responses lowers them.
 7.1 Pool usage
 --------------
 
-From release 1.2 the done word tells how much of its pool a pass used
+The done word tells how much of its pool a pass used
 (Heartsease-BIN interface, section 6.3). Bits [30:19] count the chunks
 taken modulo 4,096, and bit 18 is set when no chunk was left at the end of
 the pass. The driver computes the chunks used as below, with the pool size
@@ -439,8 +439,8 @@ chain returned it with the length and polarity above. Clock gates take
 
 Both levels carry clusters of spare cells for a metal-only ECO
 (Heartsease-BIN specification, section 6.5). Every cluster holds the same
-22 LVT cells, among them two spare scan flops and its own tie cells. In
-release 1.1 the inputs are tied and the outputs open, the combinational spares and ties
+22 LVT cells, among them two spare scan flops and its own tie cells. The
+inputs are tied and the outputs open, the combinational spares and ties
 are dont_touch, and the spare flops are clocked and stand on no scan
 chain, so they load the clock trees as ordinary sinks and add no shift
 cycle. An ECO moves a spare's input from its tie to the new signal in
@@ -449,19 +449,11 @@ and clusters are given in the generated tables below.
 
 .. include:: generated/bin_tile_spares.rst
 
-The top's clusters in release 1.1 are given below. The location of a
+The top's clusters are given below. The location of a
 cluster is the mean of its cells' centres in the routed layout, in um from
 the top's origin.
 
 .. include:: generated/bin_top_spares.rst
-
-Release 1.2 is a metal-only ECO of the top that uses some of these
-spares for the new fields of the done word (Heartsease-BIN specification,
-section 8). The used spares have their inputs on signal nets and drive
-loads, and every other spare is as before. The clusters of the ECO's
-layout, with the spares that it uses, are given below.
-
-.. include:: generated/bin_top_eco_spares.rst
 
 10 Not checked
 ==============

@@ -533,79 +533,34 @@ section.
 The RTL is frozen at commit ``cf5a027``, after the changes that the first
 whole sign-off runs called for (run 010). From then on an RTL change needs
 a reason from a report, a review or a failing test, and is recorded with
-it. The outlines of section 6.4 are fixed with it.
+it. The outlines of section 6.4 are fixed with it. The done-word pool
+fields of section 8 entered the RTL for release 1.3.
 
-8 Release 1.2 ECO
-=================
+8 Done-word pool fields
+=======================
 
 8.1 Change
 ----------
 
-The done word gains two fields (Heartsease-BIN interface, section 6.3):
-bit 18 is set when no chunk of the pass's pool was left at its end, and
-bits [30:19] give the chunks that the pass took, modulo 4,096. Release 1.1
-said only that a pass had overflowed its pool, so the driver could not
-size the next frame's pool. The allocator already holds both values. Its
-next-chunk count starts at 0 at every start and is the number of chunks
-taken, and its count of chunks left is 0 exactly when the pool is used
-up. No chunk is taken between the end marker and the next start, so both
-are steady while the done word waits.
+The done word carries two pool fields (Heartsease-BIN interface, section
+6.3): bit 18 is set when no chunk of the pass's pool was left at its end,
+and bits [30:19] give the chunks that the pass took, modulo 4,096. Before
+them the done word said only that a pass had overflowed its pool, so the
+driver could not size the next frame's pool. The allocator already holds
+both values. Its next-chunk count starts at 0 at every start and is the
+number of chunks taken, and its count of chunks left is 0 exactly when
+the pool is used up. No chunk is taken between the end marker and the
+next start, so both are steady while the done word waits.
 
-The done word is written with lane 0's strobe alone, so the new fields
-are written into lane 0 of the beat only. Lanes 1 to 3 carry the copies
-of bits [17:0] that release 1.1 wrote there under a closed strobe.
+The done word is written with lane 0's strobe alone, so the pool fields
+are written into lane 0 of the beat only. Lanes 1 to 3 carry bits [17:0]
+of the done word under the closed strobe.
 
-8.2 How it is carried
----------------------
+8.2 How it was carried
+----------------------
 
-The base layers of release 1.1 are released, so the change is a metal-only
-ECO of ``bin_top`` on its spare cells (section 6.5), and the tile is
-unchanged. The RTL, the reference model and the testbench of release 1.1
-stay frozen (section 7). The change is a set of patches in ``eco/``,
-which the build applies to a copy of the sources. The patched RTL is
-synthesized again with the script and settings of release 1.1, and that
-netlist is the reference to which the ECO's final netlist must be equal.
-
-The ECO starts from release 1.1's routed database as the flow rebuilds
-it, and the sign-off's extraction of it. A script finds the registers, the
-offer ORs and the spare clusters by name and by function, reconnects the
-spares, removes the old wiring of every net that it touches, routes those
-nets again and saves a database after each step. The flow's own fill,
-report and GDS steps then run on the result as a flow variant of the top.
-
-8.3 Where the logic joins
--------------------------
-
-In the patched netlist the new fields join the offer data in the issue
-stage, where each offer bit is the OR of the beat sources before its
-buffered climb to the stage register in the middle channel at 1.2 GHz.
-The ECO joins each field at the output of that OR, so the climb and its
-buffers are kept. Each new term is ``held_done & f``, formed from the
-registers' complements as a NOR. On the sign-off's extraction of release
-1.1 the stage registers of bits 18 to 30 have at least 107 ps of setup
-slack at SS, which leaves room for a join gate and the detour to its
-cluster. The ECO's own figures are given in its run record.
-
-The next-chunk registers and ``held_done`` drive paths into the pointer
-SRAMs and the stage with little slack. A first layout that led their
-outputs across the hub to the joins took up to 82 ps from those paths
-(run 022). Each term is therefore formed in a cluster beside its register,
-which sees one short load, and only the term travels to the join beside
-its OR. ``held_done`` feeds one buffer beside it, which feeds one buffer in
-each term cluster. Pool used up is the NAND of the allocator's own
-``allocate_left[12:1] == 0`` net and ``allocate_left[0]``'s complement,
-in a cluster beside both.
-
-8.4 Rules of the ECO
---------------------
-
-No cell is added, removed, moved or resized, and every base layer, the
-clock tree, the pins, their order, the outline and the ports stay as in
-release 1.1. The sign-off configuration of the ECO includes the top's
-locked limits unchanged, holds these in a frozen table against release
-1.1's routed layout, and records the nets that were routed again. The
-ECO keeps the margins of release 1.1: setup at least +20 ps at SS and hold
-at least +10 ps at FF in every mode, flat timing with the tile at those
-goals at every end, and the top's drop at most 1.5% on each rail. A change
-to a base layer would need a reason from a report and an entry in the
-frozen table.
+Release 1.2 added the fields as a metal-only ECO of release 1.1's routed
+top on its spare cells, with the RTL and testbench of release 1.1 frozen
+and the change kept as patches (runs 022 and 023 record the method and
+its figures). From release 1.3 the fields are part of the RTL and of the
+testbench, and both levels are laid out again.

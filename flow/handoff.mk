@@ -5,7 +5,6 @@
 # The hand-off is made from what both sign-off runs passed, so it depends
 # on their reports and starts no layout stage. The sources of each level
 # may be given elsewhere with the HANDOFF_TILE_* and HANDOFF_TOP_* names.
-# The top is release 1.2's: the ECO's layout and its sign-off run.
 
 HANDOFF         := build/handoff
 HANDOFF_WORK    := build/handoff_work
@@ -14,12 +13,12 @@ SIGNOFF_RUNS    ?= build/signoff
 
 HANDOFF_TILE_DB    ?= $(TILE_RESULTS)/6_final.odb
 HANDOFF_TILE_BUILD ?= $(TILE_BUILD)
-HANDOFF_TOP_DB     ?= $(TOP_ORFS)/results/asap7/bin_top/eco/6_final.odb
-HANDOFF_TOP_BUILD  ?= build/bin_top_eco
-HANDOFF_TOP_VIEWS  ?= build/bin_top_eco/views
-HANDOFF_TOP_RUN    ?= bin_top-eco
-HANDOFF_TOP_CONFIG ?= signoff/bin_top_eco.toml
-HANDOFF_TOP_MAKE   ?= eco-views
+HANDOFF_TOP_DB     ?= $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_BUILD  ?= $(TOP_BUILD)
+HANDOFF_TOP_VIEWS  ?= $(TOP_VIEW_DIR)
+HANDOFF_TOP_RUN    ?= bin_top
+HANDOFF_TOP_CONFIG ?= signoff/bin_top.toml
+HANDOFF_TOP_MAKE   ?= top-views
 
 TOP_VIEW_DIR := $(TOP_BUILD)/views
 TOP_VIEWS    := $(TOP_VIEW_DIR)/bin_top.lef \

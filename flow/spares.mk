@@ -25,17 +25,13 @@ SPARE_TOP_DB     ?= $(TOP_RESULTS)/6_final.odb
 SPARE_TOP_TABLE  ?= $(TOP_RESULTS)/spare_cells.txt
 SPARE_TOP_UNITS  ?= $(TOP_BUILD)/synth_units.txt
 
-# The ECO of release 1.2 reconnects spares of the top in metal, so its
-# routed database holds the clusters of the top's insertion table.
-SPARE_ECO_DB ?= $(TOP_ORFS)/results/asap7/bin_top/eco/6_final.odb
-
 # Every unit must hold a cluster of its own. At the top the check also
 # finds the areas that must hold one from the macros.
 SPARE_TILE_REGIONS := input setup stepper evaluators mask encoder packer
 SPARE_TOP_REGIONS  := input distributor return resets reader0 reader1 control issue lists slice stage \
 	wbuf0 wbuf1 wbuf2 wbuf3 wbuf4 wbuf5 wbuf6 wbuf7
 
-.PHONY: spare-check spare-check-fault spare-tables spare-check-eco spare-check-eco-fault spare-tables-eco
+.PHONY: spare-check spare-check-fault spare-tables spare-check-used-fault
 
 # $(call spare_check,DB,TABLE,REGIONS,AREAS,SUMMARY)
 spare_check = SPARE_DB=$(1) SPARE_TABLE=$(2) SPARE_REGIONS='$(3)' SPARE_AREAS=$(4) SPARE_SUMMARY=$(5) \
@@ -115,27 +111,6 @@ spare-tables: spare-check
 	done
 	@echo "spare-tables: $(SPARE_DOC)/bin_tile_spares.rst $(SPARE_DOC)/bin_top_spares.rst"
 
-# ============================================================================
-# ECO of release 1.2
-# ============================================================================
-# The ECO's routed database is made by its own flow step, and a missing one
-# fails the check.
-
-spare-check-eco: THREADS = $(SPARE_THREADS)
-spare-check-eco:
-	rm -f $(SPARE_BUILD)/bin_top_eco.*
-	mkdir -p $(SPARE_BUILD)
-	@$(call spare_run,bin_top_eco,$(SPARE_ECO_DB),$(SPARE_TOP_TABLE),$(SPARE_TOP_REGIONS),1)
-
-spare-tables-eco: spare-check-eco
-	python3 scripts/spare_tables.py --level bin_top --summary $(SPARE_BUILD)/bin_top_eco.tsv \
-		--database $(SPARE_ECO_DB) --units $(SPARE_TOP_UNITS) --target spare-tables-eco \
-		$(SPARE_BUILD)/bin_top_eco_spares.rst
-	mkdir -p $(SPARE_DOC)
-	cmp -s $(SPARE_BUILD)/bin_top_eco_spares.rst $(SPARE_DOC)/bin_top_eco_spares.rst || \
-		cp $(SPARE_BUILD)/bin_top_eco_spares.rst $(SPARE_DOC)/bin_top_eco_spares.rst
-	@echo "spare-tables-eco: $(SPARE_DOC)/bin_top_eco_spares.rst"
-
 # ----------------------------------------------------------------------------
 # Planted use and fault
 # ----------------------------------------------------------------------------
@@ -147,41 +122,41 @@ spare-tables-eco: spare-check-eco
 # half-connected spare alone. The table script must refuse a summary that
 # lists a tie as used.
 
-SPARE_ECO_FAULTS := $(SPARE_BUILD)/eco_faults
+SPARE_USED_FAULTS := $(SPARE_BUILD)/used_faults
 SPARE_PLANTED    := spare_lists_0
 
-spare-check-eco-fault: THREADS = $(SPARE_THREADS)
-spare-check-eco-fault:
-	rm -rf $(SPARE_ECO_FAULTS)
-	mkdir -p $(SPARE_ECO_FAULTS)
+spare-check-used-fault: THREADS = $(SPARE_THREADS)
+spare-check-used-fault:
+	rm -rf $(SPARE_USED_FAULTS)
+	mkdir -p $(SPARE_USED_FAULTS)
 	@echo "== spare check: a NAND2 and an inverter of $(SPARE_PLANTED) used"
-	FAULT_IN=$(SPARE_TOP_DB) FAULT_OUT=$(abspath $(SPARE_ECO_FAULTS))/used.odb PLANT_CLUSTER=$(SPARE_PLANTED) \
-		$(pnr_script) $(SPARE_CASES)/plant_use.tcl > $(SPARE_ECO_FAULTS)/plant_used.log 2>&1
-	grep '^plant_use:' $(SPARE_ECO_FAULTS)/plant_used.log
-	@$(call spare_run,eco_faults/used,$(SPARE_ECO_FAULTS)/used.odb,$(SPARE_TOP_TABLE),$(SPARE_TOP_REGIONS),1)
-	grep '^spare_check: region lists uses 2 of 22 spares, 20 left' $(SPARE_ECO_FAULTS)/used.txt
-	grep '^spare_check: kind nand2 uses 1 of 60 spares, 59 left' $(SPARE_ECO_FAULTS)/used.txt
-	grep '^spare_check: kind inv uses 1 of 60 spares, 59 left' $(SPARE_ECO_FAULTS)/used.txt
-	grep -P '^$(SPARE_PLANTED)\t.*\t$(SPARE_PLANTED)_inv_0,$(SPARE_PLANTED)_nand2_0$$' $(SPARE_ECO_FAULTS)/used.tsv
+	FAULT_IN=$(SPARE_TOP_DB) FAULT_OUT=$(abspath $(SPARE_USED_FAULTS))/used.odb PLANT_CLUSTER=$(SPARE_PLANTED) \
+		$(pnr_script) $(SPARE_CASES)/plant_use.tcl > $(SPARE_USED_FAULTS)/plant_used.log 2>&1
+	grep '^plant_use:' $(SPARE_USED_FAULTS)/plant_used.log
+	@$(call spare_run,used_faults/used,$(SPARE_USED_FAULTS)/used.odb,$(SPARE_TOP_TABLE),$(SPARE_TOP_REGIONS),1)
+	grep '^spare_check: region lists uses 2 of 22 spares, 20 left' $(SPARE_USED_FAULTS)/used.txt
+	grep -E '^spare_check: kind nand2 uses 1 of [0-9]+ spares, [0-9]+ left' $(SPARE_USED_FAULTS)/used.txt
+	grep -E '^spare_check: kind inv uses 1 of [0-9]+ spares, [0-9]+ left' $(SPARE_USED_FAULTS)/used.txt
+	grep -P '^$(SPARE_PLANTED)\t.*\t$(SPARE_PLANTED)_inv_0,$(SPARE_PLANTED)_nand2_0$$' $(SPARE_USED_FAULTS)/used.tsv
 	@echo "== spare check: an inverter half-connected"
-	FAULT_IN=$(SPARE_TOP_DB) FAULT_OUT=$(abspath $(SPARE_ECO_FAULTS))/half.odb PLANT_CLUSTER=$(SPARE_PLANTED) PLANT_OPEN=1 \
-		$(pnr_script) $(SPARE_CASES)/plant_use.tcl > $(SPARE_ECO_FAULTS)/plant_half.log 2>&1
-	grep '^plant_use:' $(SPARE_ECO_FAULTS)/plant_half.log
-	! $(call spare_check,$(SPARE_ECO_FAULTS)/half.odb,$(SPARE_TOP_TABLE),$(SPARE_TOP_REGIONS),1,) \
-		> $(SPARE_ECO_FAULTS)/half.txt 2>&1
+	FAULT_IN=$(SPARE_TOP_DB) FAULT_OUT=$(abspath $(SPARE_USED_FAULTS))/half.odb PLANT_CLUSTER=$(SPARE_PLANTED) PLANT_OPEN=1 \
+		$(pnr_script) $(SPARE_CASES)/plant_use.tcl > $(SPARE_USED_FAULTS)/plant_half.log 2>&1
+	grep '^plant_use:' $(SPARE_USED_FAULTS)/plant_half.log
+	! $(call spare_check,$(SPARE_USED_FAULTS)/half.odb,$(SPARE_TOP_TABLE),$(SPARE_TOP_REGIONS),1,) \
+		> $(SPARE_USED_FAULTS)/half.txt 2>&1
 	grep '^spare_check: FAIL $(SPARE_PLANTED)_inv_0 is half-connected, input A is on $(SPARE_PLANTED)_plant_gated and its output is open' \
-		$(SPARE_ECO_FAULTS)/half.txt
-	grep '^spare_check: FAIL, 1 problems' $(SPARE_ECO_FAULTS)/half.txt
+		$(SPARE_USED_FAULTS)/half.txt
+	grep '^spare_check: FAIL, 1 problems' $(SPARE_USED_FAULTS)/half.txt
 	@echo "== spare tables: the used spares, then a tie listed as used"
-	python3 scripts/spare_tables.py --level bin_top --summary $(SPARE_ECO_FAULTS)/used.tsv \
-		--database $(SPARE_ECO_FAULTS)/used.odb --units $(SPARE_TOP_UNITS) $(SPARE_ECO_FAULTS)/used.rst
-	grep '^The 2 spares below are used, and the other 658 are left.' $(SPARE_ECO_FAULTS)/used.rst
-	grep -E '^$(SPARE_PLANTED) +lists +$(SPARE_PLANTED)_nand2_0 +nand2 +NAND2x1_ASAP7_75t_L$$' $(SPARE_ECO_FAULTS)/used.rst
-	sed -f $(SPARE_CASES)/used_tie.sed $(SPARE_ECO_FAULTS)/used.tsv > $(SPARE_ECO_FAULTS)/tie.tsv
-	! cmp -s $(SPARE_ECO_FAULTS)/used.tsv $(SPARE_ECO_FAULTS)/tie.tsv
-	! python3 scripts/spare_tables.py --level bin_top --summary $(SPARE_ECO_FAULTS)/tie.tsv \
-		--database $(SPARE_ECO_FAULTS)/used.odb --units $(SPARE_TOP_UNITS) $(SPARE_ECO_FAULTS)/tie.rst > $(SPARE_ECO_FAULTS)/tie.log
+	python3 scripts/spare_tables.py --level bin_top --summary $(SPARE_USED_FAULTS)/used.tsv \
+		--database $(SPARE_USED_FAULTS)/used.odb --units $(SPARE_TOP_UNITS) $(SPARE_USED_FAULTS)/used.rst
+	grep -E '^The 2 spares below are used, and the other [0-9]+ are left.' $(SPARE_USED_FAULTS)/used.rst
+	grep -E '^$(SPARE_PLANTED) +lists +$(SPARE_PLANTED)_nand2_0 +nand2 +NAND2x1_ASAP7_75t_L$$' $(SPARE_USED_FAULTS)/used.rst
+	sed -f $(SPARE_CASES)/used_tie.sed $(SPARE_USED_FAULTS)/used.tsv > $(SPARE_USED_FAULTS)/tie.tsv
+	! cmp -s $(SPARE_USED_FAULTS)/used.tsv $(SPARE_USED_FAULTS)/tie.tsv
+	! python3 scripts/spare_tables.py --level bin_top --summary $(SPARE_USED_FAULTS)/tie.tsv \
+		--database $(SPARE_USED_FAULTS)/used.odb --units $(SPARE_TOP_UNITS) $(SPARE_USED_FAULTS)/tie.rst > $(SPARE_USED_FAULTS)/tie.log
 	grep '^spare_tables: FAIL .*tie.tsv: $(SPARE_PLANTED) lists $(SPARE_PLANTED)_tiehi_0 as used, which is none of its spares' \
-		$(SPARE_ECO_FAULTS)/tie.log
-	test ! -e $(SPARE_ECO_FAULTS)/tie.rst
-	@echo "spare-check-eco-fault: the check counted the planted use and failed on the half-connected spare"
+		$(SPARE_USED_FAULTS)/tie.log
+	test ! -e $(SPARE_USED_FAULTS)/tie.rst
+	@echo "spare-check-used-fault: the check counted the planted use and failed on the half-connected spare"

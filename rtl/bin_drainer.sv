@@ -85,6 +85,8 @@ module bin_drainer (
   logic              lists_sweeping;
   logic              lists_idle;
   logic              overflow;
+  logic              pool_used_up;
+  logic [11:0]       chunks_taken;
   logic              in_pass;
   logic              pass_start;
   logic [12:0]       pass_pool_size;
@@ -158,6 +160,8 @@ module bin_drainer (
     .pass_pool_size  (pass_pool_size),
     .in_pass         (in_pass),
     .overflow        (overflow),
+    .pool_used_up    (pool_used_up),
+    .chunks_taken    (chunks_taken),
     .sweeping        (lists_sweeping),
     .idle            (lists_idle),
     .request_valid   (request_valid),
@@ -340,6 +344,8 @@ module bin_drainer (
     .outstanding_zero (outstanding_zero),
     .table_running    (lists_sweeping),
     .overflow         (overflow),
+    .pool_used_up     (pool_used_up),
+    .chunks_taken     (chunks_taken),
     .response_error   (response_error),
     .busy             (control_busy),
     .in_pass          (in_pass),

@@ -19,6 +19,8 @@ module bin_drainer_control (
   input  logic        outstanding_zero,
   input  logic        table_running,
   input  logic        overflow,
+  input  logic        pool_used_up,
+  input  logic [11:0] chunks_taken,
   input  logic        response_error,
   output logic        busy,
 
@@ -64,7 +66,9 @@ module bin_drainer_control (
 
   assign pass_pool_size = staged_pool_size;
   assign busy           = (state != CONTROL_IDLE) | marker_pop;
-  assign done_word      = {46'd0, error, overflow, pass_number};
+  // No chunk is taken from the end marker to the next start, so the pool
+  // fields (bits [30:18]) are steady while the done word waits.
+  assign done_word      = {33'd0, chunks_taken, pool_used_up, error, overflow, pass_number};
 
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin

@@ -218,8 +218,11 @@ module bin_drainer_issue (
     if (held_table) begin
       offer_data = offer_data | {2{table_data}};
     end
+    // The done word's strobe enables lane 0 alone. The pool fields (bits
+    // [30:18]) go there only, and lanes 1 to 3 carry bits [17:0] under the
+    // closed strobe.
     if (held_done) begin
-      offer_data = offer_data | {4{done_word}};
+      offer_data = offer_data | {{3{done_word & 64'h0000_0000_0003_ffff}}, done_word};
     end
   end
 

@@ -12,6 +12,8 @@ module bin_lists (
   input  logic [12:0]       pass_pool_size,
   input  logic              in_pass,
   output logic              overflow,
+  output logic              pool_used_up,
+  output logic [11:0]       chunks_taken,
   output logic              sweeping,
   output logic              idle,
 
@@ -135,6 +137,11 @@ module bin_lists (
 
   assign pool_empty = allocate_left == 13'd0;
   assign pool_last  = allocate_left[12:1] == 12'd0;
+
+  // Pool fields of the done word. The allocator counts from chunk 0 at each
+  // start, so its next chunk is the number taken, modulo 4,096.
+  assign pool_used_up = pool_empty;
+  assign chunks_taken = allocate_next;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin

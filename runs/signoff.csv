@@ -44,28 +44,3 @@ bin_top,sustained_cycles_per_kbin,2000
 bin_top,synth_cells,29805
 bin_top,timed_endpoints,69016
 bin_top,wire_length_um,913831
-bin_top-eco,bench_cycles_per_kbin,2000
-bin_top-eco,bench_drain_beats_per_kcycle,421.2
-bin_top-eco,bench_drain_bursts_per_kcycle,421.2
-bin_top-eco,bench_drain_cycles_per_kbeat,2374.4
-bin_top-eco,bench_first_record_cycles,10
-bin_top-eco,bench_full_bin_cycles,16
-bin_top-eco,bench_raw_bin_cycles,16
-bin_top-eco,bench_steady_cycles_per_kbin,2000
-bin_top-eco,bench_virus_end_ns,499.5
-bin_top-eco,bench_virus_raw_rows_per_bin,6.2
-bin_top-eco,bench_virus_start_ns,203.1
-bin_top-eco,cell_area_um2,8629.28
-bin_top-eco,core_area_um2,145274
-bin_top-eco,die_area_um2,148747
-bin_top-eco,excepted_endpoints,1996
-bin_top-eco,exceptions,17
-bin_top-eco,hold_slack_ns,0.010562
-bin_top-eco,max_delays_ns,0.8333
-bin_top-eco,period_ns,0.9434
-bin_top-eco,power_mw,157.337
-bin_top-eco,setup_slack_ns,0.02826
-bin_top-eco,sustained_cycles_per_kbin,2000
-bin_top-eco,synth_cells,29835
-bin_top-eco,timed_endpoints,69016
-bin_top-eco,wire_length_um,915262

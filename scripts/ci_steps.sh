@@ -46,10 +46,6 @@ step lock signoff lock
 step top_function signoff_step signoff/bin_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/top_function"
 step tile_function signoff_step signoff/bin_tile.toml --only lock,design -j 8 --out "$out/tile_function"
 
-# Release 1.2: the patched sources, their design and bench checks
-step eco_sources make --no-print-directory eco-sources
-step eco_function signoff_step signoff/bin_top_eco.toml --only lock,design,bench -j 8 --out "$out/eco_function"
-
 # Tile flow to global placement, its checks and equivalence
 step tile_flow make --no-print-directory tile-synth tile-gp
 step tile_checks make --no-print-directory tile-checks
@@ -66,7 +62,7 @@ step tile_sources make --no-print-directory tile-sources-faults
 
 # Own checks and assertions, each seen to fail on its planted fault
 step own_check_faults make --no-print-directory cell-units-faults lef-pin-table-faults lef-outline-faults
-step assertion_faults make --no-print-directory invariant-faults drain-fault sustained-fault reset-timing-fault eco-bench-fault
+step assertion_faults make --no-print-directory invariant-faults drain-fault sustained-fault reset-timing-fault done-word-fault
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff_steps.sh    Sign-off of both levels, the ECO and own checks
+# signoff_steps.sh    Sign-off of both levels and own checks
 # ============================================================================
 # Every step runs even after a failure, so one run shows all that is wrong.
 # A step that cannot run, or runs out of time, counts as failed.
@@ -104,18 +104,6 @@ step floorplan_top "$step_timeout" "${own[@]}" final-floorplan-top
 
 # Spare cells
 step spare_cells "$step_timeout" "${own[@]}" spare-check
-
-# Release 1.2: the ECO on release 1.1's routed top, its sign-off and the
-# same own checks on its final netlist and layout
-step eco_layout "$step_timeout" "${own[@]}" eco-final
-step signoff_eco 0 sign_off signoff-eco bin_top-eco
-eco=(make --no-print-directory -o build/bin_tile/final.def -o build/bin_top/final.def -o build/bin_top_eco/final.def)
-step flat_timing_eco "$step_timeout" "${eco[@]}" eco-flat
-step scan_eco "$step_timeout" "${eco[@]}" eco-scan
-step reset_eco "$step_timeout" "${eco[@]}" eco-reset
-step vt_eco "$step_timeout" "${eco[@]}" eco-vt
-step floorplan_eco "$step_timeout" "${eco[@]}" eco-floorplan
-step spare_eco "$step_timeout" "${eco[@]}" spare-check-eco
 
 # Summary
 if [ $((${#passed[@]} + ${#failed[@]})) -eq 0 ]; then

@@ -255,6 +255,8 @@ package bin_ref_pkg;
       word[15:0]  = 16'(ended[pass].pass_count);
       word[16]    = overflow;
       word[17]    = error;
+      word[18]    = expected_pool_used_up(pass);
+      word[30:19] = 12'(expected_chunks_taken(pass));
       return word;
     endfunction
 
@@ -268,6 +270,18 @@ package bin_ref_pkg;
 
     function bit expected_overflow(int pass);
       return ended[pass].chunks() > ended[pass].pool_size;
+    endfunction
+
+    // A pass that needs more chunks than its pool holds has taken them all
+    function bit expected_pool_used_up(int pass);
+      return ended[pass].chunks() >= ended[pass].pool_size;
+    endfunction
+
+    // The whole count, of which the done word keeps 12 bits
+    function int expected_chunks_taken(int pass);
+      if (ended[pass].chunks() > ended[pass].pool_size)
+        return ended[pass].pool_size;
+      return ended[pass].chunks();
     endfunction
 
     // ------------------------------------------------------------------------

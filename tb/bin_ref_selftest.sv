@@ -286,7 +286,9 @@ module bin_ref_selftest;
     expect_word("pass 0 done address", model.done_address(0), 64'h2000_0800);
     expect_value("pass 0 record words", model.expected_record_words(0), 2);
     expect_value("pass 0 chunks", model.expected_chunks(0), 2);
-    expect_word("pass 0 done word", model.expected_done_word(0, 1'b0, 1'b0), 64'h1);
+    expect_value("pass 0 pool used up", int'(model.expected_pool_used_up(0)), 0);
+    expect_value("pass 0 chunks taken", model.expected_chunks_taken(0), 2);
+    expect_word("pass 0 done word", model.expected_done_word(0, 1'b0, 1'b0), 64'h10_0001);
 
     // Bin (3,1) took chunk 0 and bin (2,1) chunk 1
     write_table(l2, TABLE_ZERO);
@@ -322,7 +324,8 @@ module bin_ref_selftest;
     expect_value("pass 1 record words", model.expected_record_words(1), 65);
     expect_value("pass 1 chunks", model.expected_chunks(1), 3);
     expect_value("pass 1 fits", int'(model.expected_overflow(1)), 0);
-    expect_word("pass 1 done word", model.expected_done_word(1, 1'b1, 1'b0), 64'h1_0002);
+    expect_value("pass 1 chunks taken", model.expected_chunks_taken(1), 3);
+    expect_word("pass 1 done word", model.expected_done_word(1, 1'b1, 1'b0), 64'h19_0002);
 
     // Bin (1,0) took chunk 0, bin (0,0) chunks 1 and 2
     l2.clear();
@@ -416,10 +419,37 @@ module bin_ref_selftest;
     model.packet(model.make_start());
     model.packet(model.make_primitive('h0081, 0, 0, 31, 15, a, b, c));
     model.packet(model.make_end());
-    expect_word("pass 3 done word", model.expected_done_word(3, 1'b0, 1'b0), 64'h1);
+    expect_word("pass 3 done word", model.expected_done_word(3, 1'b1, 1'b0), 64'h15_0001);
     expect_value("pass 3 full screen words", model.expected_record_words(3), 512);
     expect_value("pass 3 full screen chunks", model.expected_chunks(3), 512);
     expect_value("pass 3 overflows", int'(model.expected_overflow(3)), 1);
+    expect_value("pass 3 pool used up", int'(model.expected_pool_used_up(3)), 1);
+    expect_value("pass 3 chunks taken", model.expected_chunks_taken(3), 2);
+
+    // ------------------------------------------------------------------------
+    // Pools used up
+    // ------------------------------------------------------------------------
+
+    model.packet(model.make_pool(POOL_ONE, 0));
+    model.packet(model.make_start());
+    model.packet(model.make_end());
+    expect_value("pass 4 empty pool, no record, no overflow", int'(model.expected_overflow(4)), 0);
+    expect_word("pass 4 done word", model.expected_done_word(4, 1'b0, 1'b0), 64'h4_0002);
+
+    model.packet(model.make_pool(POOL_ONE, 512));
+    model.packet(model.make_start());
+    model.packet(model.make_primitive('h0091, 0, 0, 31, 15, a, b, c));
+    model.packet(model.make_end());
+    expect_value("pass 5 exact fit", int'(model.expected_overflow(5)), 0);
+    expect_word("pass 5 done word", model.expected_done_word(5, 1'b0, 1'b0), 64'h1004_0003);
+
+    model.packet(model.make_pool(POOL_ONE, 100));
+    model.packet(model.make_start());
+    model.packet(model.make_primitive('h00a1, 0, 0, 31, 15, a, b, c));
+    model.packet(model.make_end());
+    expect_value("pass 6 overflows", int'(model.expected_overflow(6)), 1);
+    expect_value("pass 6 chunks taken", model.expected_chunks_taken(6), 100);
+    expect_word("pass 6 done word", model.expected_done_word(6, 1'b1, 1'b0), 64'h325_0004);
 
     if (failures == 0) begin
       $display("%0d checks", checks);

@@ -91,7 +91,7 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
 # Spare clusters after global placement, in proportion to each unit's
 # cells and at least one a unit. The areas that must each hold a cluster
 # as well are set in global_place.tcl.
-export SPARE_FRACTION = 0.012
+export SPARE_FRACTION = 0.010
 export SPARE_UNITS    = input=u_input distributor=u_distributor return=u_return resets=u_resets \
                         reader0=u_drainer.reader[0].u_reader reader1=u_drainer.reader[1].u_reader \
                         control=u_drainer.u_control issue=u_drainer.u_issue lists=u_drainer.u_lists \
