@@ -19,6 +19,7 @@ include flow/power.mk
 include flow/formal.mk
 -include flow/spares.mk
 include flow/done_word.mk
+include flow/bench_review.mk
 
 .PHONY: all ci lint bench sram-views signoff signoff-tile signoff-top signoff-top-alone \
 	final-vt-tile final-vt-top final-floorplan-tile final-floorplan-top final-check-faults \

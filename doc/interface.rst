@@ -190,8 +190,10 @@ pool    [47:35]    pool size in chunks (0 to 4,096)             4,096
 table   [31:4]     table base address, bits [39:12]             0
 ======= ========== =========================================== ============
 
-A pool size above 4,096 is taken as 4,096. A pool size of 0 makes every
-segment overflow.
+A pool size above 4,096 is taken as 4,096. With a pool size of 0 every
+record overflows, but a segment whose rows are all empty leaves no record
+(section 6.1) and does not set the overflow flag. A pass of such segments
+alone ends with bit 16 of its done word clear and bit 18 set (section 6.3).
 
 Sample offset k (bits ``[4k+7:4k+4]`` of the packet) applies to every sample
 whose coordinates in the bin satisfy ``k = 8·(y mod 4) + (x mod 8)``. Its
@@ -361,7 +363,7 @@ response of the table has returned. Its fields are given below.
 Bits    Field
 ======= ===========================================================
 [15:0]  passes ended since the fabric-side reset, this one included
-[16]    pool overflow in this pass
+[16]    pool overflow: a record of this pass found no chunk left
 [17]    AXI error response in this pass
 [18]    pool used up: no chunk of the pass's pool was left when the
         pass ended, a pool size of 0 included (release 1.2)
@@ -376,6 +378,21 @@ much of the pool it had used, so it could not size the next frame's pool.
 A pool of 4,096 chunks that is used up reads 0 chunks taken with bit 18
 set. A pass that overflows has taken every chunk of its pool, so bit 16
 set implies bit 18 set.
+
+The done word is written as one 32-byte beat whose strobe enables lane 0
+(bytes 0 to 7) alone. L2 ignores the other three lanes, whose contents are
+given below for a probe on the bus.
+
+======= ========= ========= ==============================================
+Lane    Bytes     Strobe    Data
+======= ========= ========= ==============================================
+0       0 to 7    all set   the done word
+1 to 3  8 to 31   all clear bits [17:0] of the done word, bits [63:18] 0
+======= ========= ========= ==============================================
+
+Release 1.1 wrote the whole done word into every lane. Release 1.2 keeps
+lanes 1 to 3 as they were, so the fields of bits [30:18] appear in lane 0
+only.
 
 6.4 AXI use
 -----------

@@ -56,6 +56,10 @@ step tile_early signoff_step signoff/bin_tile.toml --early build/bin_tile/bin_ti
 step top_synth make --no-print-directory top-synth tile-views
 step top_early signoff_step signoff/bin_top.toml --early build/bin_top/synth.v --out "$out/top_early"
 
+# Reference model self-test and the benches beside the locked one
+step bench_review make --no-print-directory model-selftest model-selftest-fault bench-review blank-segment-fault \
+  bench-lanes done-lanes-fault
+
 # Scan shift through the tile's chains and reset from unknown
 step sim_checks make --no-print-directory build/bin_tile/final.def sim-scan-tile SCAN_TILE_STAGES="gp final" sim-reset
 step tile_sources make --no-print-directory tile-sources-faults
