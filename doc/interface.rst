@@ -72,8 +72,8 @@ Port             Dir   Width  Description
 core_clk         in    1      core clock
 core_rst_n       in    1      synchronous reset, active low, already synchronized
 tile_id          in    3      tile number, tied at the top
-bc_valid         in    1      broadcast packet valid (one cycle a packet)
-bc_data          in    256    broadcast packet
+bc_valid         in    1      packet for this tile valid (one cycle a packet)
+bc_data          in    256    packet, held between packets
 bc_credit        out   1      one-cycle pulse: one packet left the input FIFO
 rec_valid        out   1      record word valid
 rec_data         out   64     record word (section 4)
@@ -84,10 +84,22 @@ scan_in          in    8      scan chain inputs
 scan_out         out   8      scan chain outputs
 ================ ===== ====== ===============================================
 
-The broadcast uses credits. After reset the distributor holds six credits
-for each tile, one for each entry of the tile's input FIFO, and sends a
-packet only when every tile has a credit. A tile pulses ``bc_credit`` once
-for every packet that leaves its FIFO.
+The distributor sends a tile every packet that is not a primitive, and a
+primitive only when the primitive's bin range, as the packet gives it
+(section 3.3), holds at least one bin that the tile owns (section 3.4). A
+tile owns no bin of any other primitive and would produce nothing for it,
+so the choice changes no record. The range is taken before it is clamped
+to the grid, so a tile can still be sent a primitive whose own bins all lie
+outside the grid, and it produces nothing for it. Every tile receives its
+packets in the order in which they were accepted at ``prim_*``.
+``bc_data`` changes only in a cycle in which ``bc_valid`` is high, and is
+undefined until the tile's first packet.
+
+The delivery uses credits. After reset the distributor holds six credits
+for each tile, one for each entry of the tile's input FIFO. A tile's credit
+is taken only for a packet that the tile is sent, and a packet is sent only
+when every tile has a credit, whichever tiles it goes to. A tile pulses
+``bc_credit`` once for every packet that leaves its FIFO.
 
 The record stream also uses credits, one for each word. A tile holds no
 credit after reset, sends a word only while it holds one, and gains one for

@@ -24,10 +24,14 @@ document.
 -------------
 
 A packet enters on ``prim_*`` (256 bits, valid and ready) and is registered
-and decoded by ``bin_input``, which also keeps track of passes. The
-distributor broadcasts every kept packet to all eight tiles under per-tile
-credits. Bin ``(bx, by)`` belongs to tile ``(bx mod 4) + 4·(by mod 2)``, so
-a large primitive spreads its bins evenly over the tiles.
+and decoded by ``bin_input``, which also keeps track of passes. Bin
+``(bx, by)`` belongs to tile ``(bx mod 4) + 4·(by mod 2)``, so a large
+primitive spreads its bins evenly over the tiles. The distributor sends a
+primitive only to the tiles that own a bin of its range and every other
+kept packet to all eight tiles, under per-tile credits. Its hub register
+loads only with a kept packet and each tile's arm register only with a
+packet for that tile, so the bus of a tile that is sent nothing holds
+still.
 
 Each tile walks the bins of a primitive that it owns and, inside each bin,
 the blocks of 8 samples by ``EVALUATORS``/8 rows. The evaluators test all
@@ -86,7 +90,7 @@ tile     ``tile_mask``        two 512-bit banks, a clock gate for each
 tile     ``tile_encoder``     row classifier and run finder
 tile     ``tile_packer``      segment assembly, header register, output register
 top      ``bin_input``        port register, packet decode, pass control
-top      ``bin_distributor``  broadcast, per-tile credits, stage in the long arm
+top      ``bin_distributor``  tile selection, per-tile credits, stage in the long arm
 top      ``bin_return``       record stream and credit pipelines
 top      ``bin_wbuf``         write and read pointers, segment-length FIFO, Gray
                               synchronizers, one for each tile
@@ -345,7 +349,7 @@ farthest register of either clock is about 440 um away, against 730 um
 from the hub's south edge, where the clocks entered until run 017, so the
 trees are shorter and less of each path's clock is unshared under the
 derate. Channels between tiles are at most 10 um wide, and the
-pipeline registers of the broadcast and the record streams sit in them.
+pipeline registers of the packet and record streams sit in them.
 
 6.2 Power
 ---------
@@ -534,7 +538,8 @@ The RTL is frozen at commit ``cf5a027``, after the changes that the first
 whole sign-off runs called for (run 010). From then on an RTL change needs
 a reason from a report, a review or a failing test, and is recorded with
 it. The outlines of section 6.4 are fixed with it. The done-word pool
-fields of section 8 entered the RTL for release 1.3.
+fields of section 8 entered the RTL for release 1.3, and so did the power
+changes of section 9.
 
 8 Done-word pool fields
 =======================
@@ -564,3 +569,37 @@ top on its spare cells, with the RTL and testbench of release 1.1 frozen
 and the change kept as patches (runs 022 and 023 record the method and
 its figures). From release 1.3 the fields are part of the RTL and of the
 testbench, and both levels are laid out again.
+
+9 Power recovery
+================
+
+In the power-virus window at TT, release 1.2 took 157.3 mW: 35.5 mW in the
+top's own cells, 8.8 mW in each tile and 51.3 mW in the SRAMs. Most of the
+top's flop power was clock power in wide data registers that loaded in every
+cycle whether or not they held a valid word, and in the tiles that decoded
+every primitive. Release 1.3 therefore makes the changes below, and keeps
+every other function cycle-exact at the ports of ``bin_top``.
+
+Each primitive goes only to the tiles that own a bin of its range
+(section 1.1). The wide data registers listed below load only with valid
+data, each bank through a clock gate of its own. The record and segment
+formats, the lists in L2 and the records' order within each bin are
+unchanged.
+
+======================================= ======= ===================================
+Register                                Flops   Loads
+======================================= ======= ===================================
+distributor hub                         256     with a kept packet
+distributor arm, one for each tile      8 x 256 with a packet for its tile
+record arm and hub, one for each tile   16 x 65 with a valid record word
+write buffer segment lengths            8 x 64  at the end of a segment
+write buffer read capture               8 x 65  with a word read from the SRAM
+write buffer output queue, two entries  16 x 65 on a push or a pop
+AXI stage, main and skid                2 x 295 with a beat
+AXI slice, address and data skids       295     with a beat pushed by the stage
+======================================= ======= ===================================
+
+A delivery check in the simulation compares every tile's packets with the
+ownership rule, bin by bin, and the project's planted fault shows that it
+fails when the rule is shifted by one tile.
+

@@ -148,9 +148,8 @@ module bin_drainer_slice (
   // ==========================================================================
 
   // The payload loads through clock gates, so each port's ready drives one
-  // gate enable and not an enable on every bit. A skid register copies the
-  // stage's beat whenever it is empty, which keeps the port inputs and the
-  // stage's valid off its gate.
+  // gate enable and not an enable on every bit. A skid register copies every
+  // beat that the stage pushes, which keeps the port inputs off its gate.
   logic         aw_main_clock;
   logic         aw_skid_clock;
   logic         w_main_clock;
@@ -168,7 +167,7 @@ module bin_drainer_slice (
 
   cell_clock_gate u_aw_skid_gate (
     .clock       (axi_clk),
-    .enable      (~aw_skid_valid),
+    .enable      (push),
     .test_enable (scan_en),
     .gated_clock (aw_skid_clock)
   );
@@ -182,7 +181,7 @@ module bin_drainer_slice (
 
   cell_clock_gate u_w_skid_gate (
     .clock       (axi_clk),
-    .enable      (~w_skid_valid),
+    .enable      (push),
     .test_enable (scan_en),
     .gated_clock (w_skid_clock)
   );

@@ -58,21 +58,24 @@ module bin_drainer_stage (
   end
 
   // The data registers load through clock gates rather than 300 enable
-  // muxes each. The skid copies the offer whenever it is empty, which keeps
-  // the offer's valid, half an arm away, off its gate.
+  // muxes each, and only with a beat. The main register loads exactly when
+  // slice_valid is set, and the skid copies every beat accepted.
+  logic main_load;
   logic main_clock;
   logic skid_clock;
 
+  assign main_load = main_free & (skid_valid | offer_valid);
+
   cell_clock_gate u_main_gate (
     .clock       (axi_clk),
-    .enable      (main_free),
+    .enable      (main_load),
     .test_enable (scan_en),
     .gated_clock (main_clock)
   );
 
   cell_clock_gate u_skid_gate (
     .clock       (axi_clk),
-    .enable      (~skid_valid),
+    .enable      (accept),
     .test_enable (scan_en),
     .gated_clock (skid_clock)
   );

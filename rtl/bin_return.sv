@@ -5,6 +5,7 @@
 module bin_return (
   input  logic                core_clk,
   input  logic                core_reset_n,
+  input  logic                scan_en,
 
   // Tiles
   input  logic [7:0]          rec_valid,
@@ -21,10 +22,10 @@ module bin_return (
 
   // Records
   // An arm register in the channel beside each tile, then the hub register
-  // that drives the write buffer's SRAM pins.
-  logic [7:0]       arm_valid;
-  logic [7:0][63:0] arm_data;
-  logic [7:0]       arm_last;
+  // that drives the write buffer's SRAM pins. Each word register loads only
+  // with a valid word, and the buffer reads record_data and record_last only
+  // with record_valid.
+  logic [7:0] arm_valid;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -36,11 +37,40 @@ module bin_return (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    arm_data    <= rec_data;
-    arm_last    <= rec_last;
-    record_data <= arm_data;
-    record_last <= arm_last;
+  for (genvar tile = 0; tile < 8; tile++) begin : g_lane
+    logic        arm_clock;
+    logic        hub_clock;
+    logic [63:0] arm_data;
+    logic        arm_last;
+    logic [63:0] hub_data;
+    logic        hub_last;
+
+    cell_clock_gate u_arm_gate (
+      .clock       (core_clk),
+      .enable      (rec_valid[tile]),
+      .test_enable (scan_en),
+      .gated_clock (arm_clock)
+    );
+
+    cell_clock_gate u_hub_gate (
+      .clock       (core_clk),
+      .enable      (arm_valid[tile]),
+      .test_enable (scan_en),
+      .gated_clock (hub_clock)
+    );
+
+    always_ff @(posedge arm_clock) begin
+      arm_data <= rec_data[tile];
+      arm_last <= rec_last[tile];
+    end
+
+    always_ff @(posedge hub_clock) begin
+      hub_data <= arm_data;
+      hub_last <= arm_last;
+    end
+
+    assign record_data[tile] = hub_data;
+    assign record_last[tile] = hub_last;
   end
 
   // Credits

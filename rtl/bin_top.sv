@@ -106,6 +106,7 @@ module bin_top (
   bin_distributor u_distributor (
     .core_clk              (core_clk),
     .core_reset_n          (core_reset_n),
+    .scan_en               (scan_en),
     .packet_valid          (packet_valid),
     .packet_data           (packet_data),
     .credit_available      (credit_available),
@@ -267,6 +268,7 @@ module bin_top (
   bin_return u_return (
     .core_clk      (core_clk),
     .core_reset_n  (core_reset_n),
+    .scan_en       (scan_en),
     .rec_valid     (rec_valid),
     .rec_data      (rec_data),
     .rec_last      (rec_last),
@@ -285,6 +287,7 @@ module bin_top (
   logic [7:0]       lane_word_ready;
 
   bin_wbuf u_wbuf0 (
+    .scan_en         (scan_en),
     .core_clk        (core_clk),
     .core_reset_n    (core_reset_n),
     .pointer_reset_n (pointer_reset_n),
@@ -304,6 +307,7 @@ module bin_top (
   );
 
   bin_wbuf u_wbuf1 (
+    .scan_en         (scan_en),
     .core_clk        (core_clk),
     .core_reset_n    (core_reset_n),
     .pointer_reset_n (pointer_reset_n),
@@ -323,6 +327,7 @@ module bin_top (
   );
 
   bin_wbuf u_wbuf2 (
+    .scan_en         (scan_en),
     .core_clk        (core_clk),
     .core_reset_n    (core_reset_n),
     .pointer_reset_n (pointer_reset_n),
@@ -342,6 +347,7 @@ module bin_top (
   );
 
   bin_wbuf u_wbuf3 (
+    .scan_en         (scan_en),
     .core_clk        (core_clk),
     .core_reset_n    (core_reset_n),
     .pointer_reset_n (pointer_reset_n),
@@ -361,6 +367,7 @@ module bin_top (
   );
 
   bin_wbuf u_wbuf4 (
+    .scan_en         (scan_en),
     .core_clk        (core_clk),
     .core_reset_n    (core_reset_n),
     .pointer_reset_n (pointer_reset_n),
@@ -380,6 +387,7 @@ module bin_top (
   );
 
   bin_wbuf u_wbuf5 (
+    .scan_en         (scan_en),
     .core_clk        (core_clk),
     .core_reset_n    (core_reset_n),
     .pointer_reset_n (pointer_reset_n),
@@ -399,6 +407,7 @@ module bin_top (
   );
 
   bin_wbuf u_wbuf6 (
+    .scan_en         (scan_en),
     .core_clk        (core_clk),
     .core_reset_n    (core_reset_n),
     .pointer_reset_n (pointer_reset_n),
@@ -418,6 +427,7 @@ module bin_top (
   );
 
   bin_wbuf u_wbuf7 (
+    .scan_en         (scan_en),
     .core_clk        (core_clk),
     .core_reset_n    (core_reset_n),
     .pointer_reset_n (pointer_reset_n),

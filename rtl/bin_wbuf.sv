@@ -3,6 +3,8 @@
 // ============================================================================
 
 module bin_wbuf (
+  input  logic        scan_en,
+
   // Write side
   input  logic        core_clk,
   input  logic        core_reset_n,
@@ -90,10 +92,18 @@ module bin_wbuf (
   end
 
   // Segment-length entries
-  always_ff @(posedge core_clk) begin
-    if (segment_end) begin
-      length_entry[length_write_pointer[3:0]] <= segment_words + 4'd1;
-    end
+  // One gate for all sixteen, which are written once a segment
+  logic length_clock;
+
+  cell_clock_gate u_length_gate (
+    .clock       (core_clk),
+    .enable      (segment_end),
+    .test_enable (scan_en),
+    .gated_clock (length_clock)
+  );
+
+  always_ff @(posedge length_clock) begin
+    length_entry[length_write_pointer[3:0]] <= segment_words + 4'd1;
   end
 
   // Read pointers seen from the write side
@@ -257,7 +267,10 @@ module bin_wbuf (
 
   // Read data capture
   // The macro's data arrives late in the cycle, so it goes straight into a
-  // register and the queue takes it from there.
+  // register and the queue takes it from there. The register loads only
+  // with a word that was read, and is read only with capture_valid.
+  logic capture_clock;
+
   always_ff @(posedge axi_clk) begin
     if (!read_reset_n) begin
       read_pending  <= 1'b0;
@@ -270,24 +283,36 @@ module bin_wbuf (
 
   always_ff @(posedge axi_clk) begin
     read_pending_last <= fetch_remaining == 4'd1;
-    capture_last      <= read_pending_last;
-    capture_data      <= read_data;
+  end
+
+  cell_clock_gate u_capture_gate (
+    .clock       (axi_clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clock (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    capture_last <= read_pending_last;
+    capture_data <= read_data;
   end
 
   // Output queue
   // Two entries hold what was read while the drainer stalls, and an empty
   // queue passes the captured word straight through. The data multiplexer
   // has a select flop of its own, to keep its 64 loads off the control path.
-  logic [63:0] queue_data [2];
-  logic        queue_last [2];
+  logic [63:0] queue_front_data;
+  logic        queue_front_last;
+  logic [63:0] queue_back_data;
+  logic        queue_back_last;
   logic        queue_pop;
   logic        queue_push;
   logic [1:0]  queue_slot;
   logic        data_from_queue;
 
   assign lane_word_valid = (queue_count != 2'd0) | capture_valid;
-  assign lane_word_data  = data_from_queue ? queue_data[0] : capture_data;
-  assign lane_word_last  = (queue_count != 2'd0) ? queue_last[0] : capture_last;
+  assign lane_word_data  = data_from_queue ? queue_front_data : capture_data;
+  assign lane_word_last  = (queue_count != 2'd0) ? queue_front_last : capture_last;
   assign word_pop        = lane_word_valid & lane_word_ready;
   assign queue_pop       = word_pop & (queue_count != 2'd0);
   assign queue_push      = capture_valid & ((queue_count != 2'd0) | ~lane_word_ready);
@@ -303,18 +328,37 @@ module bin_wbuf (
     end
   end
 
-  always_ff @(posedge axi_clk) begin
+  // Each entry loads through its own gate
+  logic front_clock;
+  logic back_clock;
+
+  cell_clock_gate u_queue_front_gate (
+    .clock       (axi_clk),
+    .enable      ((queue_push & (queue_slot == 2'd0)) | queue_pop),
+    .test_enable (scan_en),
+    .gated_clock (front_clock)
+  );
+
+  cell_clock_gate u_queue_back_gate (
+    .clock       (axi_clk),
+    .enable      (queue_push & (queue_slot == 2'd1)),
+    .test_enable (scan_en),
+    .gated_clock (back_clock)
+  );
+
+  always_ff @(posedge front_clock) begin
     if (queue_push && queue_slot == 2'd0) begin
-      queue_data[0] <= capture_data;
-      queue_last[0] <= capture_last;
-    end else if (queue_pop) begin
-      queue_data[0] <= queue_data[1];
-      queue_last[0] <= queue_last[1];
+      queue_front_data <= capture_data;
+      queue_front_last <= capture_last;
+    end else begin
+      queue_front_data <= queue_back_data;
+      queue_front_last <= queue_back_last;
     end
-    if (queue_push && queue_slot == 2'd1) begin
-      queue_data[1] <= capture_data;
-      queue_last[1] <= capture_last;
-    end
+  end
+
+  always_ff @(posedge back_clock) begin
+    queue_back_data <= capture_data;
+    queue_back_last <= capture_last;
   end
 
   // Head segment
