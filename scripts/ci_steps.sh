@@ -66,7 +66,7 @@ step tile_sources make --no-print-directory tile-sources-faults
 
 # Own checks and assertions, each seen to fail on its planted fault
 step own_check_faults make --no-print-directory cell-units-faults lef-pin-table-faults lef-outline-faults
-step assertion_faults make --no-print-directory invariant-faults drain-fault sustained-fault reset-timing-fault done-word-fault
+step assertion_faults make --no-print-directory invariant-faults drain-fault sustained-fault reset-timing-fault done-word-fault broadcast-fault
 
 echo
 if [ "$failed" -gt 0 ]; then
