@@ -79,6 +79,7 @@ module bin_tile #(
   // Setup
   // --------------------------------------------------------------------------
   logic                                  job_valid;
+  logic                                  job_offer;
   logic [JOB_BITS-1:0]                   job;
   logic                                  job_ready;
   logic                                  setup_ready;
@@ -108,6 +109,7 @@ module bin_tile #(
     .pattern       (pattern),
     .pattern_busy  (pattern_busy),
     .job_valid     (job_valid),
+    .job_offer     (job_offer),
     .job           (job),
     .job_ready     (job_ready),
     .setup_ready   (setup_ready),
@@ -206,6 +208,7 @@ module bin_tile #(
   ) u_encoder (
     .core_clk      (core_clk),
     .core_rst_n    (reset_n),
+    .scan_en       (scan_en),
     .read_ready    (read_ready),
     .read_step     (read_step),
     .read_release  (read_release),
@@ -230,6 +233,7 @@ module bin_tile #(
     .port_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .job_valid     (job_valid),
+    .job_offer     (job_offer),
     .job           (job),
     .job_ready     (job_ready),
     .step_valid    (step_valid),

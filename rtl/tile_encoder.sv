@@ -7,6 +7,7 @@ module tile_encoder #(
 ) (
   input  logic                                 core_clk,
   input  logic                                 core_rst_n,
+  input  logic                                 scan_en,
 
   input  logic                                 read_ready,
   output logic [3:0]                           read_step,
@@ -132,6 +133,10 @@ module tile_encoder #(
   // --------------------------------------------------------------------------
   // Row register
   // --------------------------------------------------------------------------
+  // The row and step registers load only with a valid row, so the classifier
+  // holds its inputs while the mask fills or the packer stalls.
+  logic row_clock;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       row_valid <= 1'b0;
@@ -140,17 +145,24 @@ module tile_encoder #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (row_free) begin
-      rows         <= read_rows;
-      row_has_rows <= !tail;
-      row_end      <= tail || (!TAIL_STEP && read_release);
-    end
+  cell_clock_gate u_row_gate (
+    .clock       (core_clk),
+    .enable      (read || tail || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clock (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    rows         <= read_rows;
+    row_has_rows <= !tail;
+    row_end      <= tail || (!TAIL_STEP && read_release);
   end
 
   // --------------------------------------------------------------------------
   // Step register
   // --------------------------------------------------------------------------
+  logic step_clock;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       step_valid <= 1'b0;
@@ -159,24 +171,27 @@ module tile_encoder #(
     end
   end
 
+  cell_clock_gate u_step_gate (
+    .clock       (core_clk),
+    .enable      ((step_free && row_valid) || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clock (step_clock)
+  );
+
   for (genvar i = 0; i < ROWS_PER_STEP; i++) begin : g_classify
     logic [33:0] result;
 
     assign result = classify(rows[i]);
 
-    always_ff @(posedge core_clk) begin
-      if (step_free) begin
-        step_kinds[i] <= result[33:32];
-        step_items[i] <= result[31:0];
-      end
+    always_ff @(posedge step_clock) begin
+      step_kinds[i] <= result[33:32];
+      step_items[i] <= result[31:0];
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (step_free) begin
-      step_has_rows <= row_has_rows;
-      step_end      <= row_end;
-    end
+  always_ff @(posedge step_clock) begin
+    step_has_rows <= row_has_rows;
+    step_end      <= row_end;
   end
 
 endmodule

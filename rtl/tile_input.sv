@@ -43,8 +43,27 @@ module tile_input #(
       input_valid <= bc_valid;
   end
 
-  always_ff @(posedge core_clk) begin
-    input_data <= bc_data;
+  // The data register loads only with a packet, and nothing reads it while
+  // input_valid is low. The gates take bc_valid straight from the port, so
+  // their enable has only the port budget's 40% of the period. Each gate
+  // drives a quarter of the register, which keeps it low in the clock tree
+  // and its clock close to the flops'.
+  for (genvar part = 0; part < 4; part++) begin : g_input_part
+    logic        part_clock;
+    logic [63:0] stored;
+
+    cell_clock_gate u_gate (
+      .clock       (core_clk),
+      .enable      (bc_valid || !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clock (part_clock)
+    );
+
+    always_ff @(posedge part_clock) begin
+      stored <= bc_data[64*part +: 64];
+    end
+
+    assign input_data[64*part +: 64] = stored;
   end
 
   // --------------------------------------------------------------------------
@@ -144,16 +163,26 @@ module tile_input #(
   // --------------------------------------------------------------------------
   // Grid and pattern registers
   // --------------------------------------------------------------------------
+  logic grid_load;
+  logic grid_clock;
   logic pattern_load;
   logic pattern_clock;
 
+  assign grid_load    = consume && (head_type == TYPE_GRID);
   assign pattern_load = consume && (head_type == TYPE_PATTERN);
 
-  always_ff @(posedge core_clk) begin
+  cell_clock_gate u_grid_gate (
+    .clock       (core_clk),
+    .enable      (grid_load || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clock (grid_clock)
+  );
+
+  always_ff @(posedge grid_clock) begin
     if (!core_rst_n) begin
       grid_last_x <= 5'd31;
       grid_last_y <= 4'd15;
-    end else if (consume && (head_type == TYPE_GRID)) begin
+    end else begin
       grid_last_x <= head[8:4];
       grid_last_y <= head[12:9];
     end

@@ -65,8 +65,18 @@ module tile_mask #(
   // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
-  // Block k of a bin is written to slot k, each slot behind its own gate
+  // Block k of a bin is written to slot k, each slot behind its own gate.
+  // The slot gates hang below one gate that opens on a write, so that their
+  // clock pins are still while the walk waits.
+  logic                   write_clock;
   logic [1:0][15:0][31:0] bank_rows;
+
+  cell_clock_gate u_write_gate (
+    .clock       (core_clk),
+    .enable      (write || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [BLOCKS-1:0][ROWS*8-1:0] slots;
@@ -76,8 +86,8 @@ module tile_mask #(
       logic [ROWS*8-1:0] stored;
 
       cell_clock_gate u_gate (
-        .clock       (core_clk),
-        .enable      ((write && (fill_bank == 1'(b)) && (fill_count == COUNT_BITS'(k))) || !core_rst_n),
+        .clock       (write_clock),
+        .enable      (((fill_bank == 1'(b)) && (fill_count == COUNT_BITS'(k))) || !core_rst_n),
         .test_enable (scan_en),
         .gated_clock (slot_clock)
       );

@@ -12,6 +12,7 @@ module tile_packer #(
   input  logic                                 scan_en,
 
   input  logic                                 job_valid,
+  input  logic                                 job_offer,
   input  logic [JOB_BITS-1:0]                  job,
   output logic                                 job_ready,
 
@@ -60,13 +61,16 @@ module tile_packer #(
     end
   end
 
+  // The entry at the write index loads whenever setup offers a job and is
+  // kept only when the index moves on, so the gates do not wait for
+  // job_valid.
   for (genvar i = 0; i < JOB_DEPTH; i++) begin : g_job
     logic                entry_clock;
     logic [JOB_BITS-1:0] stored;
 
     cell_clock_gate u_gate (
       .clock       (core_clk),
-      .enable      ((job_ready && (job_write_index == 2'(i))) || !core_rst_n),
+      .enable      ((job_offer && job_ready && (job_write_index == 2'(i))) || !core_rst_n),
       .test_enable (scan_en),
       .gated_clock (entry_clock)
     );
@@ -153,11 +157,18 @@ module tile_packer #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (step_take) begin
-      hold_item <= next_hold_item;
-      kinds     <= next_kinds;
-    end
+  logic take_clock;
+
+  cell_clock_gate u_take_gate (
+    .clock       (core_clk),
+    .enable      (step_take || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clock (take_clock)
+  );
+
+  always_ff @(posedge take_clock) begin
+    hold_item <= next_hold_item;
+    kinds     <= next_kinds;
   end
 
   // --------------------------------------------------------------------------
@@ -177,8 +188,6 @@ module tile_packer #(
   logic                              trailer_pop;
   logic [35:0]                       trailer_head;
 
-  // Entries at the write indexes are written whenever there is room and
-  // kept only when the index moves on, so the gates do not wait for the data
   logic body_ready;
   logic trailer_ready;
 
@@ -216,7 +225,7 @@ module tile_packer #(
 
     cell_clock_gate u_gate (
       .clock       (core_clk),
-      .enable      ((body_ready && (body_write_index == 2'(i))) || !core_rst_n),
+      .enable      ((body_write && (body_write_index == 2'(i))) || !core_rst_n),
       .test_enable (scan_en),
       .gated_clock (entry_clock)
     );
@@ -234,7 +243,7 @@ module tile_packer #(
 
     cell_clock_gate u_gate (
       .clock       (core_clk),
-      .enable      ((trailer_ready && (trailer_write_index == 1'(i))) || !core_rst_n),
+      .enable      ((trailer_push && (trailer_write_index == 1'(i))) || !core_rst_n),
       .test_enable (scan_en),
       .gated_clock (entry_clock)
     );
@@ -257,13 +266,13 @@ module tile_packer #(
   } pack_state_t;
 
   pack_state_t state;
+  logic [47:0] current_job;
   logic [15:0] primitive_id;
   logic [4:0]  bin_x;
   logic [3:0]  bin_y;
   logic [4:0]  restart_x;
   logic [4:0]  final_x;
   logic [3:0]  final_y;
-  logic [47:0] marker;
   logic [3:0]  sent_words;
   logic        at_last_bin_x;
   logic        at_last_bin_y;
@@ -306,8 +315,8 @@ module tile_packer #(
       PACK_MARKER: begin
         send        = has_credit;
         word[63]    = 1'b1;
-        word[62:59] = marker[47:44];
-        word[43:0]  = marker[43:0];
+        word[62:59] = current_job[47:44];
+        word[43:0]  = current_job[43:0];
         word_last   = 1'b1;
       end
       default: begin
@@ -340,22 +349,43 @@ module tile_packer #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The job in progress is held whole, and its primitive fields are read
+  // from it. The bin position moves on as each trailer leaves.
+  logic job_clock;
+  logic position_clock;
+
+  cell_clock_gate u_job_gate (
+    .clock       (core_clk),
+    .enable      (job_pop || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clock (job_clock)
+  );
+
+  cell_clock_gate u_position_gate (
+    .clock       (core_clk),
+    .enable      (job_pop || trailer_pop || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clock (position_clock)
+  );
+
+  always_ff @(posedge job_clock) begin
+    current_job <= job_head[47:0];
+  end
+
+  assign primitive_id = current_job[15:0];
+  assign restart_x    = current_job[20:16];
+  assign final_x      = current_job[29:25];
+  assign final_y      = current_job[33:30];
+
+  always_ff @(posedge position_clock) begin
     if (job_pop) begin
-      primitive_id <= job_head[15:0];
-      bin_x        <= job_head[20:16];
-      bin_y        <= job_head[24:21];
-      restart_x    <= job_head[20:16];
-      final_x      <= job_head[29:25];
-      final_y      <= job_head[33:30];
-      marker       <= job_head[47:0];
-    end else if (trailer_pop) begin
-      if (!at_last_bin_x) begin
-        bin_x <= bin_x + 5'd4;
-      end else begin
-        bin_x <= restart_x;
-        bin_y <= bin_y + 4'd2;
-      end
+      bin_x <= job_head[20:16];
+      bin_y <= job_head[24:21];
+    end else if (!at_last_bin_x) begin
+      bin_x <= bin_x + 5'd4;
+    end else begin
+      bin_x <= restart_x;
+      bin_y <= bin_y + 4'd2;
     end
   end
 
@@ -391,13 +421,31 @@ module tile_packer #(
   always_ff @(posedge core_clk) begin
     if (!port_rst_n || !core_rst_n) begin
       rec_valid <= 1'b0;
-      rec_data  <= '0;
       rec_last  <= 1'b0;
     end else begin
       rec_valid <= send;
-      rec_data  <= send ? word : '0;
       rec_last  <= send && word_last;
     end
+  end
+
+  // rec_data is zero whenever rec_valid is low, so its gate opens only to
+  // load a word or to clear the last one. The port's reset arrives late and
+  // is left out of the enable, because with the gate shut the register
+  // already holds zero.
+  logic output_clock;
+
+  cell_clock_gate u_output_gate (
+    .clock       (core_clk),
+    .enable      (send || rec_valid || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clock (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    if (!port_rst_n || !core_rst_n)
+      rec_data <= '0;
+    else
+      rec_data <= send ? word : '0;
   end
 
   // --------------------------------------------------------------------------

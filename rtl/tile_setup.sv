@@ -21,6 +21,7 @@ module tile_setup #(
   output logic                                   pattern_busy,
 
   output logic                                   job_valid,
+  output logic                                   job_offer,
   output logic [JOB_BITS-1:0]                    job,
   input  logic                                   job_ready,
 
@@ -102,6 +103,11 @@ module tile_setup #(
   assign load      = packet_accept && is_primitive && owned;
   assign job_valid = packet_accept && (is_marker || (is_primitive && owned));
 
+  // A job can be made only from a marker or from a primitive that a free slot
+  // takes. The packer's entry gates open on this early term, because
+  // job_valid comes through the ownership decode.
+  assign job_offer = packet_valid && (is_marker || (slot_state == SLOT_FREE));
+
   // Job layout: [48] marker; primitive: [15:0] ID, [20:16] first x,
   // [24:21] first y, [29:25] last x, [33:30] last y; marker: [47:44] type,
   // [43:0] packet bits [47:4]
@@ -163,8 +169,9 @@ module tile_setup #(
   // --------------------------------------------------------------------------
   // Primitive registers
   // --------------------------------------------------------------------------
-  // A free slot follows the packet at the head of the FIFO, so that its gates
-  // are enabled from the slot state alone and not through the decode.
+  // A free slot follows every packet at the head of the FIFO, so that its
+  // gates are enabled from the slot state and packet_valid and not through
+  // the ownership decode.
   logic        slot_clock;
   logic [4:0]  slot_first_x;
   logic [3:0]  slot_first_y;
@@ -173,7 +180,7 @@ module tile_setup #(
 
   cell_clock_gate u_slot_gate (
     .clock       (core_clk),
-    .enable      (free || !core_rst_n),
+    .enable      ((free && packet_valid) || !core_rst_n),
     .test_enable (scan_en),
     .gated_clock (slot_clock)
   );
@@ -193,11 +200,13 @@ module tile_setup #(
   // --------------------------------------------------------------------------
   // Edges
   // --------------------------------------------------------------------------
+  // The lanes load with the slot and step with the columns. Their update in
+  // the last step is not read, because the next load starts them again.
   logic lane_clock;
 
   cell_clock_gate u_lane_gate (
     .clock       (core_clk),
-    .enable      (free || busy || !core_rst_n),
+    .enable      ((free && packet_valid) || (busy && (step != 3'd7)) || !core_rst_n),
     .test_enable (scan_en),
     .gated_clock (lane_clock)
   );
@@ -229,9 +238,11 @@ module tile_setup #(
     logic signed [25:0] triple_b;
     logic signed [26:0] constant;
 
-    assign packet_a = packet[40 + 72*e +: 24];
-    assign packet_b = packet[64 + 72*e +: 24];
-    assign packet_c = packet[88 + 72*e +: 24];
+    // The edge fields are read only by a free slot. At other times they are
+    // held at zero, to keep the changes of the FIFO head out of the adders.
+    assign packet_a = packet[40 + 72*e +: 24] & {24{free}};
+    assign packet_b = packet[64 + 72*e +: 24] & {24{free}};
+    assign packet_c = packet[88 + 72*e +: 24] & {24{free}};
 
     // Top-left rule folded into the constant: E + top_left - 1 >= 0 holds
     // exactly when the edge passes, because E is an integer.

@@ -176,16 +176,25 @@ module tile_stepper #(
     end
   end
 
+  // Each part of the position loads with the gate of the step that changes
+  // it. A primitive that ends with no other ready leaves valid low, and the
+  // position is not read until the next one loads it.
   always_ff @(posedge block_clock) begin
-    phase          <= next_block_phase;
     block_x        <= next_block_x;
-    block_row      <= next_block_row;
-    bin_x          <= next_bin_x;
-    bin_y          <= next_bin_y;
     at_last_column <= (next_block_x == 2'd3);
-    at_last_row    <= (next_block_row == ROW_BITS'(BLOCK_ROWS - 1));
-    at_last_bin_x  <= ({1'b0, next_bin_x} + 6'd4) > {1'b0, next_final_x};
-    at_last_bin_y  <= ({1'b0, next_bin_y} + 5'd2) > {1'b0, next_final_y};
+  end
+
+  always_ff @(posedge row_clock) begin
+    phase       <= next_block_phase;
+    block_row   <= next_block_row;
+    at_last_row <= (next_block_row == ROW_BITS'(BLOCK_ROWS - 1));
+  end
+
+  always_ff @(posedge bin_clock) begin
+    bin_x         <= next_bin_x;
+    bin_y         <= next_bin_y;
+    at_last_bin_x <= ({1'b0, next_bin_x} + 6'd4) > {1'b0, next_final_x};
+    at_last_bin_y <= ({1'b0, next_bin_y} + 5'd2) > {1'b0, next_final_y};
   end
 
   always_ff @(posedge primitive_clock) begin

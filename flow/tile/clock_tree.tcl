@@ -23,8 +23,9 @@ set ::env(CTS_ARGS) [list \
 # ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
-# The 65 gates of the RTL are leaves of the tree, balanced with the free
-# branches. Count them so that a lost gate shows in the log.
+# The 77 gates of the RTL are leaves of the tree, balanced with the free
+# branches. The mask's 32 slot gates hang below its write gate. Count them
+# so that a lost gate shows in the log.
 
 set gates 0
 foreach inst [[ord::get_db_block] getInsts] {
