@@ -108,3 +108,38 @@ C2   With both clocks entering on the hub's south   medium   Both clocks enter o
      unshared under the derate, and the top closes           register of either clock.
      setup at SS by only 6.8 ps.
 ==== ============================================== ======== ============================================== ==========================
+
+4 Release 1.3 delivery and clock gates
+======================================
+
+The delivery of primitives to their owning tiles changes the interface
+between the distributor and the tiles, and the new clock gates change the
+top's clock structure. Both were reviewed in the same way, from the
+specification and the change alone. The findings are listed below. No
+case gave a wrong output or a hang. The ownership rule was worked by hand
+for eleven ranges (grid edges, empty ranges, first x of 29 to 31), and the
+credits for a tile that runs out while others do not, with no fault found.
+
+==== ============================================== ======== ============================================== ==========================
+Id   Failing case                                   Severity Fix                                            Covered by
+==== ============================================== ======== ============================================== ==========================
+P1   The arm gates' enable ``hub_valid[t]`` and     medium   None in the RTL. The sign-off times each       top sign-off at SS, clock
+     the record hub gates' enable                            gate's enable against its own clock pin, and   gating checks of the new
+     ``arm_valid[t]`` cross up to 350 um of the              the gates are kept if that slack holds.        layout
+     long arm, with less margin than the data
+     paths that crossed it before.
+P2   The AXI stage's and slice's gates take         medium   As P1. The enables go back to ``~skid_valid``  top sign-off at SS, clock
+     ``offer_valid`` and the stage's valid, which            and ``main_free`` if the new layout does not   gating checks of the new
+     the earlier design kept off the gates.                  hold their slack.                              layout
+P3   A different interleaving of the lanes can      medium   The interface now says which results depend    every bench run (lists
+     change the chunk in which a list starts and,            on the drainer's order (section 6.1) and       checked bin by bin
+     in a pass that overflows, the records that              which do not. The specification lists the      against the model)
+     are dropped, while the documents said the               port-visible differences from release 1.2.
+     lists were unchanged.
+P4   A reset that takes effect while an arm gate    low      The interface allows ``bc_data`` to change in  none needed; no function
+     is open loads ``bc_data`` with ``bc_valid``             the cycle in which a reset takes effect.       reads it
+     low.
+P5   "Every packet that is not a primitive"         low      Reworded to every kept packet; the gated       none needed
+     includes packets that ``bin_input`` drops,              registers are described as loading on their
+     and "load only with valid data" is inexact.             load condition.
+==== ============================================== ======== ============================================== ==========================

@@ -84,16 +84,18 @@ scan_in          in    8      scan chain inputs
 scan_out         out   8      scan chain outputs
 ================ ===== ====== ===============================================
 
-The distributor sends a tile every packet that is not a primitive, and a
-primitive only when the primitive's bin range, as the packet gives it
+The distributor sends a tile every kept packet that is not a primitive
+(section 3.1 gives the packets that ``bin_input`` drops, which reach no
+tile), and a primitive only when the primitive's bin range, as the packet gives it
 (section 3.3), holds at least one bin that the tile owns (section 3.4). A
 tile owns no bin of any other primitive and would produce nothing for it,
 so the choice changes no record. The range is taken before it is clamped
 to the grid, so a tile can still be sent a primitive whose own bins all lie
 outside the grid, and it produces nothing for it. Every tile receives its
 packets in the order in which they were accepted at ``prim_*``.
-``bc_data`` changes only in a cycle in which ``bc_valid`` is high, and is
-undefined until the tile's first packet.
+Outside reset, ``bc_data`` changes only in a cycle in which ``bc_valid``
+is high. It is undefined until the tile's first packet after a reset, and
+may change in the cycle in which a reset of ``core_clk`` takes effect.
 
 The delivery uses credits. After reset the distributor holds six credits
 for each tile, one for each entry of the tile's input FIFO. A tile's credit
@@ -346,7 +348,11 @@ Word        Fields
 
 When a record needs a new chunk and the pool has none left, the whole
 record is dropped and the overflow flag is set. Records already written
-stay in their lists.
+stay in their lists. Chunks are taken in the order in which the drainer
+takes records from the eight lanes (section 7), so which records of an
+overflowing pass are dropped, and which chunk a bin's list starts in,
+depend on that order. The order of the records within each bin, and the
+chunks taken and the flags of the done word, do not.
 
 6.2 Pointer table
 -----------------

@@ -18,6 +18,12 @@ Each release is named by its commit: release 1.2 is ``635fd25``, and
 the earlier ones are given below. No tag is part of the delivered
 repository; a tag ``v1.2`` would mark the release commit.
 
+Release 1.2 is rebuilt from its commit ``635fd25``. The testbench that
+signed it off, with the patches of ``eco/`` applied, has since been locked,
+and the pool fields have moved into the RTL. The commit's own ``tb/`` is
+release 1.1's, so its lock check fails against the present lock, as
+release 1.0's does, and its other checks and figures are unchanged.
+
 1 Contents
 ==========
 

@@ -577,14 +577,24 @@ In the power-virus window at TT, release 1.2 took 157.3 mW: 35.5 mW in the
 top's own cells, 8.8 mW in each tile and 51.3 mW in the SRAMs. Most of the
 top's flop power was clock power in wide data registers that loaded in every
 cycle whether or not they held a valid word, and in the tiles that decoded
-every primitive. Release 1.3 therefore makes the changes below, and keeps
-every other function cycle-exact at the ports of ``bin_top``.
+every primitive. Release 1.3 therefore makes the changes below.
 
 Each primitive goes only to the tiles that own a bin of its range
-(section 1.1). The wide data registers listed below load only with valid
-data, each bank through a clock gate of its own. The record and segment
-formats, the lists in L2 and the records' order within each bin are
-unchanged.
+(Heartsease-BIN interface, section 1.1). A tile that does not own a bin
+of a primitive no longer takes a FIFO entry for it, so the port register
+is blocked less often. ``prim_ready`` can then rise earlier than in
+release 1.2, records of different lanes reach the drainer in another
+interleaving, and the AXI writes, the chunk each list starts in and, in
+a pass that overflows its pool, the records that are dropped can differ
+from release 1.2 (interface, section 6.1). The record and segment
+formats, the records' order within each bin, the chunks taken and the
+done word are the same. The wide data registers listed below are loaded
+through a clock gate of their own on their load condition, which holds
+whenever they take a word that is read, and also at a few loads whose
+word is never read (a primitive whose range is empty, a beat that goes
+straight to the AXI stage's main register). The clock gates are
+cycle-exact: every port trace of the 12 bench runs is the same with
+them and without them.
 
 ======================================= ======= ===================================
 Register                                Flops   Loads
