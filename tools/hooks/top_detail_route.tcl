@@ -7,8 +7,12 @@
 # here, on extracted wires, and are routed again. This repair's extraction
 # lumps the resistance of long clock nets otherwise than the sign-off's,
 # which read a scan link's hold up to 15 ps and the worst setup path up to
-# 28 ps below this repair's figures in run 020, hence the wide margins.
-set hold_margin  30
+# 28 ps below this repair's figures in run 020, hence the setup margin. A
+# hold margin of 30 ps put 11,700 ends of the gated top under it, and the
+# repair then spread its buffers over them and left the worst at 6.8 ps.
+# The hold margin now takes the ends near the goal only, and the sign-off's
+# own extraction is left to the recovery stage after routing.
+set hold_margin  18
 set setup_margin 40
 
 # The routed stage loads no dont-use list, so without this the repair drew
