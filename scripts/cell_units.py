@@ -22,7 +22,8 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 # Units of each level
 # A level with glue keeps the cells of its own module in a row of its
 # name. At the top every cell of its own module is one that synthesis
-# added, so each must be a port tie or copy, or a buffer of a unit's net.
+# added, so each must be a port tie or copy, or a buffer of a unit's net
+# or of an input port.
 TILE_UNITS = ["u_input", "u_setup", "u_stepper", "u_evaluators", "u_mask", "u_encoder", "u_packer"]
 
 TOP_UNITS = ["u_input", "u_distributor", "u_return", "u_resets", "u_drainer",
@@ -43,10 +44,10 @@ class UnitError(Exception):
     """A cell that no unit of its level takes."""
 
 
-def output_ports(path):
+def ports_of(path, direction):
     text = Path(path).read_text(encoding="utf-8", errors="replace")
     ports = set()
-    for match in re.finditer(r"^\s*output\s+(?:\[\s*\d+\s*:\s*\d+\s*\]\s*)?([^;]+);", text, re.M):
+    for match in re.finditer(r"^\s*" + direction + r"\s+(?:\[\s*\d+\s*:\s*\d+\s*\]\s*)?([^;]+);", text, re.M):
         ports.update(name.strip() for name in match.group(1).split(","))
     return ports
 
@@ -70,10 +71,11 @@ def register_of(name, unit):
 
 
 class Placer:
-    def __init__(self, module, rules, ports):
+    def __init__(self, module, rules, ports, inputs):
         self.module = module
         self.rules = rules
         self.ports = ports
+        self.inputs = inputs
         self.driver = {}
         self.loads = defaultdict(list)
         for instance in module.instances:
@@ -118,7 +120,10 @@ class Placer:
         if BUFFER.match(instance.master) or INVERTER.match(instance.master):
             if outputs and all(bit.split("[")[0] in self.ports for bit in outputs):
                 return self.module.name
-            source = self.driver.get(instance.pins.get("A", [None])[0])
+            driven_by = instance.pins.get("A", [None])[0]
+            if driven_by is not None and driven_by.split("[")[0] in self.inputs:
+                return self.module.name
+            source = self.driver.get(driven_by)
             if source is not None and source is not instance and id(source) not in seen:
                 if TIE.match(source.master):
                     return self.module.name
@@ -136,7 +141,7 @@ def count(netlist):
     if rules is None:
         raise UnitError(f"no unit table for module {module.name}")
 
-    placer = Placer(module, rules, output_ports(netlist))
+    placer = Placer(module, rules, ports_of(netlist, "output"), ports_of(netlist, "input"))
     units = defaultdict(lambda: [0, 0])
     registers = defaultdict(lambda: [0, 0])
     register_of_flop = {}
