@@ -56,6 +56,7 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 022   top ECO, terms at registers   final        +28.3    0       +10.6   --          --    8,629
 023   tile, 1.2, PASS               final        +24.4    0       +11.4   --          0     7,039
 023   top ECO sign-off, 1.2, PASS   final        +28.3    0       +10.6   --          0     8,629
+024   power baseline, 1.2           final        --       --      --      --          --    7,039
 ===== ============================= ============ ======== ======= ======= =========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.
