@@ -21,7 +21,7 @@ LEVELS = {
     "bin_tile": {
         "outline": "rectangle",
         "settings": {
-            "CORE_UTILIZATION": "58",
+            "DIE_AREA": "0 0 104.009 104.009",
             "MAX_ROUTING_LAYER": "M6",
             "SCAN_MAX_LENGTH": "1500",
             "SCAN_CHAINS": "core_clk:0,1,2,3,4,5,6,7",

@@ -29,6 +29,7 @@ VDD = [
   ["M6", 3.3210, 72.1770],
   ["M6", 3.3210, 74.8770],
   ["M6", 3.3210, 77.5770],
+  ["M6", 3.3210, 80.2770],
   ["M6", 3.3210, 82.9770],
   ["M6", 3.3210, 88.3770],
   ["M6", 3.3210, 93.7770],
@@ -56,6 +57,7 @@ VDD = [
   ["M6", 16.6050, 72.1770],
   ["M6", 16.6050, 74.8770],
   ["M6", 16.6050, 77.5770],
+  ["M6", 16.6050, 80.2770],
   ["M6", 16.6050, 82.9770],
   ["M6", 16.6050, 88.3770],
   ["M6", 16.6050, 93.7770],
@@ -83,6 +85,7 @@ VDD = [
   ["M6", 29.8890, 72.1770],
   ["M6", 29.8890, 74.8770],
   ["M6", 29.8890, 77.5770],
+  ["M6", 29.8890, 80.2770],
   ["M6", 29.8890, 82.9770],
   ["M6", 29.8890, 88.3770],
   ["M6", 29.8890, 93.7770],
@@ -110,6 +113,7 @@ VDD = [
   ["M6", 43.1730, 72.1770],
   ["M6", 43.1730, 74.8770],
   ["M6", 43.1730, 77.5770],
+  ["M6", 43.1730, 80.2770],
   ["M6", 43.1730, 82.9770],
   ["M6", 43.1730, 88.3770],
   ["M6", 43.1730, 93.7770],
@@ -137,6 +141,7 @@ VDD = [
   ["M6", 56.4570, 72.1770],
   ["M6", 56.4570, 74.8770],
   ["M6", 56.4570, 77.5770],
+  ["M6", 56.4570, 80.2770],
   ["M6", 56.4570, 82.9770],
   ["M6", 56.4570, 88.3770],
   ["M6", 56.4570, 93.7770],
@@ -164,6 +169,7 @@ VDD = [
   ["M6", 69.7410, 72.1770],
   ["M6", 69.7410, 74.8770],
   ["M6", 69.7410, 77.5770],
+  ["M6", 69.7410, 80.2770],
   ["M6", 69.7410, 82.9770],
   ["M6", 69.7410, 88.3770],
   ["M6", 69.7410, 93.7770],
@@ -191,6 +197,7 @@ VDD = [
   ["M6", 83.0250, 72.1770],
   ["M6", 83.0250, 74.8770],
   ["M6", 83.0250, 77.5770],
+  ["M6", 83.0250, 80.2770],
   ["M6", 83.0250, 82.9770],
   ["M6", 83.0250, 88.3770],
   ["M6", 83.0250, 93.7770],
@@ -218,6 +225,7 @@ VDD = [
   ["M6", 96.3090, 72.1770],
   ["M6", 96.3090, 74.8770],
   ["M6", 96.3090, 77.5770],
+  ["M6", 96.3090, 80.2770],
   ["M6", 96.3090, 82.9770],
   ["M6", 96.3090, 88.3770],
   ["M6", 96.3090, 93.7770],
@@ -247,6 +255,7 @@ VSS = [
   ["M6", 9.9630, 71.7930],
   ["M6", 9.9630, 74.4930],
   ["M6", 9.9630, 77.1930],
+  ["M6", 9.9630, 79.8930],
   ["M6", 9.9630, 82.5930],
   ["M6", 9.9630, 87.9930],
   ["M6", 9.9630, 93.3930],
@@ -274,6 +283,7 @@ VSS = [
   ["M6", 23.2470, 71.7930],
   ["M6", 23.2470, 74.4930],
   ["M6", 23.2470, 77.1930],
+  ["M6", 23.2470, 79.8930],
   ["M6", 23.2470, 82.5930],
   ["M6", 23.2470, 87.9930],
   ["M6", 23.2470, 93.3930],
@@ -301,6 +311,7 @@ VSS = [
   ["M6", 36.5310, 71.7930],
   ["M6", 36.5310, 74.4930],
   ["M6", 36.5310, 77.1930],
+  ["M6", 36.5310, 79.8930],
   ["M6", 36.5310, 82.5930],
   ["M6", 36.5310, 87.9930],
   ["M6", 36.5310, 93.3930],
@@ -328,6 +339,7 @@ VSS = [
   ["M6", 49.8150, 71.7930],
   ["M6", 49.8150, 74.4930],
   ["M6", 49.8150, 77.1930],
+  ["M6", 49.8150, 79.8930],
   ["M6", 49.8150, 82.5930],
   ["M6", 49.8150, 87.9930],
   ["M6", 49.8150, 93.3930],
@@ -355,6 +367,7 @@ VSS = [
   ["M6", 63.0990, 71.7930],
   ["M6", 63.0990, 74.4930],
   ["M6", 63.0990, 77.1930],
+  ["M6", 63.0990, 79.8930],
   ["M6", 63.0990, 82.5930],
   ["M6", 63.0990, 87.9930],
   ["M6", 63.0990, 93.3930],
@@ -382,6 +395,7 @@ VSS = [
   ["M6", 76.3830, 71.7930],
   ["M6", 76.3830, 74.4930],
   ["M6", 76.3830, 77.1930],
+  ["M6", 76.3830, 79.8930],
   ["M6", 76.3830, 82.5930],
   ["M6", 76.3830, 87.9930],
   ["M6", 76.3830, 93.3930],
@@ -409,35 +423,37 @@ VSS = [
   ["M6", 89.6670, 71.7930],
   ["M6", 89.6670, 74.4930],
   ["M6", 89.6670, 77.1930],
+  ["M6", 89.6670, 79.8930],
   ["M6", 89.6670, 82.5930],
   ["M6", 89.6670, 87.9930],
   ["M6", 89.6670, 93.3930],
   ["M6", 89.6670, 98.7930],
-  ["M6", 102.7205, 1.5930],
-  ["M6", 102.7205, 6.9930],
-  ["M6", 102.7205, 12.3930],
-  ["M6", 102.7205, 17.7930],
-  ["M6", 102.7205, 23.1930],
-  ["M6", 102.7205, 28.5930],
-  ["M6", 102.7205, 33.9930],
-  ["M6", 102.7205, 36.6930],
-  ["M6", 102.7205, 39.3930],
-  ["M6", 102.7205, 42.0930],
-  ["M6", 102.7205, 44.7930],
-  ["M6", 102.7205, 47.4930],
-  ["M6", 102.7205, 50.1930],
-  ["M6", 102.7205, 52.8930],
-  ["M6", 102.7205, 55.5930],
-  ["M6", 102.7205, 58.2930],
-  ["M6", 102.7205, 60.9930],
-  ["M6", 102.7205, 63.6930],
-  ["M6", 102.7205, 66.3930],
-  ["M6", 102.7205, 69.0930],
-  ["M6", 102.7205, 71.7930],
-  ["M6", 102.7205, 74.4930],
-  ["M6", 102.7205, 77.1930],
-  ["M6", 102.7205, 82.5930],
-  ["M6", 102.7205, 87.9930],
-  ["M6", 102.7205, 93.3930],
-  ["M6", 102.7205, 98.7930],
+  ["M6", 102.8015, 1.5930],
+  ["M6", 102.8015, 6.9930],
+  ["M6", 102.8015, 12.3930],
+  ["M6", 102.8015, 17.7930],
+  ["M6", 102.8015, 23.1930],
+  ["M6", 102.8015, 28.5930],
+  ["M6", 102.8015, 33.9930],
+  ["M6", 102.8015, 36.6930],
+  ["M6", 102.8015, 39.3930],
+  ["M6", 102.8015, 42.0930],
+  ["M6", 102.8015, 44.7930],
+  ["M6", 102.8015, 47.4930],
+  ["M6", 102.8015, 50.1930],
+  ["M6", 102.8015, 52.8930],
+  ["M6", 102.8015, 55.5930],
+  ["M6", 102.8015, 58.2930],
+  ["M6", 102.8015, 60.9930],
+  ["M6", 102.8015, 63.6930],
+  ["M6", 102.8015, 66.3930],
+  ["M6", 102.8015, 69.0930],
+  ["M6", 102.8015, 71.7930],
+  ["M6", 102.8015, 74.4930],
+  ["M6", 102.8015, 77.1930],
+  ["M6", 102.8015, 79.8930],
+  ["M6", 102.8015, 82.5930],
+  ["M6", 102.8015, 87.9930],
+  ["M6", 102.8015, 93.3930],
+  ["M6", 102.8015, 98.7930],
 ]

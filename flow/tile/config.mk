@@ -36,9 +36,11 @@ export LAYER_PARASITICS_FILE = $(TILE_FLOW_DIR)/set_rc.tcl
 # Floorplan
 # ============================================================================
 
-export CORE_UTILIZATION  = 58
-export CORE_ASPECT_RATIO = 1.0
-export CORE_MARGIN       = 1.08
+# The outline is fixed at RTL freeze: 104.009 um square, which 58% starting
+# utilization of that RTL's post-scan-swap cell area gave (run 007). Later
+# RTL keeps it, so the top's channels and the tile's feed points hold.
+export DIE_AREA  = 0 0 104.009 104.009
+export CORE_AREA = 1.08 1.08 102.929 102.929
 
 export PRE_FLOORPLAN_TCL  = $(TILE_FLOW_DIR)/floorplan_pre.tcl
 export FOOTPRINT_TCL      = $(TILE_FLOW_DIR)/pins.tcl

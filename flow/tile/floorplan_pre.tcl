@@ -9,8 +9,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
-# The swap runs before the core is sized, so that CORE_UTILIZATION counts
-# the scan flops that will be placed.
+# The swap runs before the rows are cut, so that the utilization reported
+# at the floorplan counts the scan flops that will be placed.
 
 source $::env(TILE_SCRIPTS_DIR)/scan_swap.tcl
 
