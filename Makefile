@@ -21,6 +21,7 @@ include flow/formal.mk
 include flow/done_word.mk
 include flow/bench_review.mk
 include flow/broadcast_check.mk
+include flow/vt_recovery.mk
 
 .PHONY: all ci lint bench sram-views signoff signoff-tile signoff-top signoff-top-alone \
 	final-vt-tile final-vt-top final-floorplan-tile final-floorplan-top final-check-faults \
