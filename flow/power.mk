@@ -128,14 +128,15 @@ unit-power-top-faults:
 # Power of other workloads
 # ============================================================================
 # The routed tile's power on another run of the bench, one configuration a
-# run under signoff/power_workloads. Only the power check and what it reads
-# are run, e.g. make workload-power WORKLOAD=mixed.
+# run under signoff/power_workloads. Only the power check, what it reads
+# and the configuration's goals are run, e.g. make workload-power
+# WORKLOAD=mixed.
 
 WORKLOAD ?= sustained
 
 workload-power:
 	mkdir -p $(POWER_BUILD)
-	signoff run signoff/power_workloads/bin_tile_$(WORKLOAD).toml --only power \
+	signoff run signoff/power_workloads/bin_tile_$(WORKLOAD).toml --only power,goals \
 		-j $(POWER_THREADS) --out build/signoff/power_$(WORKLOAD)
 	$(call unit_power,build/signoff/power_$(WORKLOAD)/power/instances.tsv,$(POWER_DEF),build/signoff/power_$(WORKLOAD)/report.json) \
 		--report $(POWER_BUILD)/power_$(WORKLOAD)_units.txt

@@ -87,6 +87,21 @@ own=(make --no-print-directory -o build/bin_tile/final.def -o build/bin_top/fina
 step signoff_tile 0 sign_off signoff-tile bin_tile
 step signoff_top 0 sign_off signoff-top-alone bin_top
 
+# The tile's power over the mixed run and its goal. The run takes only the
+# power check and the goals, so its verdict is PARTIAL and the goals'
+# status is read back from its report.
+power_goals() {
+  local run=$1
+  make --no-print-directory -o build/bin_tile/final.def workload-power WORKLOAD=mixed || return 1
+  local status
+  status=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["goals"]["status"])' \
+    "build/signoff/$run/report.json") || return 1
+  echo "signoff_steps: $run goals $status"
+  [ "$status" = pass ]
+}
+
+step power_mixed "$step_timeout" power_goals power_mixed
+
 # Flat timing of the routed levels and its slack goals
 step flat_timing "$step_timeout" "${own[@]}" flat-timing flat-goals FLAT_STAGE=routed
 

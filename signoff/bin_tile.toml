@@ -74,6 +74,17 @@ workload = "test=virus"
 from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
 
+# Release 1.3 power goals, the project's own, against release 1.2's tile in
+# the same window (run 024): 8.817 mW less 10%, and 0.1222 mW of leakage
+# less 25%
+[[goal]]
+figure = "power_mw"
+max    = 7.935
+
+[[goal]]
+figure = "leakage_power_mw"
+max    = 0.0917
+
 # ----------------------------------------------------------------------------
 # Generated files
 # ----------------------------------------------------------------------------
