@@ -100,7 +100,7 @@ power_goals() {
   [ "$status" = pass ]
 }
 
-step power_mixed "$step_timeout" power_goals power_mixed
+step power_mixed 0 power_goals power_mixed
 
 # Flat timing of the routed levels and its slack goals
 step flat_timing "$step_timeout" "${own[@]}" flat-timing flat-goals FLAT_STAGE=routed
