@@ -57,6 +57,9 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 023   tile, 1.2, PASS               final        +24.4    0       +11.4   --          0     7,039
 023   top ECO sign-off, 1.2, PASS   final        +28.3    0       +10.6   --          0     8,629
 024   power baseline, 1.2           final        --       --      --      --          --    7,039
+025   tile, 1.3 gated RTL, PASS     final        +34.2    0       +11.1   --          0     6,884
+025   top, 1.3 gated RTL, PASS      final        +26.6    0       +16.1   --          0     8,595
+025   tile, Vt recovery on 1.2      final        +24.6    0       +11.8   --          0     --
 ===== ============================= ============ ======== ======= ======= =========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.
