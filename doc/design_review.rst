@@ -123,14 +123,16 @@ credits for a tile that runs out while others do not, with no fault found.
 ==== ============================================== ======== ============================================== ==========================
 Id   Failing case                                   Severity Fix                                            Covered by
 ==== ============================================== ======== ============================================== ==========================
-P1   The arm gates' enable ``hub_valid[t]`` and     medium   None in the RTL. The sign-off times each       top sign-off at SS, clock
-     the record hub gates' enable                            gate's enable against its own clock pin, and   gating checks of the new
-     ``arm_valid[t]`` cross up to 350 um of the              the gates are kept if that slack holds.        layout
-     long arm, with less margin than the data
-     paths that crossed it before.
-P2   The AXI stage's and slice's gates take         medium   As P1. The enables go back to ``~skid_valid``  top sign-off at SS, clock
-     ``offer_valid`` and the stage's valid, which            and ``main_free`` if the new layout does not   gating checks of the new
-     the earlier design kept off the gates.                  hold their slack.                              layout
+P1   The arm gates' enable ``hub_valid[t]`` and     medium   None needed. The enables were timed against    ``make top-gate-enables``
+     the record hub gates' enable                            each gate's own clock pin on the signed-off    on run 025: arm gates
+     ``arm_valid[t]`` cross up to 350 um of the              layout.                                        +349 ps or more, hub
+     long arm, with less margin than the data                                                               gates +520 ps or more
+     paths that crossed it before.                                                                          at SS
+P2   The AXI stage's and slice's gates take         medium   None needed, as P1. The enables stay as        ``make top-gate-enables``
+     ``offer_valid`` and the stage's valid, which            changed.                                       on run 025: stage gates
+     the earlier design kept off the gates.                                                                 +153.7 and +174.0 ps,
+                                                                                                            slice skid gates +275.6
+                                                                                                            ps or more at SS
 P3   A different interleaving of the lanes can      medium   The interface now says which results depend    every bench run (lists
      change the chunk in which a list starts and,            on the drainer's order (section 6.1) and       checked bin by bin
      in a pass that overflows, the records that              which do not. The specification lists the      against the model)

@@ -129,14 +129,15 @@ unit-power-top-faults:
 # ============================================================================
 # The routed tile's power on another run of the bench, one configuration a
 # run under signoff/power_workloads. Only the power check, what it reads
-# and the configuration's goals are run, e.g. make workload-power
-# WORKLOAD=mixed.
+# and the configuration's goals are run, with the placement check, which
+# measures the die area that a locked goal reads, e.g. make
+# workload-power WORKLOAD=mixed.
 
 WORKLOAD ?= sustained
 
 workload-power:
 	mkdir -p $(POWER_BUILD)
-	signoff run signoff/power_workloads/bin_tile_$(WORKLOAD).toml --only power,goals \
+	signoff run signoff/power_workloads/bin_tile_$(WORKLOAD).toml --only power,placement,goals \
 		-j $(POWER_THREADS) --out build/signoff/power_$(WORKLOAD)
 	$(call unit_power,build/signoff/power_$(WORKLOAD)/power/instances.tsv,$(POWER_DEF),build/signoff/power_$(WORKLOAD)/report.json) \
 		--report $(POWER_BUILD)/power_$(WORKLOAD)_units.txt

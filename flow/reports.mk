@@ -235,7 +235,7 @@ PATHS_OUT ?= build/paths
 # The sign-off run's database is read by the open timer that wrote it
 PATHS_TIMER ?= openroad -exit -no_splash -no_init -threads 4
 
-.PHONY: top-paths
+.PHONY: top-paths top-gate-enables
 
 top-paths:
 	mkdir -p $(PATHS_OUT)
@@ -247,3 +247,18 @@ top-paths:
 			> $(PATHS_OUT)/$${mode}_SS.txt || exit 1; \
 	done
 	cat $(PATHS_OUT)/func_SS.txt
+
+
+# Setup slack at SS of the clock gates whose enables cross the long arm:
+# the distributor's arm gates, the record return's hub gates and the AXI
+# stage's and slice's gates
+PATHS_GATES ?= *u_distributor*u_gate*/ENA *u_return*u_hub_gate*/ENA *u_drainer.u_stage*gate*/ENA *u_drainer.u_slice*gate*/ENA
+
+top-gate-enables:
+	mkdir -p $(PATHS_OUT)
+	PATHS_RUN=$(abspath $(PATHS_RUN)) PATHS_CORNER=SS PATHS_MODE=func PATHS_COUNT=1 \
+		PATHS_REPORT=$(abspath $(PATHS_OUT))/gates_SS PATHS_GATES='$(PATHS_GATES)' \
+		$(PATHS_TIMER) scripts/worst_paths.tcl > $(PATHS_OUT)/gates_SS.log 2>&1 \
+		|| { tail -5 $(PATHS_OUT)/gates_SS.log; exit 1; }
+	grep '^worst_paths: [0-9]* gate enables reported' $(PATHS_OUT)/gates_SS.log
+	sort -k2 -n $(PATHS_OUT)/gates_SS.gates | head -20

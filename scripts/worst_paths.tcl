@@ -61,3 +61,24 @@ foreach clock {core_clk axi_clk} {
     -endpoint_path_count 1 -format full_clock_expanded -fields {fanout cap slew} -digits 4 \
     > $::env(PATHS_REPORT).$clock
 }
+
+# Clock-gate enables, when asked for: the worst path into the enable pin
+# of every gate whose instance matches PATHS_GATES, one line each
+if {[info exists ::env(PATHS_GATES)]} {
+  set pins [get_pins -hierarchical $::env(PATHS_GATES)]
+  if {[llength $pins] == 0} {
+    puts "worst_paths: FAIL no enable pin matches $::env(PATHS_GATES)"
+    exit 1
+  }
+  set out [open $::env(PATHS_REPORT).gates w]
+  foreach pin $pins {
+    set path [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    if {[llength $path] == 0} {
+      puts "worst_paths: FAIL no timed path into [get_full_name $pin]"
+      exit 1
+    }
+    puts $out [format "%-70s %9.1f ps" [get_full_name $pin] [get_property $path slack]]
+  }
+  close $out
+  puts "worst_paths: [llength $pins] gate enables reported"
+}

@@ -163,7 +163,8 @@ and `make final-check-faults` shows the chain trace failing.
 unit and by class (clock network, register internal and output,
 combinational, leakage, macros) from a sign-off run, and
 `make workload-power WORKLOAD=mixed` measures the tile over another bench
-run. `make vt-tile vt-top` run the Vt recovery stage on copies of the
+run. `make top-gate-enables` gives the setup slack of every clock gate
+whose enable crosses the long arm. `make vt-tile vt-top` run the Vt recovery stage on copies of the
 routed levels, on the sign-off's own extraction, and sign the result off.
 `make model-selftest`, `make bench-review` and `make bench-lanes` run the
 reference model's self-test, the benches of blank segments in a pool of 0,
