@@ -89,6 +89,13 @@ Per-rail IR maps of the power-virus run, with their hot spots, are in
   paths, so the layout tool's own final report is no gate for setup.
 - The done-lane checker runs in `make bench-lanes`, not in the sign-off's
   bench, whose design check rejects a bind into its testbench.
+- Three mutants on lines that release 1.3 changed survive (run 025):
+  the distributor's `first_y[0]` stuck at 0 in the row ownership, which
+  withholds a primitive of one odd bin row from its owners, and the
+  reset terms of the tile's lane gate and of the packer's `rec_last`.
+  None has its better test yet; a directed run of single-bin primitives
+  on odd rows, and resets in mid-traffic checked at the tile's ports, are
+  the tests that they call for.
 - Mutant 8 of the top's draw is still unproved (its invariant is asserted
   and proved on the issue stage, but the argument needs a drainer-level
   assumption that has no proof, run 016). Mutants 13, 25 and 101 are
