@@ -138,8 +138,22 @@ hold at FF, every mode         +11.4 ps     +11.8 ps     +16.1 ps     +16.6 ps
 SLVT share                     11.9%        3.5%         7.4%         0.2%
 ============================== ============ ============ ============ ============
 
-The stage swapped 23,872 of the tile's cells and took 6 to 9 minutes a
-level. Its own timing on the sign-off's SPEF matched the sign-off within
+The stage then ran on this run's own tile in the same way. It swapped
+22,210 cells in 11 minutes, and the sign-off read the results below.
+
+============================== ============ ============
+Figure                         Tile 025     Tile 025,
+                                            after
+============================== ============ ============
+leakage of own cells           0.1081 mW    0.0565 mW
+power, virus window            6.807 mW     6.591 mW
+setup at SS, func              +34.2 ps     +25.0 ps
+hold at FF, every mode         +11.1 ps     +11.1 ps
+SLVT share                     10.3%        3.5%
+============================== ============ ============
+
+On release 1.2's tile the stage swapped 23,872 cells and took 6 to 9
+minutes. Its own timing on the sign-off's SPEF matched the sign-off within
 0.4 ps. The layout tool's own extraction read hold within -0.5 to +1.1 ps
 of the sign-off's at the 20 worst ends of both levels, so the 12 to 15 ps
 gap of run 020 does not show on these layouts. Setup does not correlate:

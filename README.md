@@ -42,7 +42,7 @@ the same windows, with the same stimulus, as release 1.2's baseline (run
 | tile, mixed run, at least 20% lower | 4.812 mW | 2.891 mW | -39.9% | met (goal at most 3.849 mW in make signoff) |
 | tile, virus window, at least 10% lower | 8.817 mW | 6.807 mW | -22.8% | met (goal at most 7.935 mW) |
 | top's own cells, virus window, at least 10% lower | 35.49 mW | 23.80 mW | -32.9% | met; measured by `make unit-power-top`, not yet a goal of make signoff |
-| tile leakage, at least 25% lower | 0.1222 mW | 0.1081 mW | -11.5% | open: Vt recovery not yet in the flow (0.0567 mW, -54%, beside it) |
+| tile leakage, at least 25% lower | 0.1222 mW | 0.1081 mW | -11.5% | open: Vt recovery not yet in the flow (0.0565 mW, -54%, beside it on the same tile) |
 | top's own leakage, at least 25% lower | 0.1659 mW | 0.1593 mW | -4.0% | open: as above (-73% beside it) |
 
 | Target (specification) | Limit | Measured | Source |
