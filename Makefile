@@ -20,6 +20,7 @@ include flow/formal.mk
 -include flow/spares.mk
 include flow/done_word.mk
 include flow/bench_review.mk
+include flow/bench_delivery.mk
 include flow/broadcast_check.mk
 include flow/vt_recovery.mk
 

@@ -89,13 +89,15 @@ Per-rail IR maps of the power-virus run, with their hot spots, are in
   paths, so the layout tool's own final report is no gate for setup.
 - The done-lane checker runs in `make bench-lanes`, not in the sign-off's
   bench, whose design check rejects a bind into its testbench.
-- Three mutants on lines that release 1.3 changed survive (run 025):
-  the distributor's `first_y[0]` stuck at 0 in the row ownership, which
-  withholds a primitive of one odd bin row from its owners, and the
-  reset terms of the tile's lane gate and of the packer's `rec_last`.
-  None has its better test yet; a directed run of single-bin primitives
-  on odd rows, and resets in mid-traffic checked at the tile's ports, are
-  the tests that they call for.
+- Three mutants on lines that release 1.3 changed survive the sign-off's
+  mutation run (run 025). The distributor's `first_y[0]` stuck at 0 in
+  the row ownership withholds a primitive of one odd bin row from its
+  owners. `make bench-delivery` now sends such primitives to every tile,
+  and `make delivery-mutant-fault` shows it failing on exactly that
+  mutant, but the sign-off's own bench still lacks the case. The reset
+  terms of the tile's lane gate and of the packer's `rec_last` have no
+  better test yet; resets in mid-traffic checked at the tile's ports are
+  what they call for.
 - Mutant 8 of the top's draw is still unproved (its invariant is asserted
   and proved on the issue stage, but the argument needs a drainer-level
   assumption that has no proof, run 016). Mutants 13, 25 and 101 are
@@ -173,9 +175,10 @@ combinational, leakage, macros) from a sign-off run, and
 run. `make top-gate-enables` gives the setup slack of every clock gate
 whose enable crosses the long arm. `make vt-tile vt-top` run the Vt recovery stage on copies of the
 routed levels, on the sign-off's own extraction, and sign the result off.
-`make model-selftest`, `make bench-review` and `make bench-lanes` run the
-reference model's self-test, the benches of blank segments in a pool of 0,
-and the done-lane checker beside the locked testbench. Each check of the
+`make model-selftest`, `make bench-review`, `make bench-lanes` and
+`make bench-delivery` run the reference model's self-test, the benches of
+blank segments in a pool of 0, the done-lane checker and the delivery of
+single-row primitives to every tile beside the locked testbench. Each check of the
 project's own has a fault target that shows it failing on a bad input
 (for example `vt-recovery-fault`, `done-lanes-fault`, `broadcast-fault`,
 `done-word-fault`).
