@@ -11,9 +11,9 @@ HANDOFF_WORK    := build/handoff_work
 HANDOFF_THREADS ?= 4
 SIGNOFF_RUNS    ?= build/signoff
 
-HANDOFF_TILE_DB    ?= $(TILE_RESULTS)/6_final.odb
+HANDOFF_TILE_DB    ?= $(TILE_FINAL)/6_final.odb
 HANDOFF_TILE_BUILD ?= $(TILE_BUILD)
-HANDOFF_TOP_DB     ?= $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_DB     ?= $(TOP_FINAL)/6_final.odb
 HANDOFF_TOP_BUILD  ?= $(TOP_BUILD)
 HANDOFF_TOP_VIEWS  ?= $(TOP_VIEW_DIR)
 HANDOFF_TOP_RUN    ?= bin_top
@@ -35,16 +35,16 @@ HANDOFF_CORNERS := SS TT FF
 
 top-views: $(TOP_VIEWS)
 
-top_view_env = $(top_env) TOP_VIEW_DIR=$(abspath $(TOP_VIEW_DIR))
+top_view_env = $(top_final_env) TOP_VIEW_DIR=$(abspath $(TOP_VIEW_DIR))
 
-$(TOP_VIEW_DIR)/bin_top.lef $(TOP_VIEW_DIR)/bin_top_slow.lib &: $(TOP_RESULTS)/6_final.odb \
+$(TOP_VIEW_DIR)/bin_top.lef $(TOP_VIEW_DIR)/bin_top_slow.lib &: $(TOP_FINAL)/6_final.odb \
 		$(TOP_BUILD)/bin_top.spef flow/top/abstract.tcl constraints/bin_top_views.sdc $(TILE_VIEWS) \
 		scripts/lef_outline.py
 	mkdir -p $(TOP_VIEW_DIR)
 	TOP_CORNER=slow TOP_WRITE_LEF=1 $(top_view_env) $(pnr_script) flow/top/abstract.tcl > $(TOP_VIEW_DIR)/abstract_slow.log 2>&1
 
 $(TOP_VIEW_DIR)/bin_top_fast.lib $(TOP_VIEW_DIR)/bin_top_typical.lib: $(TOP_VIEW_DIR)/bin_top_%.lib: \
-		$(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/bin_top.spef flow/top/abstract.tcl \
+		$(TOP_FINAL)/6_final.odb $(TOP_BUILD)/bin_top.spef flow/top/abstract.tcl \
 		constraints/bin_top_views.sdc $(TILE_VIEWS)
 	mkdir -p $(TOP_VIEW_DIR)
 	TOP_CORNER=$* TOP_WRITE_LEF=0 $(top_view_env) $(pnr_script) flow/top/abstract.tcl > $(TOP_VIEW_DIR)/abstract_$*.log 2>&1

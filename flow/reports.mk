@@ -29,9 +29,9 @@ CLOCK_MAX_INSERTION   ?=
 
 # Each routed level is read with its extracted SPEF. An empty SPEF estimates
 # the wires from placement, as for TILE_CLOCK_DB=$(TILE_RESULTS)/4_cts.odb.
-TILE_CLOCK_DB   ?= $(TILE_RESULTS)/6_final.odb
+TILE_CLOCK_DB   ?= $(TILE_FINAL)/6_final.odb
 TILE_CLOCK_SPEF ?= $(if $(filter %/6_final.odb,$(TILE_CLOCK_DB)),$(TILE_BUILD)/bin_tile.spef)
-TOP_CLOCK_DB    ?= $(TOP_RESULTS)/6_final.odb
+TOP_CLOCK_DB    ?= $(TOP_FINAL)/6_final.odb
 TOP_CLOCK_SPEF  ?= $(if $(filter %/6_final.odb,$(TOP_CLOCK_DB)),$(TOP_BUILD)/bin_top.spef)
 
 clock_limits = CLOCK_MAX_SKEW='$(CLOCK_MAX_SKEW)' CLOCK_MAX_PORT_SKEW='$(CLOCK_MAX_PORT_SKEW)' \
@@ -84,17 +84,17 @@ clock-report-faults:
 	! $(call clock_fault,CLOCK_DB=$(TILE_RESULTS)/3_place.odb CLOCK_SDC=$(TILE_SDC)) > $(CLOCK_FAULTS)/no_tree.txt 2>&1
 	grep '^clock_report: FAIL core_clk has no tree' $(CLOCK_FAULTS)/no_tree.txt
 	@echo "== clock report: clock without sinks"
-	! $(call clock_fault,CLOCK_DB=$(TILE_RESULTS)/6_final.odb CLOCK_SPEF=$(TILE_BUILD)/bin_tile.spef \
+	! $(call clock_fault,CLOCK_DB=$(TILE_FINAL)/6_final.odb CLOCK_SPEF=$(TILE_BUILD)/bin_tile.spef \
 		CLOCK_SDC=$(CLOCK_CASES)/stray_clock.sdc) > $(CLOCK_FAULTS)/no_sinks.txt 2>&1
 	grep '^clock_report: FAIL stray_clk has no sinks' $(CLOCK_FAULTS)/no_sinks.txt
 	@echo "== clock report: port register on the clock root"
-	FAULT_IN=$(TILE_RESULTS)/6_final.odb FAULT_OUT=$(abspath $(CLOCK_FAULTS))/early.odb \
+	FAULT_IN=$(TILE_FINAL)/6_final.odb FAULT_OUT=$(abspath $(CLOCK_FAULTS))/early.odb \
 		$(pnr_script) $(CLOCK_CASES)/plant_early_register.tcl > $(CLOCK_FAULTS)/plant_early.log 2>&1
 	! $(call clock_fault,CLOCK_DB=$(CLOCK_FAULTS)/early.odb CLOCK_SPEF=$(TILE_BUILD)/bin_tile.spef \
 		CLOCK_SDC=$(TILE_SDC)) > $(CLOCK_FAULTS)/early.txt 2>&1
 	grep '^clock_report: FAIL core_clk port register offset' $(CLOCK_FAULTS)/early.txt
 	@echo "== clock report: skew limit of 20 ps at slow"
-	! $(call clock_fault,CLOCK_DB=$(TILE_RESULTS)/6_final.odb CLOCK_SPEF=$(TILE_BUILD)/bin_tile.spef \
+	! $(call clock_fault,CLOCK_DB=$(TILE_FINAL)/6_final.odb CLOCK_SPEF=$(TILE_BUILD)/bin_tile.spef \
 		CLOCK_SDC=$(TILE_SDC) CLOCK_MAX_SKEW=slow:core_clk=20) > $(CLOCK_FAULTS)/skew.txt 2>&1
 	grep '^clock_report: FAIL core_clk skew' $(CLOCK_FAULTS)/skew.txt
 	@echo "clock-report-faults: the report failed on every planted fault"

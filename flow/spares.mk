@@ -18,10 +18,10 @@ SPARE_BUILD   := build/spares
 SPARE_DOC     := doc/generated
 SPARE_THREADS ?= 4
 
-SPARE_TILE_DB    ?= $(TILE_RESULTS)/6_final.odb
+SPARE_TILE_DB    ?= $(TILE_FINAL)/6_final.odb
 SPARE_TILE_TABLE ?= $(TILE_RESULTS)/spare_cells.txt
 SPARE_TILE_UNITS ?= $(TILE_BUILD)/synth_units.txt
-SPARE_TOP_DB     ?= $(TOP_RESULTS)/6_final.odb
+SPARE_TOP_DB     ?= $(TOP_FINAL)/6_final.odb
 SPARE_TOP_TABLE  ?= $(TOP_RESULTS)/spare_cells.txt
 SPARE_TOP_UNITS  ?= $(TOP_BUILD)/synth_units.txt
 

@@ -17,6 +17,7 @@ TILE_SCRATCH ?= build/tile_flow
 TILE_CONFIG  := $(abspath flow/tile/config.mk)
 TILE_ORFS    := $(TILE_BUILD)/orfs
 TILE_RESULTS := $(TILE_ORFS)/results/asap7/bin_tile/base
+TILE_FINAL   := $(TILE_ORFS)/results/asap7/bin_tile/vt
 
 TILE_RTL    ?= rtl/bin_tile.sv $(wildcard rtl/tile_*.sv) rtl/cell_clock_gate.sv
 TILE_PARAMS ?= EVALUATORS=32
@@ -41,6 +42,8 @@ TILE_LIBERTY := $(foreach vt,LVT SLVT RVT,$(foreach kind,AO_$(vt)_SS_nldm_211120
 
 # Settings that the plain scripts on saved databases read
 tile_env = TILE_RESULTS=$(abspath $(TILE_RESULTS)) TILE_BUILD_DIR=$(abspath $(TILE_BUILD)) \
+	PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR)
+tile_final_env = TILE_RESULTS=$(abspath $(TILE_FINAL)) TILE_BUILD_DIR=$(abspath $(TILE_BUILD)) \
 	PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR)
 
 tile_orfs = $(orfs_make) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(abspath $(TILE_ORFS)) \
@@ -151,30 +154,31 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_2_route.odb
 # ============================================================================
 # Final database, DEF and GDS
 # ============================================================================
-# The final step writes its DEF before extraction. The flow's own report
-# reads the extracted SPEF once for each corner.
+# The routed database goes through the Vt recovery stage (flow/vt_recovery.mk)
+# into the variant vt, and the final files, the SPEF and the views all come
+# from that variant. The flow's final step writes its DEF before extraction.
 
 tile-final: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds $(TILE_BUILD)/final_timing.txt
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 	$(tile_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(TILE_BUILD)/final.def: $(TILE_RESULTS)/6_final.odb
-	cp $(TILE_RESULTS)/6_final.def $@
-	cp $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/final.v
+$(TILE_BUILD)/final.def: $(TILE_FINAL)/6_final.odb
+	cp $(TILE_FINAL)/6_final.def $@
+	cp $(TILE_FINAL)/6_final.v $(TILE_BUILD)/final.v
 
-$(TILE_BUILD)/final.gds: $(TILE_RESULTS)/6_final.odb
-	$(tile_orfs) do-gds
-	cp $(TILE_RESULTS)/6_final.gds $@
+$(TILE_BUILD)/final.gds: $(TILE_FINAL)/6_final.odb
+	$(tile_orfs) FLOW_VARIANT=vt do-gds
+	cp $(TILE_FINAL)/6_final.gds $@
 
-$(TILE_BUILD)/final_timing.txt $(TILE_BUILD)/bin_tile.spef &: $(TILE_RESULTS)/6_final.odb $(call hashed,flow/tile/report_stage.tcl)
-	TILE_STAGE=final $(tile_env) $(pnr_script) flow/tile/report_stage.tcl > $(TILE_BUILD)/final_timing.txt.log 2>&1
+$(TILE_BUILD)/final_timing.txt $(TILE_BUILD)/bin_tile.spef &: $(TILE_FINAL)/6_final.odb $(call hashed,flow/tile/report_stage.tcl)
+	TILE_STAGE=final $(tile_final_env) $(pnr_script) flow/tile/report_stage.tcl > $(TILE_BUILD)/final_timing.txt.log 2>&1
 	mv $(TILE_BUILD)/final_timing.txt.log $(TILE_BUILD)/final_timing.txt
 
 # ============================================================================
 # Views for the top
 # ============================================================================
-# From the routed tile and its extracted SPEF, one session a corner, with
+# From the final tile and its extracted SPEF, one session a corner, with
 # the views SDC, which leaves the clock port undriven.
 
 TILE_VIEWS := $(TILE_BUILD)/bin_tile.lef \
@@ -182,13 +186,13 @@ TILE_VIEWS := $(TILE_BUILD)/bin_tile.lef \
 
 tile-views: $(TILE_VIEWS)
 
-$(TILE_BUILD)/bin_tile.lef $(TILE_BUILD)/bin_tile_slow.lib &: $(TILE_RESULTS)/6_final.odb \
+$(TILE_BUILD)/bin_tile.lef $(TILE_BUILD)/bin_tile_slow.lib &: $(TILE_FINAL)/6_final.odb \
 		$(TILE_BUILD)/bin_tile.spef $(call hashed,flow/tile/abstract.tcl) $(call hashed,$(TILE_VIEWS_SDC))
-	TILE_CORNER=slow TILE_WRITE_LEF=1 $(tile_env) $(pnr_script) flow/tile/abstract.tcl > $(TILE_BUILD)/abstract_slow.log 2>&1
+	TILE_CORNER=slow TILE_WRITE_LEF=1 $(tile_final_env) $(pnr_script) flow/tile/abstract.tcl > $(TILE_BUILD)/abstract_slow.log 2>&1
 
 $(TILE_BUILD)/bin_tile_fast.lib $(TILE_BUILD)/bin_tile_typical.lib: $(TILE_BUILD)/bin_tile_%.lib: \
-		$(TILE_RESULTS)/6_final.odb $(TILE_BUILD)/bin_tile.spef $(call hashed,flow/tile/abstract.tcl) $(call hashed,$(TILE_VIEWS_SDC))
-	TILE_CORNER=$* TILE_WRITE_LEF=0 $(tile_env) $(pnr_script) flow/tile/abstract.tcl > $(TILE_BUILD)/abstract_$*.log 2>&1
+		$(TILE_FINAL)/6_final.odb $(TILE_BUILD)/bin_tile.spef $(call hashed,flow/tile/abstract.tcl) $(call hashed,$(TILE_VIEWS_SDC))
+	TILE_CORNER=$* TILE_WRITE_LEF=0 $(tile_final_env) $(pnr_script) flow/tile/abstract.tcl > $(TILE_BUILD)/abstract_$*.log 2>&1
 
 # ============================================================================
 # Checks on the placed tile

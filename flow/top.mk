@@ -15,6 +15,7 @@ TOP_BUILD   := build/bin_top
 TOP_CONFIG  := $(abspath flow/top/config.mk)
 TOP_ORFS    := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/bin_top/base
+TOP_FINAL   := $(TOP_ORFS)/results/asap7/bin_top/vt
 
 TOP_RTL ?= $(filter-out rtl/bin_tile.sv,$(wildcard rtl/bin_*.sv)) $(wildcard rtl/cell_*.sv)
 TOP_SDC := constraints/bin_top.sdc
@@ -119,6 +120,9 @@ $(TOP_BUILD)/bin_top_placed.def: $(TOP_RESULTS)/3_place.odb $(call hashed,flow/t
 top_env = TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_BUILD_DIR=$(abspath $(TOP_BUILD)) \
 	TILE_VIEW_DIR=$(abspath $(TILE_VIEW_DIR)) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
 	PLATFORM_DIR=$(TOP_PLATFORM)
+top_final_env = TOP_RESULTS=$(abspath $(TOP_FINAL)) TOP_BUILD_DIR=$(abspath $(TOP_BUILD)) \
+	TILE_VIEW_DIR=$(abspath $(TILE_VIEW_DIR)) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	PLATFORM_DIR=$(TOP_PLATFORM)
 
 top-cts: $(TOP_BUILD)/cts_timing.txt
 
@@ -154,23 +158,25 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb
 # ============================================================================
 # Final database, DEF and GDS
 # ============================================================================
-# The GDS takes in the tile's, so it waits for the tile's final layout.
+# The routed database goes through the Vt recovery stage (flow/vt_recovery.mk)
+# into the variant vt, and the final files and the SPEF come from that
+# variant. The GDS takes in the tile's, so it waits for the tile's.
 
 top-final: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final_timing.txt
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(top_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(TOP_BUILD)/final.def: $(TOP_RESULTS)/6_final.odb
-	cp $(TOP_RESULTS)/6_final.def $@
-	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+$(TOP_BUILD)/final.def: $(TOP_FINAL)/6_final.odb
+	cp $(TOP_FINAL)/6_final.def $@
+	cp $(TOP_FINAL)/6_final.v $(TOP_BUILD)/final.v
 
-$(TOP_BUILD)/final.gds: $(TOP_RESULTS)/6_final.odb $(TILE_VIEW_DIR)/final.gds
-	$(top_orfs) do-gds
-	cp $(TOP_RESULTS)/6_final.gds $@
+$(TOP_BUILD)/final.gds: $(TOP_FINAL)/6_final.odb $(TILE_VIEW_DIR)/final.gds
+	$(top_orfs) FLOW_VARIANT=vt do-gds
+	cp $(TOP_FINAL)/6_final.gds $@
 
-$(TOP_BUILD)/final_timing.txt $(TOP_BUILD)/bin_top.spef &: $(TOP_RESULTS)/6_final.odb $(call hashed,flow/top/report_stage.tcl)
-	TOP_STAGE=final $(top_env) $(pnr_script) flow/top/report_stage.tcl > $(TOP_BUILD)/final_timing.txt.log 2>&1
+$(TOP_BUILD)/final_timing.txt $(TOP_BUILD)/bin_top.spef &: $(TOP_FINAL)/6_final.odb $(call hashed,flow/top/report_stage.tcl)
+	TOP_STAGE=final $(top_final_env) $(pnr_script) flow/top/report_stage.tcl > $(TOP_BUILD)/final_timing.txt.log 2>&1
 	mv $(TOP_BUILD)/final_timing.txt.log $(TOP_BUILD)/final_timing.txt
 
 # ============================================================================

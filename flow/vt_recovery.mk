@@ -1,10 +1,9 @@
 # ============================================================================
 # vt_recovery.mk    Leakage recovery by Vt swaps after routing
 # ============================================================================
-# Runs from the repository root, on copies of a routed level under
-# build/vt_recovery, and never writes into the level's own build folders.
-# No target here starts the layout flow, except do-gds in a work folder of
-# its own.
+# The stage sits between each level's routed database and its final files.
+# It reads the sign-off's own extraction of the routed DEF, and writes the
+# variant vt, from which the level's final DEF, GDS, SPEF and views come.
 
 ifndef pnr_script
 include tools/tools.mk
@@ -12,9 +11,11 @@ endif
 ifndef TILE_RESULTS
 include flow/tile.mk
 endif
+ifndef TOP_RESULTS
+include flow/top.mk
+endif
 
-VT_BUILD   := build/vt_recovery
-VT_THREADS ?= 4
+VT_BUILD := build/vt_recovery
 
 # Guards of the search, in ps. The final check holds the result to the
 # release goals of +20 ps setup and +10 ps hold.
@@ -58,96 +59,60 @@ vt_signoff_toml = sed -e 's|^synth = .*|synth = "$(4)"|' -e 's|^def   = .*|def  
 # ============================================================================
 # Tile
 # ============================================================================
-# Copies of the routed tile, the sign-off's extraction of their DEF, the
-# recovery, a GDS streamed by the flow's own step, and the sign-off of
-# timing, power and parasitics on the result. func and capture time alike
-# in the tile, so capture is left out of the search.
+# func and capture time alike in the tile, so capture is left out of the
+# search. The sign-off's copy reads the routed DEF; its extraction needs no
+# GDS.
 
-VT_TILE_IN      := $(VT_BUILD)/inputs/tile
-VT_TILE_START   := $(VT_BUILD)/signoff_tile_start
-VT_TILE         := $(VT_BUILD)/tile
+TILE_ROUTED     := $(TILE_BUILD)/routed
 VT_TILE_MODES   := func shift
-VT_TILE_ORFS    := $(VT_TILE)/orfs
-VT_TILE_RESULT  := $(VT_TILE_ORFS)/results/asap7/bin_tile/vt
-VT_SIGNOFF_ONLY := timing,power,parasitics,electrical
 
-.PHONY: vt-tile-inputs vt-tile-parasitics vt-tile vt-tile-gds vt-tile-vt vt-tile-signoff vt-recovery-fault
+.PHONY: tile-routed-parasitics tile-vt-recovery top-routed-parasitics top-vt-recovery vt-recovery-fault
 
-# The copies are taken by vt-tile-inputs alone, so that no target here
-# waits on the tile's own flow. The flow's DEF must be the copied one.
-vt-tile-inputs:
-	mkdir -p $(VT_TILE_IN)
-	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v \
-		$(TILE_BUILD)/synth.v $(VT_TILE_IN)/
-	cmp $(TILE_RESULTS)/6_final.def $(VT_TILE_IN)/final.def
+$(TILE_ROUTED)/routed.def: $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(TILE_ROUTED)
+	cp $(TILE_RESULTS)/6_final.def $@
 
-$(VT_TILE_IN)/6_final.odb $(VT_TILE_IN)/final.def:
-	@echo "vt: $@ is missing; make -f flow/vt_recovery.mk vt-tile-inputs copies the routed tile"
-	@exit 1
+tile-routed-parasitics: $(TILE_ROUTED)/signoff/parasitics/SS.spef
 
-vt-tile-parasitics: $(VT_TILE_START)/parasitics/SS.spef
+$(TILE_ROUTED)/signoff/parasitics/SS.spef: $(TILE_ROUTED)/routed.def $(call hashed,signoff/bin_tile.toml)
+	$(call vt_signoff_toml,bin_tile_routed.toml,$(TILE_ROUTED)/routed.def,$(TILE_BUILD)/final.gds,$(TILE_BUILD)/synth.v) \
+		signoff/bin_tile.toml > $(TILE_ROUTED)/bin_tile_routed.toml
+	signoff run $(TILE_ROUTED)/bin_tile_routed.toml --only parasitics -j $(THREADS) --out $(TILE_ROUTED)/signoff \
+		> $(TILE_ROUTED)/signoff.log 2>&1 || { tail -5 $(TILE_ROUTED)/signoff.log; exit 1; }
+	test -s $(TILE_ROUTED)/signoff/parasitics/FF.spef
 
-$(VT_TILE_START)/parasitics/SS.spef: $(VT_TILE_IN)/final.def
-	$(call vt_signoff_toml,bin_tile_start.toml,$(VT_TILE_IN)/final.def,$(TILE_BUILD)/final.gds,$(VT_TILE_IN)/synth.v) \
-		signoff/bin_tile.toml > $(VT_BUILD)/bin_tile_start.toml
-	signoff run $(VT_BUILD)/bin_tile_start.toml --only parasitics -j $(VT_THREADS) --out $(VT_TILE_START) \
-		> $(VT_TILE_START).log 2>&1 || { tail -5 $(VT_TILE_START).log; exit 1; }
-	test -s $(VT_TILE_START)/parasitics/FF.spef
+tile-vt-recovery: $(TILE_FINAL)/6_final.odb
 
-vt-tile: $(VT_TILE)/final.def
-
-$(VT_TILE)/final.def: THREADS = $(VT_THREADS)
-$(VT_TILE)/final.def: $(VT_TILE_IN)/6_final.odb $(VT_TILE_START)/parasitics/SS.spef $(VT_SEQ) \
-		flow/scripts/vt_recovery.tcl
-	mkdir -p $(VT_TILE)
-	$(call vt_run,$(VT_TILE_IN)/6_final.odb,$(VT_TILE_START)/parasitics,$(TILE_SDC),$(VT_TILE_MODES),$(VT_TILE)) \
-		> $(VT_TILE)/vt_recovery.log 2>&1 || { grep '^vt:' $(VT_TILE)/vt_recovery.log; tail -5 $(VT_TILE)/vt_recovery.log; exit 1; }
-	grep '^vt:' $(VT_TILE)/vt_recovery.log
-
-# The flow's GDS step on the recovered database, as a variant of a work
-# folder of its own
-vt-tile-gds: $(VT_TILE)/final.gds
-
-$(VT_TILE)/final.gds: THREADS = $(VT_THREADS)
-$(VT_TILE)/final.gds: $(VT_TILE)/final.def
-	mkdir -p $(VT_TILE_RESULT) $(VT_TILE_ORFS)/logs/asap7/bin_tile/vt $(VT_TILE_ORFS)/reports/asap7/bin_tile/vt
-	cp $(VT_TILE)/final.odb $(VT_TILE_RESULT)/6_final.odb
-	cp $(VT_TILE)/final.def $(VT_TILE_RESULT)/6_final.def
-	cp $(VT_TILE)/final.v $(VT_TILE_RESULT)/6_final.v
-	cp $(VT_TILE_IN)/6_final.sdc $(VT_TILE_RESULT)/6_final.sdc
-	$(orfs_make) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(abspath $(VT_TILE_ORFS)) FLOW_VARIANT=vt \
-		PROJECT_DIR=$(CURDIR) DONT_USE_CELLS='$(TILE_DONT_USE)' do-gds > $(VT_TILE)/gds.log 2>&1 \
-		|| { tail -20 $(VT_TILE)/gds.log; exit 1; }
-	cp $(VT_TILE_RESULT)/6_final.gds $@
-
-vt-tile-vt: $(VT_TILE)/final.def
-	python3 scripts/check_vt_mix.py --clock-vt LVT --report $(VT_TILE)/vt_mix.txt $<
-
-vt-tile-signoff: $(VT_TILE)/final.def $(VT_TILE)/final.gds
-	$(call vt_signoff_toml,bin_tile_vt.toml,$(VT_TILE)/final.def,$(VT_TILE)/final.gds,$(VT_TILE_IN)/synth.v) \
-		signoff/bin_tile.toml > $(VT_BUILD)/bin_tile_vt.toml
-	signoff run $(VT_BUILD)/bin_tile_vt.toml --only $(VT_SIGNOFF_ONLY) -j $(VT_THREADS) \
-		--out $(VT_BUILD)/signoff_tile_vt > $(VT_BUILD)/signoff_tile_vt.log 2>&1 \
-		|| { tail -20 $(VT_BUILD)/signoff_tile_vt.log; exit 1; }
-	tail -1 $(VT_BUILD)/signoff_tile_vt.log
+$(TILE_FINAL)/6_final.odb: $(TILE_RESULTS)/6_final.odb $(TILE_ROUTED)/signoff/parasitics/SS.spef $(VT_SEQ) \
+		$(call hashed,flow/scripts/vt_recovery.tcl) $(call hashed,$(TILE_SDC))
+	rm -rf $(TILE_ROUTED)/stage $(TILE_FINAL)
+	mkdir -p $(TILE_ROUTED)/stage
+	$(call vt_run,$(TILE_RESULTS)/6_final.odb,$(TILE_ROUTED)/signoff/parasitics,$(TILE_SDC),$(VT_TILE_MODES),$(TILE_ROUTED)/stage) \
+		> $(TILE_ROUTED)/stage/vt_recovery.log 2>&1 \
+		|| { grep '^vt:' $(TILE_ROUTED)/stage/vt_recovery.log; tail -5 $(TILE_ROUTED)/stage/vt_recovery.log; exit 1; }
+	grep '^vt:' $(TILE_ROUTED)/stage/vt_recovery.log
+	mkdir -p $(TILE_FINAL) $(TILE_ORFS)/logs/asap7/bin_tile/vt $(TILE_ORFS)/reports/asap7/bin_tile/vt
+	cp $(TILE_ROUTED)/stage/final.def $(TILE_FINAL)/6_final.def
+	cp $(TILE_ROUTED)/stage/final.v $(TILE_FINAL)/6_final.v
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_FINAL)/6_final.sdc
+	cp $(TILE_ROUTED)/stage/final.odb $@
 
 # ============================================================================
 # Planted fault
 # ============================================================================
 # A swap list that takes the setup unit's data cells to RVT and widens one
-# inverter, replayed on the tile. The final check must fail on both, and
-# write no database.
+# inverter, replayed on the routed tile. The final check must fail on both,
+# and write no database.
 
 VT_FAULT := $(VT_BUILD)/fault
 
-vt-recovery-fault: THREADS = $(VT_THREADS)
-vt-recovery-fault: $(VT_TILE_IN)/6_final.odb $(VT_TILE_START)/parasitics/SS.spef $(VT_SEQ)
+vt-recovery-fault: $(TILE_RESULTS)/6_final.odb $(TILE_ROUTED)/signoff/parasitics/SS.spef $(VT_SEQ)
 	rm -rf $(VT_FAULT)
 	mkdir -p $(VT_FAULT)
 	@echo "== final check: setup cells to RVT and one inverter widened"
-	FAULT_IN=$(abspath $(VT_TILE_IN))/6_final.odb FAULT_OUT=$(abspath $(VT_FAULT))/swaps.txt \
+	FAULT_IN=$(abspath $(TILE_RESULTS))/6_final.odb FAULT_OUT=$(abspath $(VT_FAULT))/swaps.txt \
 		$(pnr_script) tests/cases/vt_recovery/plant_swaps.tcl > $(VT_FAULT)/plant_swaps.log 2>&1
-	! $(call vt_run,$(VT_TILE_IN)/6_final.odb,$(VT_TILE_START)/parasitics,$(TILE_SDC),func,$(VT_FAULT)/run,\
+	! $(call vt_run,$(TILE_RESULTS)/6_final.odb,$(TILE_ROUTED)/signoff/parasitics,$(TILE_SDC),func,$(VT_FAULT)/run,\
 		VT_SWAPS=$(abspath $(VT_FAULT))/swaps.txt) > $(VT_FAULT)/run.log 2>&1
 	grep -E '^vt: FAIL setup at func_slow is -?[0-9.]+ ps, below' $(VT_FAULT)/run.log
 	grep -E '^vt: FAIL \S+ changed footprint from INVx1_ASAP7_75t_S?L to INVx2_ASAP7_75t_S?L' $(VT_FAULT)/run.log
@@ -161,65 +126,38 @@ vt-recovery-fault: $(VT_TILE_IN)/6_final.odb $(VT_TILE_START)/parasitics/SS.spef
 # The same on the top's own cells, with the tile and the SRAMs timed by
 # their views. The three modes differ at the top.
 
-ifndef TOP_RESULTS
-include flow/top.mk
-endif
-
-VT_TOP_IN    := $(VT_BUILD)/inputs/top
-VT_TOP_START := $(VT_BUILD)/signoff_top_start
-VT_TOP       := $(VT_BUILD)/top
+TOP_ROUTED   := $(TOP_BUILD)/routed
 VT_TOP_MODES := func shift capture
 
-# The tile's views are copied with the top, and both the stage and the
-# sign-off's copy read them there
-VT_TOP_TILE := $(VT_TOP_IN)/bin_tile
-
-vt_top_macros = VT_SS_MACROS='$(abspath $(TOP_SRAM_LIBS) $(VT_TOP_TILE)/bin_tile_slow.lib)' \
-	VT_FF_MACROS='$(abspath $(TOP_SRAM_LIBS) $(VT_TOP_TILE)/bin_tile_fast.lib)' \
+vt_top_macros = VT_SS_MACROS='$(abspath $(TOP_SRAM_LIBS) $(TILE_VIEW_DIR)/bin_tile_slow.lib)' \
+	VT_FF_MACROS='$(abspath $(TOP_SRAM_LIBS) $(TILE_VIEW_DIR)/bin_tile_fast.lib)' \
 	VT_SET_RC=$(CURDIR)/flow/top/set_rc.tcl
 
-.PHONY: vt-top-inputs vt-top-parasitics vt-top vt-top-vt vt-top-signoff
+$(TOP_ROUTED)/routed.def: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_ROUTED)
+	cp $(TOP_RESULTS)/6_final.def $@
 
-vt-top-inputs:
-	mkdir -p $(VT_TOP_IN)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v \
-		$(TOP_BUILD)/synth.v $(VT_TOP_IN)/
-	cmp $(TOP_RESULTS)/6_final.def $(VT_TOP_IN)/final.def
-	mkdir -p $(VT_TOP_TILE)
-	cp $(foreach view,bin_tile.lef final.gds bin_tile_slow.lib bin_tile_typical.lib bin_tile_fast.lib,$(TILE_VIEW_DIR)/$(view)) \
-		$(VT_TOP_TILE)/
+top-routed-parasitics: $(TOP_ROUTED)/signoff/parasitics/SS.spef
 
-$(VT_TOP_IN)/6_final.odb $(VT_TOP_IN)/final.def:
-	@echo "vt: $@ is missing; make -f flow/vt_recovery.mk vt-top-inputs copies the routed top"
-	@exit 1
+$(TOP_ROUTED)/signoff/parasitics/SS.spef: $(TOP_ROUTED)/routed.def $(call hashed,signoff/bin_top.toml) $(TOP_TILE_VIEWS)
+	$(call vt_signoff_toml,bin_top_routed.toml,$(TOP_ROUTED)/routed.def,$(TOP_BUILD)/final.gds,$(TOP_BUILD)/synth.v) \
+		signoff/bin_top.toml > $(TOP_ROUTED)/bin_top_routed.toml
+	signoff run $(TOP_ROUTED)/bin_top_routed.toml --only parasitics -j $(THREADS) --out $(TOP_ROUTED)/signoff \
+		> $(TOP_ROUTED)/signoff.log 2>&1 || { tail -5 $(TOP_ROUTED)/signoff.log; exit 1; }
+	test -s $(TOP_ROUTED)/signoff/parasitics/FF.spef
 
-vt-top-parasitics: $(VT_TOP_START)/parasitics/SS.spef
+top-vt-recovery: $(TOP_FINAL)/6_final.odb
 
-$(VT_TOP_START)/parasitics/SS.spef: $(VT_TOP_IN)/final.def
-	$(call vt_signoff_toml,bin_top_start.toml,$(VT_TOP_IN)/final.def,$(TOP_BUILD)/final.gds,$(VT_TOP_IN)/synth.v) \
-		signoff/bin_top.toml | sed 's|"build/bin_tile/|"$(VT_TOP_TILE)/|g' > $(VT_BUILD)/bin_top_start.toml
-	signoff run $(VT_BUILD)/bin_top_start.toml --only parasitics -j $(VT_THREADS) --out $(VT_TOP_START) \
-		> $(VT_TOP_START).log 2>&1 || { tail -5 $(VT_TOP_START).log; exit 1; }
-	test -s $(VT_TOP_START)/parasitics/FF.spef
-
-vt-top: $(VT_TOP)/final.def
-
-$(VT_TOP)/final.def: THREADS = $(VT_THREADS)
-$(VT_TOP)/final.def: $(VT_TOP_IN)/6_final.odb $(VT_TOP_START)/parasitics/SS.spef $(VT_SEQ) \
-		flow/scripts/vt_recovery.tcl
-	mkdir -p $(VT_TOP)
-	$(call vt_run,$(VT_TOP_IN)/6_final.odb,$(VT_TOP_START)/parasitics,$(TOP_SDC),$(VT_TOP_MODES),$(VT_TOP),$(vt_top_macros)) \
-		> $(VT_TOP)/vt_recovery.log 2>&1 || { grep '^vt:' $(VT_TOP)/vt_recovery.log; tail -5 $(VT_TOP)/vt_recovery.log; exit 1; }
-	grep '^vt:' $(VT_TOP)/vt_recovery.log
-
-vt-top-vt: $(VT_TOP)/final.def
-	python3 scripts/check_vt_mix.py --report $(VT_TOP)/vt_mix.txt $<
-
-# Without a GDS of its own, so only the checks that need none
-vt-top-signoff: $(VT_TOP)/final.def
-	$(call vt_signoff_toml,bin_top_vt.toml,$(VT_TOP)/final.def,$(TOP_BUILD)/final.gds,$(VT_TOP_IN)/synth.v) \
-		signoff/bin_top.toml | sed 's|"build/bin_tile/|"$(VT_TOP_TILE)/|g' > $(VT_BUILD)/bin_top_vt.toml
-	signoff run $(VT_BUILD)/bin_top_vt.toml --only $(VT_SIGNOFF_ONLY) -j $(VT_THREADS) \
-		--out $(VT_BUILD)/signoff_top_vt > $(VT_BUILD)/signoff_top_vt.log 2>&1 \
-		|| { tail -20 $(VT_BUILD)/signoff_top_vt.log; exit 1; }
-	tail -1 $(VT_BUILD)/signoff_top_vt.log
+$(TOP_FINAL)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_ROUTED)/signoff/parasitics/SS.spef $(VT_SEQ) \
+		$(TOP_TILE_VIEWS) $(call hashed,flow/scripts/vt_recovery.tcl) $(call hashed,$(TOP_SDC))
+	rm -rf $(TOP_ROUTED)/stage $(TOP_FINAL)
+	mkdir -p $(TOP_ROUTED)/stage
+	$(call vt_run,$(TOP_RESULTS)/6_final.odb,$(TOP_ROUTED)/signoff/parasitics,$(TOP_SDC),$(VT_TOP_MODES),$(TOP_ROUTED)/stage,$(vt_top_macros)) \
+		> $(TOP_ROUTED)/stage/vt_recovery.log 2>&1 \
+		|| { grep '^vt:' $(TOP_ROUTED)/stage/vt_recovery.log; tail -5 $(TOP_ROUTED)/stage/vt_recovery.log; exit 1; }
+	grep '^vt:' $(TOP_ROUTED)/stage/vt_recovery.log
+	mkdir -p $(TOP_FINAL) $(TOP_ORFS)/logs/asap7/bin_top/vt $(TOP_ORFS)/reports/asap7/bin_top/vt
+	cp $(TOP_ROUTED)/stage/final.def $(TOP_FINAL)/6_final.def
+	cp $(TOP_ROUTED)/stage/final.v $(TOP_FINAL)/6_final.v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_final.sdc
+	cp $(TOP_ROUTED)/stage/final.odb $@
