@@ -38,16 +38,18 @@ top-views: $(TOP_VIEWS)
 top_view_env = $(top_final_env) TOP_VIEW_DIR=$(abspath $(TOP_VIEW_DIR))
 
 $(TOP_VIEW_DIR)/bin_top.lef $(TOP_VIEW_DIR)/bin_top_slow.lib &: $(TOP_FINAL)/6_final.odb \
-		$(TOP_BUILD)/bin_top.spef flow/top/abstract.tcl constraints/bin_top_views.sdc $(TILE_VIEWS) \
+		$(TOP_ROUTED)/signoff/parasitics/SS.spef flow/top/abstract.tcl constraints/bin_top_views.sdc $(TILE_VIEWS) \
 		scripts/lef_outline.py
 	mkdir -p $(TOP_VIEW_DIR)
-	TOP_CORNER=slow TOP_WRITE_LEF=1 $(top_view_env) $(pnr_script) flow/top/abstract.tcl > $(TOP_VIEW_DIR)/abstract_slow.log 2>&1
+	TOP_CORNER=slow TOP_WRITE_LEF=1 TOP_SPEF=$(abspath $(TOP_ROUTED))/signoff/parasitics/SS.spef $(top_view_env) \
+		$(pnr_script) flow/top/abstract.tcl > $(TOP_VIEW_DIR)/abstract_slow.log 2>&1
 
 $(TOP_VIEW_DIR)/bin_top_fast.lib $(TOP_VIEW_DIR)/bin_top_typical.lib: $(TOP_VIEW_DIR)/bin_top_%.lib: \
-		$(TOP_FINAL)/6_final.odb $(TOP_BUILD)/bin_top.spef flow/top/abstract.tcl \
+		$(TOP_FINAL)/6_final.odb $(TOP_ROUTED)/signoff/parasitics/SS.spef flow/top/abstract.tcl \
 		constraints/bin_top_views.sdc $(TILE_VIEWS)
 	mkdir -p $(TOP_VIEW_DIR)
-	TOP_CORNER=$* TOP_WRITE_LEF=0 $(top_view_env) $(pnr_script) flow/top/abstract.tcl > $(TOP_VIEW_DIR)/abstract_$*.log 2>&1
+	TOP_CORNER=$* TOP_WRITE_LEF=0 TOP_SPEF=$(abspath $(TOP_ROUTED))/signoff/parasitics/$(if $(filter fast,$*),FF,TT).spef \
+		$(top_view_env) $(pnr_script) flow/top/abstract.tcl > $(TOP_VIEW_DIR)/abstract_$*.log 2>&1
 
 # ============================================================================
 # Sign-off runs

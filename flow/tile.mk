@@ -18,6 +18,7 @@ TILE_CONFIG  := $(abspath flow/tile/config.mk)
 TILE_ORFS    := $(TILE_BUILD)/orfs
 TILE_RESULTS := $(TILE_ORFS)/results/asap7/bin_tile/base
 TILE_FINAL   := $(TILE_ORFS)/results/asap7/bin_tile/vt
+TILE_ROUTED  := $(TILE_BUILD)/routed
 
 TILE_RTL    ?= rtl/bin_tile.sv $(wildcard rtl/tile_*.sv) rtl/cell_clock_gate.sv
 TILE_PARAMS ?= EVALUATORS=32
@@ -178,21 +179,25 @@ $(TILE_BUILD)/final_timing.txt $(TILE_BUILD)/bin_tile.spef &: $(TILE_FINAL)/6_fi
 # ============================================================================
 # Views for the top
 # ============================================================================
-# From the final tile and its extracted SPEF, one session a corner, with
-# the views SDC, which leaves the clock port undriven.
+# From the final tile and the sign-off's extraction of its wires, which the
+# Vt recovery stage leaves as they are, one session a corner, with the
+# views SDC, which leaves the clock port undriven.
 
 TILE_VIEWS := $(TILE_BUILD)/bin_tile.lef \
 	$(foreach corner,slow fast typical,$(TILE_BUILD)/bin_tile_$(corner).lib)
+TILE_SIGNOFF_SPEF := $(TILE_ROUTED)/signoff/parasitics
 
 tile-views: $(TILE_VIEWS)
 
 $(TILE_BUILD)/bin_tile.lef $(TILE_BUILD)/bin_tile_slow.lib &: $(TILE_FINAL)/6_final.odb \
-		$(TILE_BUILD)/bin_tile.spef $(call hashed,flow/tile/abstract.tcl) $(call hashed,$(TILE_VIEWS_SDC))
-	TILE_CORNER=slow TILE_WRITE_LEF=1 $(tile_final_env) $(pnr_script) flow/tile/abstract.tcl > $(TILE_BUILD)/abstract_slow.log 2>&1
+		$(TILE_SIGNOFF_SPEF)/SS.spef $(call hashed,flow/tile/abstract.tcl) $(call hashed,$(TILE_VIEWS_SDC))
+	TILE_CORNER=slow TILE_WRITE_LEF=1 TILE_SPEF=$(abspath $(TILE_SIGNOFF_SPEF))/SS.spef $(tile_final_env) \
+		$(pnr_script) flow/tile/abstract.tcl > $(TILE_BUILD)/abstract_slow.log 2>&1
 
 $(TILE_BUILD)/bin_tile_fast.lib $(TILE_BUILD)/bin_tile_typical.lib: $(TILE_BUILD)/bin_tile_%.lib: \
-		$(TILE_FINAL)/6_final.odb $(TILE_BUILD)/bin_tile.spef $(call hashed,flow/tile/abstract.tcl) $(call hashed,$(TILE_VIEWS_SDC))
-	TILE_CORNER=$* TILE_WRITE_LEF=0 $(tile_final_env) $(pnr_script) flow/tile/abstract.tcl > $(TILE_BUILD)/abstract_$*.log 2>&1
+		$(TILE_FINAL)/6_final.odb $(TILE_SIGNOFF_SPEF)/SS.spef $(call hashed,flow/tile/abstract.tcl) $(call hashed,$(TILE_VIEWS_SDC))
+	TILE_CORNER=$* TILE_WRITE_LEF=0 TILE_SPEF=$(abspath $(TILE_SIGNOFF_SPEF))/$(if $(filter fast,$*),FF,TT).spef \
+		$(tile_final_env) $(pnr_script) flow/tile/abstract.tcl > $(TILE_BUILD)/abstract_$*.log 2>&1
 
 # ============================================================================
 # Checks on the placed tile

@@ -16,6 +16,7 @@ TOP_CONFIG  := $(abspath flow/top/config.mk)
 TOP_ORFS    := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/bin_top/base
 TOP_FINAL   := $(TOP_ORFS)/results/asap7/bin_top/vt
+TOP_ROUTED  := $(TOP_BUILD)/routed
 
 TOP_RTL ?= $(filter-out rtl/bin_tile.sv,$(wildcard rtl/bin_*.sv)) $(wildcard rtl/cell_*.sv)
 TOP_SDC := constraints/bin_top.sdc

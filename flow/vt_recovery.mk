@@ -63,8 +63,7 @@ vt_signoff_toml = sed -e 's|^synth = .*|synth = "$(4)"|' -e 's|^def   = .*|def  
 # search. The sign-off's copy reads the routed DEF; its extraction needs no
 # GDS.
 
-TILE_ROUTED     := $(TILE_BUILD)/routed
-VT_TILE_MODES   := func shift
+VT_TILE_MODES := func shift
 
 .PHONY: tile-routed-parasitics tile-vt-recovery top-routed-parasitics top-vt-recovery vt-recovery-fault
 
@@ -126,7 +125,6 @@ vt-recovery-fault: $(TILE_RESULTS)/6_final.odb $(TILE_ROUTED)/signoff/parasitics
 # The same on the top's own cells, with the tile and the SRAMs timed by
 # their views. The three modes differ at the top.
 
-TOP_ROUTED   := $(TOP_BUILD)/routed
 VT_TOP_MODES := func shift capture
 
 vt_top_macros = VT_SS_MACROS='$(abspath $(TOP_SRAM_LIBS) $(TILE_VIEW_DIR)/bin_tile_slow.lib)' \

@@ -15,9 +15,12 @@ foreach lib [corner_libraries [dict get $tags $corner]] {
   read_liberty $lib
 }
 
+# The sign-off's extraction, not the layout tool's, so that the top and
+# flat timing read the same tile. The layout tool's read the input hold
+# constraints up to 6 ps short.
 set out $::env(TILE_BUILD_DIR)
 read_db $::env(TILE_RESULTS)/6_final.odb
-read_spef $out/bin_tile.spef
+read_spef $::env(TILE_SPEF)
 
 # The views SDC leaves core_clk undriven, so no buffer delay enters the
 # arcs. Port delays follow the tree, as in the flow.

@@ -20,9 +20,10 @@ foreach lib [concat [corner_libraries [dict get $tags $corner]] $sram_libs \
   read_liberty $lib
 }
 
+# The sign-off's extraction of the top's wires, as for the tile's views
 set out $::env(TOP_VIEW_DIR)
 read_db $::env(TOP_RESULTS)/6_final.odb
-read_spef $::env(TOP_BUILD_DIR)/bin_top.spef
+read_spef $::env(TOP_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/bin_top_views.sdc
