@@ -436,8 +436,8 @@ columns.
 
 Both levels carry clusters of spare cells, so that a later ECO can be made
 in the metal layers alone. A tile holds 19 clusters of 22 cells, which is
-418 cells and 1.5% of its 28,060 cells at synthesis. The top holds 30
-clusters, which is 660 cells and 2.2% of its own 29,805 (run 021). The spares are
+418 cells and 1.5% of its cells at synthesis. The top holds 26 clusters,
+which is 572 cells and 1.86% of its own (see below). The spares are
 added after global placement and scan stitching, so no spare flop is on a
 scan chain, and every later stage of the flow keeps them.
 
@@ -492,7 +492,7 @@ of the unit's 32 nearest flops use, which in a tile is always
 clock, as in the write buffers, the second spare flop takes that clock.
 
 A unit gets clusters in proportion to its cells, at least one, from 1.5%
-of the tile's cells and 1.2% of the top's. They stand at k-means centres
+of the tile's cells and 1.0% of the top's. They stand at k-means centres
 of the unit's cells after global placement, each moved onto the nearest
 cell of the unit that lies at least 8 um from every other cluster. In the
 tile, a cluster in the evaluator array joins its placement region, since
@@ -511,17 +511,20 @@ Unit             Clusters
 ``u_packer``     1
 ================ ========
 
-At the top, the hub, each tile column's half of the three channels between
-tile rows and of the AXI slice's strip, and the surroundings of every SRAM
-up to 15 um from its edges must also hold a cluster, and each that the
-units' clusters miss gets one of its own. In the layout of run 021, twenty
-clusters belong to units, one to each and two to the distributor, and ten
-to such areas: both halves of channel 1 and of the strip, the west half of
-channel 2, the east half of channel 3, and one beside each pointer SRAM and
-beside write buffers 0 and 2. A cluster counts for an area only 4 um inside
-it, so that legalization cannot take it out. The location and clock of
-every cluster of the delivered layouts are listed in the Heartsease-BIN
-integration notes.
+At the top, the hub, each of the three channels between tile rows, the
+AXI slice's strip and the surroundings of every SRAM up to 15 um from its
+edges must also hold a cluster, and each that the units' clusters miss
+gets one of its own. A channel or the strip counts as one area, not as two
+halves, because the cells there stand along the arm between the tile
+columns, and two clusters in each had taken the top's spares to 2.25% of
+its cells. In the layout of the release 1.3 flow, twenty clusters belong
+to units, one to each and two to the distributor, and six to such areas:
+channel 1, and one beside each pointer SRAM and beside write buffers 0, 1
+and 2. That is 26 clusters, 572 cells and 1.86% of the top's 30,685 cells
+after synthesis. A cluster counts for an area only 4 um inside it, so that
+legalization cannot take it out. The location and clock of every cluster
+of the delivered layouts are listed in the Heartsease-BIN integration
+notes.
 
 An ECO connects the spares in metal alone. It moves an input from its tie
 to the new signal and takes the output to its new loads, and leaves the

@@ -374,8 +374,8 @@ foreach region $regions {
 # ============================================================================
 # Areas of the top
 # ============================================================================
-# The hub below the tiles, each tile column's half of every channel between
-# tile rows and of the strip above them, and the surroundings of each SRAM
+# The hub below the tiles, every channel between tile rows, the strip above
+# them and the surroundings of each SRAM
 
 proc inside {point box} {
   lassign $point x y
@@ -408,7 +408,6 @@ if {$check_areas} {
     set bottoms [lsort -integer [dict keys $rows]]
     set wests   [lsort -integer [dict keys $columns]]
     set east    [dict get $columns [lindex $wests end]]
-    set between [expr {([dict get $columns [lindex $wests 0]] + [lindex $wests 1]) / 2}]
     lappend areas [list hub [$core xMin] [$core yMin] [$core xMax] [lindex $bottoms 0]]
     set gaps {}
     for {set row 1} {$row < [llength $bottoms]} {incr row} {
@@ -416,8 +415,7 @@ if {$check_areas} {
     }
     lappend gaps strip [dict get $rows [lindex $bottoms end]] [$core yMax]
     foreach {name south north} $gaps {
-      lappend areas [list ${name}_west [$core xMin] $south $between $north]
-      lappend areas [list ${name}_east $between $south $east $north]
+      lappend areas [list $name [$core xMin] $south $east $north]
     }
     set reach [expr {round($sram_reach * $dbu)}]
     foreach sram $srams {

@@ -19,12 +19,11 @@ foreach region [$block getRegions] {
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# Besides the units' own clusters, the hub, each tile column's half of the
-# channels between tile rows and of the AXI slice's strip, and the
-# surroundings of every SRAM must hold one. Boxes are in database units,
-# from the placed macros. An SRAM's box reaches 12 um past its edges,
-# inside the 15 um that the spare check allows, so that legalization
-# cannot take a cluster out of reach.
+# Besides the units' own clusters, the hub, every channel between tile
+# rows, the AXI slice's strip and the surroundings of every SRAM must hold
+# one. Boxes are in database units, from the placed macros. An SRAM's box
+# reaches 12 um past its edges, inside the 15 um that the spare check
+# allows, so that legalization cannot take a cluster out of reach.
 
 set dbu  [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -46,24 +45,17 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
-set row_bottoms    [lsort -integer [dict keys $tile_rows]]
-set column_wests   [lsort -integer [dict keys $tile_columns]]
-set arm_east       [dict get $tile_columns [lindex $column_wests end]]
-set column_between [expr {([dict get $tile_columns [lindex $column_wests 0]] + [lindex $column_wests 1]) / 2}]
-
-proc arm_halves {name south north west between east} {
-  list [list ${name}_west $west $south $between $north] [list ${name}_east $between $south $east $north]
-}
+set row_bottoms  [lsort -integer [dict keys $tile_rows]]
+set column_wests [lsort -integer [dict keys $tile_columns]]
+set arm_east     [dict get $tile_columns [lindex $column_wests end]]
 
 set spare_areas {}
 lappend spare_areas [list hub [$core xMin] [$core yMin] [$core xMax] [lindex $row_bottoms 0]]
 for {set row 1} {$row < [llength $row_bottoms]} {incr row} {
   set south [dict get $tile_rows [lindex $row_bottoms [expr {$row - 1}]]]
-  lappend spare_areas {*}[arm_halves channel$row $south [lindex $row_bottoms $row] \
-    [$core xMin] $column_between $arm_east]
+  lappend spare_areas [list channel$row [$core xMin] $south $arm_east [lindex $row_bottoms $row]]
 }
-lappend spare_areas {*}[arm_halves strip [dict get $tile_rows [lindex $row_bottoms end]] [$core yMax] \
-  [$core xMin] $column_between $arm_east]
+lappend spare_areas [list strip [$core xMin] [dict get $tile_rows [lindex $row_bottoms end]] $arm_east [$core yMax]]
 foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
   if {![regexp {u_(wbuf[0-9]+|ptr[0-9]+)} [$sram getName] -> label]} {
     error "global_place: no spare area name for [$sram getName]"
