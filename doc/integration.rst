@@ -36,9 +36,11 @@ SDC                 the constraints of every mode, with fixed clock references
 =================== ======================================================
 
 ``make handoff`` writes these views of both levels. The Liberty views are
-written one corner a session from the routed database and its extraction,
-with no driving cell on the clock ports, so their arcs hold the block's
-own clock tree.
+written one corner a session from the final database and the sign-off's
+extraction of its wires, with no driving cell on the clock ports, so their
+arcs hold the block's own clock tree. The layout tool's own extraction is
+not used for them, because it put the tile's input hold constraints up to
+5.8 ps short of the sign-off's.
 
 The SRAMs are the kit's abstract macros with typical-only timing, so every
 timing and power figure that involves them is an estimate.

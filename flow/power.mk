@@ -27,7 +27,12 @@ POWER_TOP_LEFS     := $(filter-out %/bin_tile.lef,$(TOP_LEFS)) $(POWER_TILE_LEF)
 POWER_TOP_TILE_RUN ?= build/signoff/bin_tile
 power_tile_report   = $(if $(POWER_TOP_TILE_RUN),$(POWER_TOP_TILE_RUN)/report.json)
 
-.PHONY: unit-power unit-power-faults unit-power-top unit-power-top-faults workload-power
+# Release 1.3 goals of the top's own cells, the project's own, against
+# release 1.2's top in the same virus window (run 024): 35.49 mW of power
+# less 10%, and 0.1672 mW of standard-cell leakage less 25%
+POWER_TOP_GOALS ?= own_mw=31.94 own_leakage_mw=0.1254
+
+.PHONY: unit-power unit-power-faults unit-power-top unit-power-top-faults workload-power power-top-goals
 
 # ============================================================================
 # Power by unit and class
@@ -55,6 +60,16 @@ unit-power-top:
 	mkdir -p $(POWER_BUILD)
 	$(call unit_power_top,$(POWER_TOP_RUN)/power/instances.tsv,$(POWER_TOP_DEF),$(POWER_TOP_RUN)/report.json,$(power_tile_report),$(POWER_TOP_LIMITS)) \
 		--report $(POWER_BUILD)/$(notdir $(POWER_TOP_RUN))_units.txt
+
+# The same table, held to the goals
+power-top-goals:
+	mkdir -p $(POWER_BUILD)
+	status=0; \
+	$(call unit_power_top,$(POWER_TOP_RUN)/power/instances.tsv,$(POWER_TOP_DEF),$(POWER_TOP_RUN)/report.json,$(power_tile_report),$(POWER_TOP_LIMITS)) \
+		$(addprefix --goal ,$(POWER_TOP_GOALS)) --report $(POWER_BUILD)/$(notdir $(POWER_TOP_RUN))_units.txt \
+		> $(POWER_BUILD)/power_top_goals.log 2>&1 || status=1; \
+	grep '^unit_power: ' $(POWER_BUILD)/power_top_goals.log; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Planted faults of the unit power script
@@ -122,6 +137,12 @@ unit-power-top-faults:
 		> $(POWER_TOP_FAULTS)/limits.log 2>&1
 	grep '^unit_power: FAIL $(POWER_TOP_FAULTS)/limits.toml: power.macro_mw.fakeram7_128x64 is not a number' \
 		$(POWER_TOP_FAULTS)/limits.log
+	@echo "== unit power, top: goals under the measured figures"
+	! $(call unit_power_top,$(POWER_TOP_RUN)/power/instances.tsv,$(POWER_TOP_DEF),$(POWER_TOP_RUN)/report.json,$(POWER_TOP_TILE_RUN)/report.json,$(POWER_TOP_LIMITS)) \
+		--goal own_mw=1 --goal own_leakage_mw=0.001 > $(POWER_TOP_FAULTS)/goals.log 2>&1
+	grep -E '^unit_power: goal own_mw [0-9.]+ mW, at most 1.0000 mW: FAIL' $(POWER_TOP_FAULTS)/goals.log
+	grep -E '^unit_power: goal own_leakage_mw [0-9.]+ mW, at most 0.0010 mW: FAIL' $(POWER_TOP_FAULTS)/goals.log
+	grep -x 'unit_power: FAIL, 2 goals missed' $(POWER_TOP_FAULTS)/goals.log
 	@echo "unit-power-top-faults: the script failed on every planted fault"
 
 # ============================================================================

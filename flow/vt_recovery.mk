@@ -137,7 +137,9 @@ $(TOP_ROUTED)/routed.def: $(TOP_RESULTS)/6_final.odb
 
 top-routed-parasitics: $(TOP_ROUTED)/signoff/parasitics/SS.spef
 
-$(TOP_ROUTED)/signoff/parasitics/SS.spef: $(TOP_ROUTED)/routed.def $(call hashed,signoff/bin_top.toml) $(TOP_TILE_VIEWS)
+# The sign-off reads the SRAMs' power views even for the extraction
+$(TOP_ROUTED)/signoff/parasitics/SS.spef: $(TOP_ROUTED)/routed.def $(call hashed,signoff/bin_top.toml) $(TOP_TILE_VIEWS) \
+		build/sram/fakeregfile_128x64.lib build/sram/fakeram7_128x64.lib
 	$(call vt_signoff_toml,bin_top_routed.toml,$(TOP_ROUTED)/routed.def,$(TOP_BUILD)/final.gds,$(TOP_BUILD)/synth.v) \
 		signoff/bin_top.toml > $(TOP_ROUTED)/bin_top_routed.toml
 	signoff run $(TOP_ROUTED)/bin_top_routed.toml --only parasitics -j $(THREADS) --out $(TOP_ROUTED)/signoff \

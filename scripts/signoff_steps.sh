@@ -102,6 +102,9 @@ power_goals() {
 
 step power_mixed 0 power_goals power_mixed
 
+# The top's own cells in the sign-off's virus window, against their goals
+step power_top "$step_timeout" "${own[@]}" power-top-goals
+
 # Flat timing of the routed levels and its slack goals
 step flat_timing "$step_timeout" "${own[@]}" flat-timing flat-goals FLAT_STAGE=routed
 

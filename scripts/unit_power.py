@@ -783,6 +783,33 @@ def block_argument(text):
     return cell, report
 
 
+GOALS = ("own_mw", "own_leakage_mw")
+
+
+def goal_argument(text):
+    name, _, limit = text.partition("=")
+    if name not in GOALS:
+        raise argparse.ArgumentTypeError(f"no goal '{name}'; goals are {', '.join(GOALS)}")
+    try:
+        return name, float(limit)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"goal {name} takes a number in mW, not '{limit}'") from None
+
+
+def goal_lines(power, cells, units, split, goals):
+    """Each goal with its limit and the measured figure, in mW.
+
+    own_mw is the level's own cells, every class, without the macros.
+    own_leakage_mw is the leakage of the level's standard cells, the clock
+    network included and fill and tap cells left out, as in the Vt table."""
+    macros = {units[name] for name in power if cells[power[name][0]][0].startswith("BLOCK")}
+    own = sum(sum(split[name].values()) for name in power if units[name] not in macros) * 1e3
+    leakage = sum(values[3] for name, values in power.items()
+                  if VT.search(values[0]) and units[name] != FILL) * 1e3
+    figures = {"own_mw": own, "own_leakage_mw": leakage}
+    return [(name, limit, figures[name]) for name, limit in goals]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--power", required=True, help="power/instances.tsv of a sign-off run")
@@ -798,6 +825,8 @@ def main():
     parser.add_argument("--square", type=float, default=5.4, help="side of the density squares in um")
     parser.add_argument("--top", type=int, default=10, help="densest squares listed")
     parser.add_argument("--report", help="file for the report")
+    parser.add_argument("--goal", action="append", default=[], type=goal_argument,
+                        help="NAME=MAX in mW, for own_mw or own_leakage_mw; the script fails above it")
     args = parser.parse_args()
 
     try:
@@ -839,6 +868,14 @@ def main():
     if args.report:
         with open(args.report, "w", encoding="utf-8") as handle:
             handle.write(text)
+    missed = 0
+    for name, limit, value in goal_lines(power, cells, units, split, args.goal):
+        verdict = "PASS" if value <= limit else "FAIL"
+        missed += verdict == "FAIL"
+        print(f"unit_power: goal {name} {value:.4f} mW, at most {limit:.4f} mW: {verdict}")
+    if missed:
+        print(f"unit_power: FAIL, {missed} goals missed")
+        return 1
     print("unit_power: PASS")
     return 0
 

@@ -108,6 +108,20 @@ workload = "test=virus"
 from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
 
+# Release 1.3 power goals, the project's own, against release 1.2's top in
+# the same window (run 024). Power is 157.34 mW less 10% of the tiles'
+# 70.54 mW and of the own cells' 35.49 mW. Leakage is 1.4562 mW less 25%
+# of the own cells' 0.1672 mW, since the SRAMs' 1.29 mW is fixed and the
+# tiles' is not counted here. make power-top-goals holds the own cells to
+# their goals directly.
+[[goal]]
+figure = "power_mw"
+max    = 146.74
+
+[[goal]]
+figure = "leakage_power_mw"
+max    = 1.4144
+
 # ----------------------------------------------------------------------------
 # Generated files
 # ----------------------------------------------------------------------------
