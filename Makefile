@@ -21,6 +21,7 @@ include flow/formal.mk
 include flow/done_word.mk
 include flow/bench_review.mk
 include flow/bench_delivery.mk
+include flow/bench_reset_terms.mk
 include flow/broadcast_check.mk
 include flow/vt_recovery.mk
 

@@ -58,7 +58,7 @@ step top_early signoff_step signoff/bin_top.toml --early build/bin_top/synth.v -
 
 # Reference model self-test and the benches beside the locked one
 step bench_review make --no-print-directory model-selftest model-selftest-fault bench-review blank-segment-fault \
-  bench-lanes done-lanes-fault bench-delivery delivery-mutant-fault
+  bench-lanes done-lanes-fault bench-delivery delivery-mutant-fault bench-reset-terms rec-last-mutant-fault
 
 # Scan shift through the tile's chains and reset from unknown
 step sim_checks make --no-print-directory build/bin_tile/final.def sim-scan-tile SCAN_TILE_STAGES="gp final" sim-reset
