@@ -60,6 +60,8 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 025   tile, 1.3 gated RTL, PASS     final        +34.2    0       +11.1   --          0     6,884
 025   top, 1.3 gated RTL, PASS      final        +26.6    0       +16.1   --          0     8,595
 025   tile, Vt recovery on 1.2      final        +24.6    0       +11.8   --          0     --
+026   tile, 1.3 sign-off, PASS      final        +25.0    0       +11.1   --          0     6,884
+026   top, 1.3 sign-off, PASS       final        +24.9    0       +17.2   --          0     8,696
 ===== ============================= ============ ======== ======= ======= =========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.
