@@ -160,20 +160,20 @@ origin and phase, or the block's drop figures do not hold.
 The static drop limit is 3% of the supply on each rail at 1.25 times the
 power-virus power, which is 2.4% at the power-virus power itself
 (Heartsease-BIN specification, section 6.2). The shares of the two levels
-and the drops of run 025 at the 0.7 V typical supply are given below.
+and the drops of run 026 at the 0.7 V typical supply are given below.
 
 =============================== ============= ============ ===================
-Share                           Limit         Run 025      Worst spot
+Share                           Limit         Run 026      Worst spot
 =============================== ============= ============ ===================
-inside a tile, from the top's   0.6%          0.25% VDD,   tile clock buffers
-M7 straps to its cells          (4.2 mV)      0.22% VSS    (1.73 mV)
-top, from the bumps to the      1.8%          1.39% VSS,   pins of pointer
-tiles' pins and its own cells   (12.6 mV)     1.33% VDD    SRAM 1 (VSS,
-                                                           9.71 mV) and of
+inside a tile, from the top's   0.6%          0.24% VDD,   tile clock buffers
+M7 straps to its cells          (4.2 mV)      0.22% VSS    (1.70 mV)
+top, from the bumps to the      1.8%          1.38% VSS,   pins of pointer
+tiles' pins and its own cells   (12.6 mV)     1.32% VDD    SRAM 1 (VSS,
+                                                           9.68 mV) and of
                                                            write buffer 0
-                                                           (VDD)
-block, both shares added        2.4%          1.64%
-the same at 1.25 times power    3.0%          2.05%
+                                                           (VDD, 9.27 mV)
+block, both shares added        2.4%          1.62%
+the same at 1.25 times power    3.0%          2.03%
 =============================== ============= ============ ===================
 
 The analysis takes every bump pad as an ideal source, so the drop of the
@@ -200,12 +200,12 @@ with the clocks stopped.
 =================== =========== ========= ==============================
 Workload            Power (mW)  Run       Note
 =================== =========== ========= ==============================
-power virus         129.6       025       estimate (SRAMs)
-power virus, tile   6.81        025       one tile
+power virus         127.1       026       estimate (SRAMs)
+power virus, tile   6.59        026       one tile
 sustained, tile     7.61        014       one tile, raw-bin pass, before
                                           the clock gates of release 1.3
-mixed, tile         2.89        025       one tile, whole run
-idle, leakage only  2.32        025       estimate (SRAM leakage)
+mixed, tile         2.79        026       one tile, whole run
+idle, leakage only  1.79        026       estimate (SRAM leakage)
 =================== =========== ========= ==============================
 
 4 Clocks

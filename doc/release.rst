@@ -3,8 +3,170 @@
 .. ===========================================================================
 
 =============================
-Heartsease-BIN release 1.2
+Heartsease-BIN release 1.3
 =============================
+
+Release 1.3 is a full-layer respin of the binning unit for power. The
+block keeps its function, ports, outlines, clocks and modes, and the done
+word's pool fields of release 1.2 are now part of the RTL. Each primitive
+goes only to the tiles that own a bin of it, the register banks of both
+levels load through clock gates on their load conditions, and a Vt
+recovery stage after routing moves cells with slack to a higher Vt. Run 026
+built commit ``e2c4575`` from a clean checkout, and the sign-off command
+passed both levels. Flat timing, one of the project's own checks, misses
+its setup goal, so release 1.3 is not signed off (section 5). Each
+earlier release is named by its commit below.
+
+1 Contents
+==========
+
+The folders are those of release 1.1 (section 7.1). ``eco/`` is gone,
+since the change that it carried is in ``rtl/`` and ``tb/``, and ``tb/``
+is the locked testbench that signed off release 1.2. ``make signoff``
+rebuilds both levels from RTL through the Vt recovery stage, signs them
+off, measures the tile's mixed run and the top's own cells against their
+power goals, and runs the project's own checks on the final layouts.
+``make handoff`` writes the same views as before, with the Liberty views
+now made from the sign-off's extraction.
+
+2 Changes from release 1.2
+==========================
+
+Each change is listed below with its reason, which the power report of
+release 1.2 gave (run 024), and its unit's power before and after in the
+power-virus window at TT, in mW. Figures in parentheses are of the mixed
+run. Release 1.3's figures are those of run 026.
+
+================================= ============================================ ================ ================
+Change                            Reason (run 024)                             Unit, 1.2        Unit, 1.3
+================================= ============================================ ================ ================
+tile input register behind four   ``input_data``, 256 flops clocked in every   input 1.19       0.166 (0.066)
+gates on ``bc_valid``             cycle                                        (0.463)
+setup's slot and lane gates open  setup is 29% of the tile, its lane           setup 2.59       2.35 (0.626)
+only on a valid packet, idle      registers open in 56% to 64% of cycles       (1.12)
+operands held
+packer's job, body, trailer and   its flops on gates open in every cycle       packer 0.880     0.510 (0.184)
+record registers on their loads                                                (0.567)
+encoder and stepper gates, and    the idle units kept 69% to 87% of their      stepper 0.984    0.878 (0.453),
+one write gate above the mask's   virus power in the mixed run                 (0.510), encoder 0.303 (0.091),
+32 slot gates                                                                  0.310 (0.127),   0.293 (0.123)
+                                                                               mask 0.305
+                                                                               (0.131)
+the tile's clock tree             the clock pins of the ungated groups         clock tree 1.65  1.31 (0.906)
+                                  switched in every cycle                      (1.48)
+primitives only to the tiles that every tile registered and decoded all 774    tile 8.817       6.591 (2.785)
+own a bin of them, with credits   packets of the virus run, of which it owns   (4.812)
+for each tile                     102 (interface change, review rows P1 to P5)
+gates on the top's data           8,512 ungated top flops drew 12.8 mW at      distributor      3.76, 3.90,
+registers: hub and arms, record   their clock pins                             6.88, return     1.55, 0.97,
+return, write buffers, AXI stage                                               5.86, stage      0.30 to 0.34
+and slice                                                                      3.00, slice
+                                                                               1.49, each write
+                                                                               buffer 0.65
+the top's clock tree              as above                                     clock tree 6.88  4.59
+Vt recovery stage after routing   SLVT was 12% and 8% of the cells and 56%     leakage: tile    0.0565, top
+at both levels                    and 52% of the leakage                       0.1222, top      0.0464
+                                                                               0.1672
+================================= ============================================ ================ ================
+
+The other changes are listed below.
+
+=============================== ===========================================
+Change                          Reason
+=============================== ===========================================
+done-word pool fields in the    release 1.2 carried them as an ECO patch;
+RTL, locked testbench           the testbench that signed it off is locked
+blank segments in a pool of 0   the interface did not say whether they
+never overflow                  overflow (interface, section 3.2)
+lanes 1 to 3 of the done beat   they went out unchecked (interface,
+specified and checked           section 6.3)
+tile outline fixed at           the smaller gated tile had moved it
+104.009 um square
+timing views from the           the layout tool's extraction put the tile's
+sign-off's extraction           input hold constraints up to 5.8 ps short
+one spare area a channel and    two clusters in each took the top's spares
+one for the strip at the top    to 2.25% of its cells
+power goals in ``make signoff`` the release's targets are checked with
+                                every sign-off run
+=============================== ===========================================
+
+3 Power
+=======
+
+The release's power goals are the project's own, measured at TT against
+release 1.2 with the same stimulus, windows and SRAM figure. The table
+below gives them with run 026's figures.
+
+============================== ========== ========== ======== ====== ======
+Goal                           1.2        1.3        Change   Goal   State
+============================== ========== ========== ======== ====== ======
+tile, mixed run                4.812 mW   2.785 mW   -42.1%   -20%   met
+tile, virus window             8.817 mW   6.591 mW   -25.2%   -10%   met
+top's own cells, virus window  35.49 mW   23.03 mW   -35.1%   -10%   met
+tile leakage                   0.1222 mW  0.0565 mW  -53.7%   -25%   met
+top's own leakage              0.1672 mW  0.0464 mW  -72.3%   -25%   met
+============================== ========== ========== ======== ====== ======
+
+The whole top draws 127.06 mW against 157.34 mW, of which the SRAMs'
+51.30 mW is a fixed estimate. Most of the tile's saving in the mixed run
+is in the input register, setup and packer, which had little to do
+there, and in the clock tree.
+
+4 Sign-off
+==========
+
+The release stands on run 026, ``make signoff`` on a clean checkout of
+commit ``e2c4575`` in 179 minutes. It ended in ``SIGNOFF PASS`` for the
+tile and for the top in every mode at SS, TT and FF, and every own check
+passed but flat timing. The commits after ``e2c4575`` add the tile's reset
+bench and the lane gate's proofs, run 026's record and figures, and
+documents, and change no layout script. Run 026 gives the figures below.
+
+============================== ============== ==============
+Figure                         Tile           Top
+============================== ============== ==============
+setup slack at SS              +25.0 ps       +24.9 ps
+hold slack at FF               +11.1 ps       +17.2 ps
+flat timing, setup / hold      --             -1.2 / +11.1 ps
+static IR drop, worst rail     0.24%          1.38%
+power, virus window, TT        6.59 mW        127.06 mW
+SLVT share                     3.5%           0.5%
+spare cells                    418 (1.5%)     572 (1.86%)
+DRC violations (sampled)       0              0
+line and branch coverage       99.4%, 98.0%   99.7%, 98.5%
+mutants caught                 29 of 30       27 of 30
+============================== ============== ==============
+
+``make top-views handoff`` then wrote the views of both levels and its
+check passed. The SRAMs have abstract, typical-only models, so every figure
+that involves them, power and drop among them, is an estimate.
+
+5 Known limitations
+===================
+
+The items below are open in this release.
+
+- Flat timing misses its setup goal of +20 ps: -1.2 ps at two ends in
+  the setup unit of ``u_tile5`` alone, whose cause is not found, and
+  +12.9 ps at ``m_axi_awaddr``, whose port budget flat timing takes from
+  another register than the top's sign-off does. The Vt recovery stage
+  holds each level to +25 ps by its own timing, and took slack there.
+- Mutant 102 of the tile is caught by the project's reset bench, and
+  mutant 14 of the top by its delivery bench, but not by the sign-off's
+  bench, so the sign-off still counts them. Mutant 27 of the tile is shown
+  equivalent by two proofs joined by one written step. Mutant 104 of the
+  top, redrawn in the reader, has no better test yet, and mutant 8 is
+  still unproved.
+- The run's lock check was not applicable in its checkout, and passed in
+  CI on the same commit.
+- Release 1.2's other limitations (section 6.4) stand, apart from the
+  done beat's lanes, blank segments in a pool of 0, the model's
+  self-test, the top's hold and its spare count, which this release
+  closed.
+
+
+6 Release 1.2
+=============
 
 Release 1.2 delivers the coverage-mask binning unit as the hardened block
 ``bin_top`` with eight copies of the hardened tile ``bin_tile``, signed off
@@ -24,11 +186,11 @@ and the pool fields have moved into the RTL. The commit's own ``tb/`` is
 release 1.1's, so its lock check fails against the present lock, as
 release 1.0's does, and its other checks and figures are unchanged.
 
-1 Contents
-==========
+6.1 Contents
+------------
 
 The release holds the sources from which every view is rebuilt. Besides
-the folders of release 1.1 (section 5.1), ``eco/`` holds the patches of
+the folders of release 1.1 (section 7.1), ``eco/`` holds the patches of
 the RTL, the reference model and the testbench, which the build applies to
 a copy of the sources. ``make signoff`` rebuilds release 1.1's levels, signs
 them off, makes and signs off the ECO, and runs the project's own checks
@@ -37,8 +199,8 @@ the tile's and the ECO's top, each with its routed database and DEF, GDS,
 LEF, final netlist, SPEF, Liberty and stand-alone SDC, the drop maps and a
 manifest.
 
-2 Changes from release 1.1
-==========================
+6.2 Changes from release 1.1
+----------------------------
 
 The changes and their reasons are listed below.
 
@@ -65,8 +227,8 @@ steady-state rate in the top's  the sign-off itself now holds the steady
 locked limits                   windows to 2,000 cycles a kilobin
 =============================== ===========================================
 
-3 Sign-off
-==========
+6.3 Sign-off
+------------
 
 The release stands on run 023, a clean checkout of the release commit
 ``635fd25`` built with ``make signoff`` in 65 minutes, which ended in ``SIGNOFF PASS`` for the tile,
@@ -98,8 +260,8 @@ top and its check passed. The SRAMs have abstract, typical-only models, so
 every figure that involves them, power and drop among them, is an
 estimate.
 
-4 Known limitations
-===================
+6.4 Known limitations
+---------------------
 
 The items below are open in this release. None of them fails a check of
 the sign-off.
@@ -118,16 +280,16 @@ the sign-off.
 - The top's spares are 2.2% of its cells; 623 are left after the ECO.
 - Mutant 8 survives and mutants 13, 25 and 101 are counted as survivors,
   as in release 1.1; no mutant fell on a line that release 1.2 changed.
-- Release 1.1's other limitations (section 5.4) stand, apart from the
+- Release 1.1's other limitations (section 7.4) stand, apart from the
   steady-state rate, which the locked limits now hold.
 
-5 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is commit ``320cf0b``. It carries the spare cells that release
 1.2 uses, and its sections follow.
 
-5.1 Contents
+7.1 Contents
 ------------
 
 The release holds the sources from which every view is rebuilt, listed in
@@ -158,7 +320,7 @@ at SS, TT and FF, a stand-alone SDC for every mode and corner, the drop
 maps with their hot spots, and a manifest with sizes, checksums and the
 commit. The integration notes describe their use.
 
-5.2 Changes from release 1.0
+7.2 Changes from release 1.0
 ----------------------------
 
 The changes and their reasons are listed below. None of them touches the
@@ -190,7 +352,7 @@ limits copied from the lock     the planned cells are 25,000 for the tile
                                 and 30,000 for the top, allowed 1.5 times
 =============================== ===========================================
 
-5.3 Sign-off
+7.3 Sign-off
 ------------
 
 The release stands on run 021, a clean checkout of commit ``1c46686``
@@ -221,7 +383,7 @@ mutants caught                 30 of 30       27 of 30
 The SRAMs have abstract, typical-only models, so every figure that
 involves them, power and drop among them, is an estimate.
 
-5.4 Known limitations
+7.4 Known limitations
 ---------------------
 
 The items below are open in this release. None of them fails a check of
@@ -261,7 +423,7 @@ the sign-off.
   extraction has one RC set, so the SPEF of the three corners are the same
   file.
 
-6 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit ``c1b2c03``. It stands on run 018,

@@ -616,3 +616,24 @@ A delivery check in the simulation compares every tile's packets with the
 ownership rule, bin by bin, and the project's planted fault shows that it
 fails when the rule is shifted by one tile.
 
+
+After routing, each level passes through a Vt recovery stage. It swaps
+data cells to a higher Vt of the same footprint wherever the sign-off's
+extraction of the routed level shows the slack, and stops where setup at
+SS would fall below +25 ps or hold at FF below +12 ps, or below the
+starting slack where that is lower. Flops, clock gates, the clock tree
+and the spare cells keep their Vt. The stage changes no wire, so the
+level's final files and views come from its result without another
+route. The table below gives the power of release 1.3 at TT against
+release 1.2 (run 026).
+
+================================ ============ ============
+Figure                           Release 1.2  Release 1.3
+================================ ============ ============
+tile, power-virus window         8.82 mW      6.59 mW
+tile, mixed run                  4.81 mW      2.79 mW
+top's own cells, virus window    35.5 mW      23.0 mW
+tile leakage                     0.122 mW     0.057 mW
+top's own leakage                0.167 mW     0.046 mW
+whole top, virus window          157.3 mW     127.1 mW
+================================ ============ ============

@@ -12,103 +12,97 @@ top level (`bin_top`) that also holds ten SRAMs.
 
 ## Status
 
-Release 1.2 (commit `635fd25`) is the signed-off release: the tile, the
-top of release 1.1 and a metal-only ECO of that top that adds pool used up
-and chunks taken to the done word (runs 022 and 023).
-[doc/release.rst](doc/release.rst) describes it, how it is rebuilt from
-its commit and why its lock check now fails, and releases 1.1 (`320cf0b`)
-and 1.0 (`c1b2c03`). Releases are named by their commits, and the
-repository holds no tag.
+Release 1.3, a full-layer respin for power, is built and signed off by
+the sign-off command at both levels, but one of the project's own checks
+misses its goal, so the release is not signed off. `make signoff` on a
+clean checkout of commit `e2c4575` (run 026) gave `SIGNOFF PASS` for
+`bin_tile` and `bin_top` in every mode at SS, TT and FF, met every power
+goal of the release, and passed every own check but flat timing, whose
+setup goal of +20 ps is missed at two kinds of end (see Open). The
+figures below are run 026's and name the check that made each. Figures
+that rest on the SRAMs' abstract, typical-only models are estimates.
 
-Release 1.3, a full-layer respin for power, is in progress and not
-signed off. The pool fields are now in the RTL, under the testbench that
-signed release 1.2 off, which is locked. Each primitive goes only to the
-tiles that own a bin of it, and the register banks of both levels load
-through clock gates on their load conditions (specification, section 9).
-Both levels were laid out again and each ended in `SIGNOFF PASS` in every
-mode at SS, TT and FF in the working build (run 025). That run was not a
-clean checkout, and it predates the tile's power goals, so the tile's
-run of this commit ends `SIGNOFF OPEN` on its leakage goal, which stands
-in `signoff/pending`. The figures below are run 025's on commit
-`aac28df`, and name the check that made each. Figures that rest on the
-SRAMs' abstract, typical-only models are estimates.
+Release 1.3 keeps the block's function, ports, outlines and modes. The
+done word's pool fields of release 1.2 are in the RTL, under the locked
+testbench that signed release 1.2 off. Each primitive goes only to the
+tiles that own a bin of it, the register banks of both levels load
+through clock gates on their load conditions (specification, section 9),
+and a Vt recovery stage after routing moves cells with slack to a higher
+Vt at the same footprint. [doc/release.rst](doc/release.rst) lists the
+changes with each unit's power before and after. Release 1.2 (commit
+`635fd25`) stays the last signed-off release, and releases 1.1
+(`320cf0b`) and 1.0 (`c1b2c03`) are described there too. Releases are
+named by their commits, and the repository holds no tag.
 
 The power goals of release 1.3 are the project's own, measured at TT in
 the same windows, with the same stimulus, as release 1.2's baseline (run
-024).
+024), and `make signoff` checks each of them.
 
-| Goal of release 1.3 | Release 1.2 (run 024) | Run 025 | Change | State |
+| Goal of release 1.3 | Release 1.2 (run 024) | Release 1.3 (run 026) | Change | State |
 |---|---|---|---|---|
-| tile, mixed run, at least 20% lower | 4.812 mW | 2.891 mW | -39.9% | met (goal at most 3.849 mW in make signoff) |
-| tile, virus window, at least 10% lower | 8.817 mW | 6.807 mW | -22.8% | met (goal at most 7.935 mW) |
-| top's own cells, virus window, at least 10% lower | 35.49 mW | 23.80 mW | -32.9% | met; measured by `make unit-power-top`, not yet a goal of make signoff |
-| tile leakage, at least 25% lower | 0.1222 mW | 0.1081 mW | -11.5% | open: Vt recovery not yet in the flow (0.0565 mW, -54%, beside it on the same tile) |
-| top's own leakage, at least 25% lower | 0.1659 mW | 0.1593 mW | -4.0% | open: as above (-73% beside it) |
+| tile, mixed run, at least 20% lower | 4.812 mW | 2.785 mW | -42.1% | met (at most 3.849 mW, mixed run's configuration) |
+| tile, virus window, at least 10% lower | 8.817 mW | 6.591 mW | -25.2% | met (at most 7.935 mW, tile's configuration) |
+| top's own cells, virus window, at least 10% lower | 35.49 mW | 23.03 mW | -35.1% | met (at most 31.94 mW, step `power_top`) |
+| tile leakage, at least 25% lower | 0.1222 mW | 0.0565 mW | -53.7% | met (at most 0.0917 mW, tile's configuration) |
+| top's own leakage, at least 25% lower | 0.1672 mW | 0.0464 mW | -72.3% | met (at most 0.1254 mW, step `power_top`) |
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, tile | 1.06 GHz, slack >= 0 (goal +20 ps) | +34.2 ps, every mode | run 025, sign-off |
-| core_clk and axi_clk setup at SS, top | 1.06 and 1.2 GHz, slack >= 0 (goal +20 ps) | +26.6 ps, every mode | run 025, sign-off |
-| hold at FF | slack >= 0 (goal +10 ps) | +11.1 ps tile, +16.1 ps top | run 025, sign-off |
-| flat timing across the hierarchy | goal +20 ps setup (SS), +10 ps hold (FF) at every end | +26.7 ps setup; hold +8.4 ps at one scan link in shift mode, below the goal | run 025, flat timing |
-| Static IR drop, top (bumps to tile pins) | 1.8% at power-virus power (goal 1.5%) | 1.39% (VSS), 1.33% (VDD) | run 025, sign-off |
-| Static IR drop, tile (from the top's M7 straps) | 0.6% | 0.25% | run 025, sign-off |
-| Both levels at 1.25 times power | 3% | (0.25% + 1.39%) x 1.25 = 2.05% | run 025 |
-| Throughput, normalized to a 16-cycle bin | at most 2,000 cycles a kilobin | 2,000 in the first window and in every steady window | testbench, `sustained` |
-| First record latency | at most 16 core cycles | 10 | testbench, `latency` |
-| SLVT share of cells | at most 28% | 10.3% tile, 7.4% top | own Vt check, run 025 |
-| Spare cells | 1% to 2% of each level's cells | 418 (1.5%) tile, 682 (2.25%) top | own spare check, run 025 |
-| Outline | tile 10,818 um2, top 148,747 um2 (bounding box) | 10,817.9 and 148,746.8 um2 | run 025, sign-off goals |
-| Scan chain length | at most 1,500 flops | within the limit on every chain of both levels | own floorplan check, run 025 |
-| Clock gates | on the mask buffers and steppers | 77 a tile (12 new, one above the mask's slot gates), 64 at the top | synthesis, run 025 |
-| Cells, tile | 25,000 planned, 1.5 times allowed | 28,192 | run 025, sign-off |
-| Cells, top's own logic | 30,000 planned, 1.5 times allowed | 30,281 | run 025, sign-off |
-| Power, power-virus window, TT | (no limit) | 129.6 mW top, 6.81 mW a tile; estimate | run 025, sign-off |
+| core_clk setup at SS, tile | 1.06 GHz, slack >= 0 (goal +20 ps) | +25.0 ps, every mode | run 026, sign-off |
+| core_clk and axi_clk setup at SS, top | 1.06 and 1.2 GHz, slack >= 0 (goal +20 ps) | +24.9 ps, every mode | run 026, sign-off |
+| hold at FF | slack >= 0 (goal +10 ps) | +11.1 ps tile, +17.2 ps top | run 026, sign-off |
+| flat timing across the hierarchy | goal +20 ps setup (SS), +10 ps hold (FF) at every end | hold +11.1 ps; setup -1.2 ps at two ends of one tile copy and +12.9 ps at `m_axi_awaddr`, below the goal | run 026, flat timing |
+| Static IR drop, top (bumps to tile pins) | 1.8% at power-virus power (goal 1.5%) | 1.38% (VSS), 1.32% (VDD) | run 026, sign-off |
+| Static IR drop, tile (from the top's M7 straps) | 0.6% | 0.24% | run 026, sign-off |
+| Both levels at 1.25 times power | 3% | (0.24% + 1.38%) x 1.25 = 2.03% | run 026 |
+| Throughput, normalized to a 16-cycle bin | at most 2,000 cycles a kilobin | 2,000 in the first window and in every steady window | testbench, `sustained`, run 026 |
+| First record latency | at most 16 core cycles | 10 | testbench, `latency`, run 026 |
+| SLVT share of cells | at most 28% | 3.5% tile, 0.5% top | own Vt check, run 026 |
+| Spare cells | 1% to 2% of each level's cells | 418 (1.5%) tile, 572 (1.86%) top | own spare check, run 026 |
+| Outline | tile 10,818 um2, top 148,747 um2 (bounding box) | 10,817.9 and 148,746.8 um2 | run 026, sign-off goals |
+| Scan chain length | at most 1,500 flops | within the limit on every chain of both levels | own floorplan check, run 026 |
+| Clock gates | on the mask buffers and steppers | 77 a tile (12 new, one above the mask's slot gates), 64 at the top | synthesis, run 026 |
+| Cells, tile | 25,000 planned, 1.5 times allowed | 28,192 | run 026, sign-off |
+| Cells, top's own logic | 30,000 planned, 1.5 times allowed | 30,281 | run 026, sign-off |
+| Power, power-virus window, TT | (no limit) | 127.1 mW top, 6.59 mW a tile; estimate | run 026, sign-off |
 
 Per-rail IR maps of the power-virus run, with their hot spots, are in
-`doc/images/ir_*.png` (run 025).
+`doc/images/ir_*.png` (run 026).
 
 ### Open
 
-- Release 1.3 is not signed off: `make signoff` has not run on a clean
-  checkout of these commits, and the Vt recovery stage
-  (`flow/scripts/vt_recovery.tcl`, `make vt-tile vt-top`) runs only on
-  copies of routed layouts. Wired between each level's routed database
-  and its final views, it is expected to meet both leakage goals (run 025,
-  section 4). Until then the tile's leakage goal stands in
-  `signoff/pending`, and the top's own leakage and power are not yet
-  goals of `make signoff`.
-- Flat timing reads +8.4 ps of hold on the scan link into
-  `u_return.g_lane[7].hub_data[3]` in shift mode, against the goal of
-  +10 ps; the top's own sign-off reads its hold at +16.1 ps or more.
-- The top's spares are 2.25% of its cells, over the 2% asked, because the
-  areas that must each hold a cluster set their number (31 clusters of
-  22 cells).
+- Flat timing misses its setup goal of +20 ps (item `flat_timing` in
+  `signoff/pending`). Two setup-unit ends of `u_tile5` alone read -1.2 ps,
+  while the same ends of the other seven copies read +34.2 ps with the
+  same netlist and parasitics, and +34.6 ps in the tile's own sign-off;
+  the cause is not found. `m_axi_awaddr` reads +12.9 ps, because flat
+  timing takes its port budget from another register than the top's
+  sign-off does (+53.5 ps there). The Vt recovery stage holds each level
+  to +25 ps by its own timing, so it took slack that flat timing needs
+  at these ends. Flat hold (+11.1 ps) meets its goal.
+- The clean checkout of run 026 stood outside the project's parent
+  folder, so its lock check was not applicable; the lock check of the
+  same commit passed in CI.
+- Mutants: in the tile, mutant 102 (the packer's `rec_last` without its
+  core reset) is now caught by `make bench-reset-terms` and
+  `rec-last-mutant-fault`, but the sign-off's own bench lacks the case and
+  still counts it. Mutant 27 (the lane gate without its reset term) is
+  shown equivalent by `make lane-gate-equivalence`, two proofs joined by
+  one written step, and the sign-off counts it as a survivor. At the top,
+  mutant 14 (the distributor's `first_y[0]`) is caught only by
+  `make bench-delivery`; mutant 104, redrawn in the reader, has no better
+  test yet; mutant 8 is still unproved and mutant 13 is proved equivalent
+  under written interface assumptions (run 016).
 - The layout tool's extraction and the sign-off's agree on hold within
-  about 1 ps on the new layouts, but differ by 20 to 34 ps on some setup
-  paths, so the layout tool's own final report is no gate for setup.
+  1.5 ps on the final layouts, but the layout tool's reads setup 19 to
+  27 ps worse, so its own final report is no gate for setup.
 - The done-lane checker runs in `make bench-lanes`, not in the sign-off's
   bench, whose design check rejects a bind into its testbench.
-- Three mutants on lines that release 1.3 changed survive the sign-off's
-  mutation run (run 025). The distributor's `first_y[0]` stuck at 0 in
-  the row ownership withholds a primitive of one odd bin row from its
-  owners. `make bench-delivery` now sends such primitives to every tile,
-  and `make delivery-mutant-fault` shows it failing on exactly that
-  mutant, but the sign-off's own bench still lacks the case. The reset
-  terms of the tile's lane gate and of the packer's `rec_last` have no
-  better test yet; resets in mid-traffic checked at the tile's ports are
-  what they call for.
-- Mutant 8 of the top's draw is still unproved (its invariant is asserted
-  and proved on the issue stage, but the argument needs a drainer-level
-  assumption that has no proof, run 016). Mutants 13, 25 and 101 are
-  proved equivalent under written interface assumptions, and the
-  sign-off still counts them as survivors.
 - Release 1.0 and release 1.2 build from their commits, but their lock
   checks fail against the present lock.
 - The kit has no antenna rules and no device-level LVS deck, the sign-off's
-  DRC sampled windows of each layout (308 of 1,537 at the top), and the
-  kit's extraction has one RC set, so the SPEF of the three corners are
-  the same file.
+  DRC sampled windows of each layout, and the kit's extraction has one RC
+  set, so the SPEF of the three corners are the same file.
 
 ## Building and testing
 
@@ -121,8 +115,9 @@ early sign-off of both levels' constraints, the tile's scan shift, the
 reset simulation and the planted faults of the own checks.
 
 `make signoff` rebuilds every level from a clean checkout and runs the
-whole sign-off of the tile, then the top, and the tile's power over the
-mixed run against its goal. The project's own checks then run on the
+whole sign-off of the tile, then the top, the tile's power over the mixed
+run against its goal, and the top's own cells against their power and
+leakage goals. The project's own checks then run on the
 final layouts of both levels: the routed flat timing and its slack goals,
 the scan shift and reset simulations of the final netlists, the Vt mix,
 the floorplan and scan checks, and the spare cell check. Every step runs
@@ -173,12 +168,16 @@ unit and by class (clock network, register internal and output,
 combinational, leakage, macros) from a sign-off run, and
 `make workload-power WORKLOAD=mixed` measures the tile over another bench
 run. `make top-gate-enables` gives the setup slack of every clock gate
-whose enable crosses the long arm. `make vt-tile vt-top` run the Vt recovery stage on copies of the
-routed levels, on the sign-off's own extraction, and sign the result off.
+whose enable crosses the long arm. `make tile-vt-recovery top-vt-recovery`
+run the Vt recovery stage of each level's flow on its routed database,
+with the sign-off's own extraction of it.
 `make model-selftest`, `make bench-review`, `make bench-lanes` and
-`make bench-delivery` run the reference model's self-test, the benches of
-blank segments in a pool of 0, the done-lane checker and the delivery of
-single-row primitives to every tile beside the locked testbench. Each check of the
+`make bench-delivery` and `make bench-reset-terms` run the reference
+model's self-test, the benches of blank segments in a pool of 0, the
+done-lane checker, the delivery of single-row primitives to every tile and
+the tile's resets in mid-traffic beside the locked testbench.
+`make lane-gate-equivalence` runs the two proofs behind mutant 27 (about
+seven minutes, outside CI). Each check of the
 project's own has a fault target that shows it failing on a bad input
 (for example `vt-recovery-fault`, `done-lanes-fault`, `broadcast-fault`,
 `done-word-fault`).
