@@ -13,6 +13,10 @@ endif
 REVIEW_BUILD   := build/bench_findings
 REVIEW_CASES   := tests/cases/bench_review
 REVIEW_TIMEOUT ?= 120
+
+# The pool-wrap run of the locked bench takes about 100 s alone, and more
+# beside other jobs
+LANES_TIMEOUT ?= 300
 REVIEW_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 REVIEW_PATCH   := patch -p1 -s -F 0 --no-backup-if-mismatch -r -
 
@@ -129,7 +133,7 @@ bench-lanes:
 		run=$$((run + 1)); \
 		mkdir -p $(LANES_RUN)/$$run; \
 		verdict=pass; \
-		(cd $(LANES_RUN)/$$run && timeout $(REVIEW_TIMEOUT) $(call sim_check_run,../sim.f,bin_tb,$$args) < /dev/null) \
+		(cd $(LANES_RUN)/$$run && timeout $(LANES_TIMEOUT) $(call sim_check_run,../sim.f,bin_tb,$$args) < /dev/null) \
 			> $(LANES_RUN)/$$run/sim.log 2>&1 || verdict=fail; \
 		good=$$(grep -c '^INFO: done lanes: .*, closed lanes hold bits \[17:0\]$$' $(LANES_RUN)/$$run/sim.log); \
 		grep -q '^INFO: done lanes: .*, closed lanes wrong$$' $(LANES_RUN)/$$run/sim.log && verdict=fail; \
