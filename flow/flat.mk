@@ -70,6 +70,10 @@ flat_tag_slow      := SS
 flat_tag_fast      := FF
 flat_top_spef      = $(FLAT_SIGNOFF_DIR)/$(FLAT_TOP_RUN)/parasitics/$(flat_tag_$(1)).spef
 flat_tile_spef     = $(FLAT_SIGNOFF_DIR)/bin_tile/parasitics/$(flat_tag_$(1)).spef
+# The top's sign-off's effective constraints of each mode, for its port
+# references
+flat_port_sdc      = $(FLAT_SIGNOFF_DIR)/$(FLAT_TOP_RUN)/timing/$(2)/$(flat_tag_$(1))/effective.sdc
+flat_port_sdcs     = $(foreach mode,$(FLAT_MODES),$(mode) $(call flat_port_sdc,$(1),$(mode)))
 else
 $(error FLAT_STAGE must be placed or routed)
 endif
@@ -109,10 +113,14 @@ $(FLAT_BUILD)/placed/bin_top.spef: $(FLAT_TOP_PLACED).def $(FLAT_TILE_LEF) \
 # $(call flat_env,CORNER,REPORT) sets the session's inputs
 flat_env = FLAT_STAGE=$(FLAT_STAGE) FLAT_CORNER=$(1) FLAT_MODES='$(FLAT_MODES)' FLAT_CLOCKS='$(FLAT_CLOCKS)' \
 	FLAT_LEFS='$(FLAT_LEFS)' FLAT_LIBS='$(FLAT_LIBS_$(1))' FLAT_SDC=constraints/bin_top.sdc \
+	FLAT_DELAY_MODEL=$(FLAT_DELAY_MODEL) FLAT_PORT_SDCS='$(call flat_port_sdcs,$(1))' \
 	FLAT_TOP=bin_top FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
 	FLAT_TILE=bin_tile FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	FLAT_TILE_SPEFS='$(foreach tile,$(FLAT_TILES),$(tile) $(call flat_tile_spef,$(1)))' \
 	FLAT_REPORT=$(2)
+
+# The layout tool's delay model, switched by the session
+FLAT_DELAY_MODEL := tools/hooks/flat_delay_model.tcl
 
 FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(FLAT_STAGE)/$(corner).rpt)
 
@@ -120,7 +128,7 @@ flat-timing: $(FLAT_REPORTS)
 
 $(FLAT_REPORTS): THREADS = $(FLAT_THREADS)
 $(FLAT_REPORTS): $(FLAT_BUILD)/$(FLAT_STAGE)/%.rpt: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) \
-		constraints/bin_top.sdc scripts/flat_timing.tcl
+		constraints/bin_top.sdc scripts/flat_timing.tcl $(FLAT_DELAY_MODEL)
 	mkdir -p $(@D)
 	$(call flat_env,$*,$@.part) $(pnr_script) scripts/flat_timing.tcl > $(@:.rpt=.log) 2>&1 \
 		|| { grep 'flat_timing' $(@:.rpt=.log) || tail -5 $(@:.rpt=.log); exit 1; }
@@ -128,7 +136,8 @@ $(FLAT_REPORTS): $(FLAT_BUILD)/$(FLAT_STAGE)/%.rpt: $(FLAT_TOP_NETLIST) $(FLAT_T
 	grep '^flat_timing' $(@:.rpt=.log)
 
 $(foreach corner,$(FLAT_CORNERS),$(eval $(FLAT_BUILD)/$(FLAT_STAGE)/$(corner).rpt: \
-	$(call flat_top_spef,$(corner)) $(call flat_tile_spef,$(corner))))
+	$(call flat_top_spef,$(corner)) $(call flat_tile_spef,$(corner)) \
+	$(foreach mode,$(FLAT_MODES),$(call flat_port_sdc,$(corner),$(mode)))))
 
 # ============================================================================
 # Slack goals
@@ -192,7 +201,8 @@ flat_fault = echo "== $(1)"; \
 	&& grep 'flat_timing: FAIL' $(FLAT_FAULTS)/$(1).log
 
 flat-timing-faults: THREADS = $(FLAT_THREADS)
-flat-timing-faults: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(call flat_top_spef,slow) $(call flat_tile_spef,slow)
+flat-timing-faults: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(call flat_top_spef,slow) $(call flat_tile_spef,slow) \
+		$(FLAT_DELAY_MODEL) $(foreach mode,$(FLAT_MODES),$(call flat_port_sdc,slow,$(mode)))
 	rm -rf $(FLAT_FAULTS)
 	mkdir -p $(FLAT_FAULTS)
 	awk '/^\*D_NET/ { nets++ } nets <= 1 { print } nets == 1 && /^\*END/ { exit }' \
@@ -205,6 +215,13 @@ flat-timing-faults: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(call flat_top_spe
 		drivers without parasitics in u_tile3 )
 	@$(call flat_fault,black_box,FLAT_LIBS='$(call flat_libs,SS)',black boxes after the link)
 	@$(call flat_fault,missing_section,FLAT_CLOCKS='$(FLAT_CLOCKS) fabric_clk',has no figures for fabric_clk)
+	@$(call flat_fault,missing_delay_model,FLAT_DELAY_MODEL=$(FLAT_FAULTS)/absent.tcl,missing input $(FLAT_FAULTS)/absent.tcl)
+ifeq ($(FLAT_STAGE),routed)
+	grep -v axi_clk $(call flat_port_sdc,slow,func) > $(FLAT_FAULTS)/no_axi_reference.sdc
+	@$(call flat_fault,no_port_reference,\
+		FLAT_PORT_SDCS='$(foreach mode,$(FLAT_MODES),$(mode) $(if $(filter func,$(mode)),$(FLAT_FAULTS)/no_axi_reference.sdc,$(call flat_port_sdc,slow,$(mode))))',\
+		no port reference for axi_clk in $(FLAT_FAULTS)/no_axi_reference.sdc)
+endif
 
 # The goal check on summaries in tests/cases/flat_goals, and on the
 # stage's own reports with each goal raised over the measured slack

@@ -16,7 +16,7 @@ proc flat_fail {message} {
 # ============================================================================
 
 foreach name {FLAT_STAGE FLAT_CORNER FLAT_MODES FLAT_CLOCKS FLAT_LEFS FLAT_LIBS
-              FLAT_SDC FLAT_TOP FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE
+              FLAT_SDC FLAT_DELAY_MODEL FLAT_TOP FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE
               FLAT_TILE_NETLIST FLAT_TILE_SPEFS FLAT_REPORT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     flat_fail "$name is not set"
@@ -38,9 +38,28 @@ if {[llength $tile_spefs] % 2} {
   flat_fail "FLAT_TILE_SPEFS is not a list of instance and file pairs"
 }
 
+# Routed: mode and file pairs, the top's sign-off's effective constraints
+# of this corner, from which the port references are taken (see Port
+# references below)
+set port_sdcs {}
+if {$stage eq "routed"} {
+  if {![info exists ::env(FLAT_PORT_SDCS)] || [string trim $::env(FLAT_PORT_SDCS)] eq ""} {
+    flat_fail "FLAT_PORT_SDCS is not set"
+  }
+  set port_sdcs $::env(FLAT_PORT_SDCS)
+  if {[llength $port_sdcs] % 2} {
+    flat_fail "FLAT_PORT_SDCS is not a list of mode and file pairs"
+  }
+  foreach mode $modes {
+    if {![dict exists $port_sdcs $mode]} {
+      flat_fail "no effective constraints given for mode $mode"
+    }
+  }
+}
+
 set inputs [concat $::env(FLAT_LEFS) $::env(FLAT_LIBS) $::env(FLAT_SDC) \
-  $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_SPEF) \
-  [dict values $tile_spefs]]
+  $::env(FLAT_DELAY_MODEL) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) \
+  $::env(FLAT_TOP_SPEF) [dict values $tile_spefs] [dict values $port_sdcs]]
 foreach file $inputs {
   if {![file readable $file] || [file size $file] == 0} {
     flat_fail "missing input $file"
@@ -92,6 +111,106 @@ if {[llength $black_boxes]} {
 }
 
 # ============================================================================
+# Delay model
+# ============================================================================
+# The goals are judged in the sign-off's delay model, which times each input
+# of a gate on its own. The layout tool's default also times inputs that
+# switch together, which adds delay where their arrivals meet; that reading
+# is reported apart under 'joint inputs' and judges nothing. The two procs
+# stand in the tool's hook file.
+
+source $::env(FLAT_DELAY_MODEL)
+foreach name {flat_model_one_by_one flat_model_together} {
+  if {[info commands $name] eq ""} {
+    flat_fail "the delay model file defines no $name"
+  }
+}
+flat_model_one_by_one
+
+# ============================================================================
+# Port references
+# ============================================================================
+# The top's SDC takes each clock's port reference from the register nearest
+# the clock's mean arrival. In a flat session that mean also counts every
+# tile's registers, and the layout tool measures it apart from the
+# sign-off's timer, so the two chose different registers (on the layout of
+# run 026, the flat choice put m_axi_awaddr's required time 12 ps earlier).
+# After routing, each mode therefore reads the top's SDC
+# with the registers that the top's sign-off chose in the same mode and
+# corner, so that both judge the ports by one budget. The placed stage keeps
+# the SDC's own choice.
+
+# {clock pin} of every reference in an effective SDC; each clock must have
+# one register only
+proc port_references {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set found {}
+  foreach line [split $text \n] {
+    if {![regexp {^set_(input|output)_delay } $line] || ![string match "*-reference_pin*" $line]} {
+      continue
+    }
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]
+        || ![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+      flat_fail "unparsed port delay in $file: $line"
+    }
+    dict set found $clock $pin 1
+  }
+  set references {}
+  dict for {clock pins} $found {
+    if {[dict size $pins] != 1} {
+      flat_fail "$file gives $clock [dict size $pins] reference registers"
+    }
+    dict set references $clock [lindex [dict keys $pins] 0]
+  }
+  return $references
+}
+
+# The reference list for one clock, from exactly one pin of the flat netlist
+proc flat_reference {clock name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} {
+    flat_fail "port reference $name of $clock names [llength $pins] pins"
+  }
+  return [list -clock $clock -reference_pin $pins]
+}
+
+set handle [open $::env(FLAT_SDC)]
+set sdc_text [read $handle]
+close $handle
+set mean_calls [lsort -unique [lmap {call clock} \
+  [regexp -all -inline {\[at_mean_arrival ([A-Za-z0-9_]+)\]} $sdc_text] {set clock}]]
+
+set mode_sdcs {}
+foreach mode $modes {
+  if {$stage ne "routed"} {
+    dict set mode_sdcs $mode $::env(FLAT_SDC)
+    continue
+  }
+  set file [dict get $port_sdcs $mode]
+  set references [port_references $file]
+  set text $sdc_text
+  foreach clock $mean_calls {
+    if {![dict exists $references $clock]} {
+      flat_fail "no port reference for $clock in $file"
+    }
+    set text [string map [list "\[at_mean_arrival $clock\]" \
+      "\[flat_reference $clock {[dict get $references $clock]}\]"] $text]
+  }
+  if {[string match "*at_mean_arrival*" $text]} {
+    flat_fail "the SDC asks for a mean arrival that no reference replaces"
+  }
+  set derived [file join [file dirname $::env(FLAT_REPORT)] "[file rootname [file tail $::env(FLAT_SDC)]]_${mode}_$corner.sdc"]
+  file mkdir [file dirname $derived]
+  set handle [open $derived w]
+  puts -nonewline $handle $text
+  close $handle
+  dict set mode_sdcs $mode $derived
+  puts "flat_timing: $mode port references [join [lmap {clock pin} $references {list $clock $pin}] {, }]"
+}
+
+# ============================================================================
 # Parasitics and constraints
 # ============================================================================
 
@@ -127,7 +246,7 @@ foreach mode $modes {
   set_mode $mode
   define_scene $mode -mode $mode -liberty $::env(FLAT_LIBS)
   set ::SIGNOFF_MODE $mode
-  read_sdc $::env(FLAT_SDC)
+  read_sdc [dict get $mode_sdcs $mode]
   if {$stage eq "routed"} {
     set_propagated_clock [all_clocks]
   }
@@ -332,10 +451,38 @@ foreach mode $modes {
 }
 
 # ----------------------------------------------------------------------------
+# Joint inputs
+# ----------------------------------------------------------------------------
+# The worst ends again in the layout tool's own model, which times inputs
+# that switch together. No goal reads these figures.
+
+flat_model_together
+set joint {}
+puts $report "\n== joint inputs"
+puts $report "worst ends with inputs that switch together timed as such; no goal reads these"
+foreach mode $modes {
+  foreach delay {max min} side {setup hold} {
+    set path_ends [find_timing_paths -scenes $mode -path_delay $delay -sort_by_slack]
+    if {![llength $path_ends]} {
+      continue
+    }
+    set path_end [lindex $path_ends 0]
+    set slack [get_property $path_end slack]
+    set end [get_full_name [get_property $path_end endpoint]]
+    puts $report [format "%-8s %-6s %10.1f  %s" $mode $side $slack $end]
+    if {![dict exists $joint $side] || $slack < [lindex [dict get $joint $side] 0]} {
+      dict set joint $side [list $slack "$mode $end"]
+    }
+  }
+}
+flat_model_one_by_one
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
-if {![llength $worst_setup] || ![llength $worst_hold] || [dict size $boundary] < 2} {
+if {![llength $worst_setup] || ![llength $worst_hold] || [dict size $boundary] < 2
+    || [dict size $joint] < 2} {
   close $report
   flat_fail "no setup or hold slack found"
 }
@@ -348,8 +495,11 @@ set summary [format "flat_timing %s %s: setup %.1f ps (%s), hold %.1f ps (%s), b
   $stage $corner {*}$worst_setup {*}$worst_hold \
   {*}[dict get $boundary setup] {*}[dict get $boundary hold] \
   [join $modes /] [join $counts {, }] [llength $tiles] $seconds]
+set joint_line [format "flat_timing joint inputs %s %s: setup %.1f ps (%s), hold %.1f ps (%s), no goal" \
+  $stage $corner {*}[dict get $joint setup] {*}[dict get $joint hold]]
 puts $report "\n== summary"
 puts $report $summary
+puts $report $joint_line
 close $report
 
 # ============================================================================
@@ -383,7 +533,7 @@ foreach mode $modes {
     }
   }
 }
-lappend expected summary
+lappend expected "joint inputs" summary
 
 foreach heading $expected {
   if {![dict exists $sections $heading] || [string trim [dict get $sections $heading]] eq ""} {
@@ -403,3 +553,4 @@ foreach heading $expected {
 }
 
 puts $summary
+puts $joint_line
