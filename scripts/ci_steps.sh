@@ -60,6 +60,9 @@ step top_early signoff_step signoff/bin_top.toml --early build/bin_top/synth.v -
 step bench_review make --no-print-directory model-selftest model-selftest-fault bench-review blank-segment-fault \
   bench-lanes done-lanes-fault bench-delivery delivery-mutant-fault bench-reset-terms rec-last-mutant-fault
 
+# Proof of the reader's trailer length mutant, and its planted fault
+step mutant_proofs make --no-print-directory reader-tail-equivalence reader-tail-proof-fault
+
 # Scan shift through the tile's chains and reset from unknown
 step sim_checks make --no-print-directory build/bin_tile/final.def sim-scan-tile SCAN_TILE_STAGES="gp final" sim-reset
 step tile_sources make --no-print-directory tile-sources-faults
