@@ -63,6 +63,9 @@ step bench_review make --no-print-directory model-selftest model-selftest-fault 
 # Proof of the reader's trailer length mutant, and its planted fault
 step mutant_proofs make --no-print-directory reader-tail-equivalence reader-tail-proof-fault
 
+# Taken strobes of the issue stage, and mutant 8 of the top
+step issue_held make --no-print-directory bench-issue-held table-taken-mutant-fault
+
 # Scan shift through the tile's chains and reset from unknown
 step sim_checks make --no-print-directory build/bin_tile/final.def sim-scan-tile SCAN_TILE_STAGES="gp final" sim-reset
 step tile_sources make --no-print-directory tile-sources-faults
