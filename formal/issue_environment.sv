@@ -23,8 +23,12 @@ module issue_environment (
 
   logic       first = 1'b1;
   logic       reset_seen = 1'b0;
+  logic       checked;
   logic       sweeping;
-  logic       sweep_next;
+  // Declared as a net so that every read shares one free value. An undriven
+  // variable reads as X, and the prover gave each read its own free value,
+  // so the rule on the sweep start did not bind the sweep register.
+  wire        sweep_next;
   logic [1:0] beat_held;
   logic [1:0] single_held;
   logic [1:0] link_held;
@@ -46,6 +50,8 @@ module issue_environment (
     if (first)
       assume (!axi_reset_n);
   end
+
+  assign checked = reset_seen && axi_reset_n && !first;
 
   // Sources hold a valid word until it is taken
   always @(posedge axi_clk) begin
@@ -90,18 +96,32 @@ module issue_environment (
 
   // Property of the RTL, and the steps that make it inductive
   always @* begin
-    if (reset_seen && axi_reset_n && !first) begin
+    if (checked) begin
       table_alone: assert (!(push && !held_table) || !table_valid);
       held_beat: assert (!held_valid || ((held_source[1:0] & ~beat_valid) == 2'd0));
       held_single: assert (!held_valid || ((held_source[3:2] & ~single_valid) == 2'd0));
       held_done_valid: assert (!(held_valid && held_done) || done_valid);
       held_some: assert (!held_valid || held_source != 4'd0 || held_table || held_done);
     end
-`ifdef CHECK_REACH
-    table_pushed: cover (push && held_table);
-    beat_then_table: cover (push && held_source[0] && sweep_next);
-`endif
   end
+
+`ifdef CHECK_REACH
+  // Reach points from reset
+  logic beat_pushed;
+
+  always @(posedge axi_clk)
+    beat_pushed <= checked && push && held_source[0];
+
+  // A beat is still valid in its reader in the cycle that it is pushed, and
+  // the sweep starts only with the readers idle, so the two never coincide.
+  // The nearest case is a sweep that starts in the cycle after the push.
+  always @* begin
+    if (checked) begin
+      table_pushed: cover (push && held_table);
+      beat_then_table: cover (beat_pushed && sweep_next);
+    end
+  end
+`endif
 
 endmodule
 
