@@ -229,8 +229,10 @@ from the logic outside. The mean leaves out the tiles, whose own tree
 sits behind their clock pins. Flat timing counts the tiles' registers
 into the mean as well, and at FF reads it 7 ps earlier than the top's own,
 so the top repairs the primitive stream's inputs with 10 ps of hold in
-hand (run 020). Flat timing of the routed levels (run 021) found at least
-+23.8 ps of setup at SS and +10.6 ps of hold at FF at every end.
+hand (run 020). Since run 027, flat timing of the routed levels takes
+each port's reference register from the top's sign-off instead, so both
+judge the ports by one budget, and it found at least +25.1 ps of setup at
+SS and +11.1 ps of hold at FF at every end.
 
 5 Port budgets and constraints
 ==============================

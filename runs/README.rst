@@ -62,6 +62,9 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 025   tile, Vt recovery on 1.2      final        +24.6    0       +11.8   --          0     --
 026   tile, 1.3 sign-off, PASS      final        +25.0    0       +11.1   --          0     6,884
 026   top, 1.3 sign-off, PASS       final        +24.9    0       +17.2   --          0     8,696
+027   tile, 1.3 sign-off, PASS      final        +25.0    0       +11.1   --          0     6,884
+027   top, 1.3 sign-off, PASS       final        +24.9    0       +17.2   --          0     8,696
+027   flat timing, routed, 1.3      final        +25.1    0       +11.1   --          --    --
 ===== ============================= ============ ======== ======= ======= =========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.
