@@ -24,8 +24,12 @@ if {$sdc_mode ni {func shift capture flow views}} {
 # Clock
 # ============================================================================
 
+# The 1.2 GHz grade is timed with core_grade_period set to 833.3 before
+# this file is read
 if {$sdc_mode eq "shift"} {
   set core_period 10000.0
+} elseif {[info exists ::core_grade_period]} {
+  set core_period $::core_grade_period
 } else {
   set core_period 943.4
 }

@@ -25,9 +25,14 @@ if {$sdc_mode ni {func shift capture flow views}} {
 # Clocks
 # ============================================================================
 
+# The 1.2 GHz grade is timed with core_grade_period set to 833.3 before
+# this file is read
 if {$sdc_mode eq "shift"} {
   set core_period 10000.0
   set axi_period  10000.0
+} elseif {[info exists ::core_grade_period]} {
+  set core_period $::core_grade_period
+  set axi_period  833.3
 } else {
   set core_period 943.4
   set axi_period  833.3

@@ -65,6 +65,10 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 027   tile, 1.3 sign-off, PASS      final        +25.0    0       +11.1   --          0     6,884
 027   top, 1.3 sign-off, PASS       final        +24.9    0       +17.2   --          0     8,696
 027   flat timing, routed, 1.3      final        +25.1    0       +11.1   --          --    --
+028   1.3 tile at 833.3 ps          final        -85.1    --      +11.1   --          --    --
+028   1.3 top at 833.3 ps           final        -85.1    --      +17.2   --          --    --
+028   tile trial at 833.3 ps        global route -35.1    -1150.5 +8.9    --          --    7,062
+028   tile trial at 833.3 ps        final        +6.0     0       +11.3   --          --    --
 ===== ============================= ============ ======== ======= ======= =========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.
