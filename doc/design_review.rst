@@ -145,3 +145,54 @@ P5   "Every packet that is not a primitive"         low      Reworded to every k
      includes packets that ``bin_input`` drops,              registers are described as loading on their
      and "load only with valid data" is inexact.             load condition.
 ==== ============================================== ======== ============================================== ==========================
+
+5 Release 1.4 segment reader
+============================
+
+Release 1.4 raises the core clock to 1.2 GHz, and a fabric reader must
+then read one lane's raw segment in fewer than 16 fabric cycles, against
+19 in release 1.3 (run 028). The change reviewed splits the reader into a
+popping side and a building side joined by a six-word FIFO, with one
+allocation slot. A reader who had no part in it was given the
+specification and the change only. Its findings are listed below. The
+change has not landed, so no row is covered yet, and the last column
+names the test that is to cover it.
+
+==== ============================================== ======== ============================================== ==========================
+Id   Failing case                                   Severity Fix                                            To be covered by
+==== ============================================== ======== ============================================== ==========================
+D1   The slot alone holds the header. Freed when    high     A building-side context (header, payload       two long segments of two
+     the answer is taken, the next segment's                 count, chunk, word, link and drop), loaded     lanes of one reader, W
+     header overwrites it before word 0 of the               from the slot as the answer is taken.          held low, word 0 checked
+     previous one is formed; kept busy, a                                                                   against its segment
+     segment takes 15 to 16 cycles.
+D2   A two-word segment has no path through the     high     The path is stated: word 0 of a two-word       raw, full and raw segments
+     split reader. Its words would be taken as               segment is formed on the popping side and      in one lane and across the
+     the next long segment's payload, and the                passes the FIFO as one entry of its own kind;  lanes of one reader, with
+     marker's empty test misses its allocation.              an allocation of any kind keeps the reader     stalls and pool overflow
+                                                             busy.
+D3   The core-side reset's drain, which keys on     high     One empty condition (FIFO, slot, context,      core reset at every cycle
+     the reader's state, can start the pointer               build and output registers, no request         offset across a long
+     clear while beats and a pointer update are              posted or answer pending) for markers and      segment with W held low
+     still inside the reader.                                for that drain.
+D4   The building side needs 11 cycles at best      medium   The output register loads in its push cycle,   drain-bench profile of the
+     and 12 behind a link word, and cycles lost              or word 0's beat has its own register.         building side
+     at the shared issue stage are not regained.
+D5   A reader with one raw lane and three lanes     medium   The requirement is stated per reader for that  sustained test with one raw
+     of full bins needs 20 fabric cycles for 16              mix, and the idle step overlaps the last pop.  lane a reader, the rest
+     core cycles of walk.                                                                                   full
+D6   The budget table of section 5.2 is not         low      Section 5.2 and the clock table of section     document check against
+     recomputed for equal clocks (0.125 words,               4.1 are renewed with the grade.                drain-bench
+     0.5 and 1.5 beats, 0.5 pointer accesses a
+     fabric cycle).
+D7   The release 1.3 figures quoted at the two      low      Each figure names its run and period.          sustained at both periods
+     periods do not scale with each other.
+D8   The proof's list assumption admits no short    low      Each answer matches the oldest accepted        formal covers and a
+     answer and does not say one answer a                    request of its pipe exactly once.              vacuity check
+     request, in order.
+==== ============================================== ======== ============================================== ==========================
+
+The reader also listed decisions the change leaves open: the flop count
+of the new registers against the scan chains' length, clock gates for the
+FIFO and build registers, and the rate of segments of three to five words
+behind a single slot.
