@@ -26,6 +26,7 @@ include flow/reader_tail.mk
 include flow/issue_held.mk
 include flow/broadcast_check.mk
 include flow/vt_recovery.mk
+include flow/grade_bench.mk
 
 .PHONY: all ci lint bench sram-views signoff signoff-tile signoff-top signoff-top-alone \
 	final-vt-tile final-vt-top final-floorplan-tile final-floorplan-top final-check-faults \

@@ -60,6 +60,9 @@ step top_early signoff_step signoff/bin_top.toml --early build/bin_top/synth.v -
 step bench_review make --no-print-directory model-selftest model-selftest-fault bench-review blank-segment-fault \
   bench-lanes done-lanes-fault bench-delivery delivery-mutant-fault bench-reset-terms rec-last-mutant-fault
 
+# The locked bench at the 1.06 GHz grade's core period, and its planted fault
+step grade_bench make --no-print-directory bench-grade bench-grade-fault
+
 # Proof of the reader's trailer length mutant, and its planted fault
 step mutant_proofs make --no-print-directory reader-tail-equivalence reader-tail-proof-fault
 
