@@ -70,6 +70,14 @@ Per-rail IR maps of the power-virus run, with their hot spots, are in
 
 ### Open
 
+- Release 1.4, a speed grade with the core clock at 1.2 GHz from the
+  same netlist, is in work and not signed off. Release 1.3's layouts
+  read -85 ps at that period in every unit of the tile and on the top's
+  long arm (run 028). The drainer's segment reader must read a raw
+  segment in fewer than 16 fabric cycles, against 19 now, and its change
+  is under rework after review (design review, section 5). `make
+  bench-grade` already runs the locked bench at 943.4 ps, the period of
+  the 1.06 GHz grade, in `make signoff` and in CI.
 - Flat timing judges its goals with each input of a gate timed on its
   own, as the sign-off's timer does. The layout tool's default also times
   inputs that switch together, and with it two setup-unit ends of
