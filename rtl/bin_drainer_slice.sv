@@ -91,13 +91,15 @@ module bin_drainer_slice (
   );
 
   // The handshake outputs are also gated by the synchronized reset, so that
-  // they are low from the first cycle of a reset and not one cycle later
+  // they are low from the first cycle of a reset and not one cycle later.
+  // AXI4 wants both valids low as soon as the reset is asserted, ahead of
+  // the synchronizer, so they also take the reset port itself.
   logic aw_valid;
   logic w_valid;
   logic b_ready;
 
-  assign m_axi_awvalid = aw_valid & strip_reset_n;
-  assign m_axi_wvalid  = w_valid & strip_reset_n;
+  assign m_axi_awvalid = aw_valid & strip_reset_n & axi_rst_n;
+  assign m_axi_wvalid  = w_valid & strip_reset_n & axi_rst_n;
   assign m_axi_bready  = b_ready & strip_reset_n;
 
   // ==========================================================================

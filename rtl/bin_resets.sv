@@ -33,6 +33,7 @@ module bin_resets (
   logic axi_port_sync;
   logic core_port_reset_n;
   logic fabric_reset_core_n;
+  logic port_synced_n;
   logic hub_reset_n;
 
   cell_sync #(.WIDTH(1)) u_core_reset_sync (
@@ -78,7 +79,7 @@ module bin_resets (
     .selected   (axi_reset_n)
   );
 
-  assign port_reset_n = core_port_reset_n & fabric_reset_core_n;
+  assign port_synced_n = core_port_reset_n & fabric_reset_core_n;
 
   // ==========================================================================
   // Core reset distribution
@@ -88,19 +89,24 @@ module bin_resets (
   // reaches each row of two tiles through a hub register and a register in
   // the channel under the row. The hub's core logic takes two registers as
   // well, so every core_clk register leaves reset in the same cycle and no
-  // credit pulse meets a tile still in reset. prim_ready is gated two cycles
-  // earlier, by port_reset_n.
+  // credit pulse meets a tile still in reset.
   always_ff @(posedge core_clk) begin
-    hub_reset_n  <= port_reset_n;
+    hub_reset_n  <= port_synced_n;
     core_reset_n <= hub_reset_n;
     tile_reset_n <= {4{hub_reset_n}};
   end
+
+  // prim_ready is masked from the first synchronized cycle of a reset until
+  // the distributed reset has cleared the ready register. A reset of two
+  // cycles otherwise ends its mask before ready is cleared.
+  assign port_reset_n = port_synced_n & hub_reset_n & core_reset_n;
 
   // ==========================================================================
   // Core side of the pointer-clear handshake
   // ==========================================================================
 
   typedef enum logic [2:0] {
+    CORE_WAIT,
     CORE_REQUEST,
     CORE_CLEAR,
     CORE_SETTLE,
@@ -121,17 +127,31 @@ module bin_resets (
     .q       (acknowledge_sync)
   );
 
-  // Every core reset starts a request. The request falls one cycle after
-  // the write pointers are cleared, so their Gray codes have reached zero
-  // on the fabric side by the time it sees the request fall.
+  // A core reset keeps a pending request up. Otherwise the new request
+  // waits in CORE_WAIT until the previous acknowledge has fallen, so that
+  // an answer to an earlier request is never taken for it. A fabric reset
+  // restarts both sides, and it clears the request.
+  // The request falls one cycle after the write pointers are cleared, so
+  // their Gray codes have reached zero on the fabric side by the time it
+  // sees the request fall.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      core_state  <= CORE_REQUEST;
-      request     <= 1'b1;
       write_clear <= 1'b0;
       core_ready  <= 1'b0;
+      if (request && fabric_reset_core_n) begin
+        core_state <= CORE_REQUEST;
+      end else begin
+        core_state <= CORE_WAIT;
+        request    <= 1'b0;
+      end
     end else begin
       case (core_state)
+        CORE_WAIT: begin
+          if (!acknowledge_sync) begin
+            core_state <= CORE_REQUEST;
+            request    <= 1'b1;
+          end
+        end
         CORE_REQUEST: begin
           if (acknowledge_sync) begin
             core_state  <= CORE_CLEAR;
@@ -167,6 +187,7 @@ module bin_resets (
 
   typedef enum logic [2:0] {
     FABRIC_RUN,
+    FABRIC_HOLD,
     FABRIC_DRAIN,
     FABRIC_ABORT,
     FABRIC_FLUSH,
@@ -187,6 +208,9 @@ module bin_resets (
   // A fabric reset starts in FABRIC_FLUSH, where the drainer clears the
   // pointer SRAMs by itself. The acknowledge also waits for the request, in
   // case the core side has not yet seen the same fabric reset.
+  // fabric_idle is registered, and a reader may still start a segment at
+  // the edge where the hold rises. FABRIC_HOLD lets one idle sample pass,
+  // so that the drain judges only samples taken under the hold.
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
       fabric_state <= FABRIC_FLUSH;
@@ -198,9 +222,12 @@ module bin_resets (
       case (fabric_state)
         FABRIC_RUN: begin
           if (request_sync) begin
-            fabric_state <= FABRIC_DRAIN;
+            fabric_state <= FABRIC_HOLD;
             fabric_hold  <= 1'b1;
           end
+        end
+        FABRIC_HOLD: begin
+          fabric_state <= FABRIC_DRAIN;
         end
         FABRIC_DRAIN: begin
           if (fabric_idle) begin
