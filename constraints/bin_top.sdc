@@ -198,12 +198,24 @@ set_max_delay 833.3 -ignore_clock_latency -from $reset_inputs
 # No hold relation exists with either clock
 set_false_path -hold -from $reset_inputs
 
+# AWVALID and WVALID also fall with axi_rst_n itself, through one gate, as
+# AXI4 asks from the assertion on. The L2 samples them at its next fabric
+# edge, so the path gets the fabric period less their output budget.
+set reset_valids [get_ports {m_axi_awvalid m_axi_wvalid}]
+set_max_delay $axi_period -ignore_clock_latency -from [get_ports axi_rst_n] -to $reset_valids
+
 # The flow's own mode leaves scan_mode free, so the bypass joins each reset
 # port to prim_ready and the AXI handshake outputs without a register. That
 # path exists only with scan_mode high, where every sign-off mode holds the
 # resets by case analysis.
 if {$sdc_mode eq "flow"} {
-  set_false_path -from $reset_inputs -to [all_outputs]
+  set bypass_outputs {}
+  foreach port [all_outputs] {
+    if {[get_full_name $port] ni {m_axi_awvalid m_axi_wvalid}} {
+      lappend bypass_outputs $port
+    }
+  }
+  set_false_path -from $reset_inputs -to $bypass_outputs
 }
 
 # ============================================================================

@@ -14,7 +14,7 @@ Heartsease-BIN interface document, and the design in the Heartsease-BIN
 specification.
 
 Every figure below names the run or the check that made it. The last
-whole sign-off of both levels is run 021, which also timed them flat. The
+whole sign-off of both levels is run 027, which also timed them flat. The
 tables marked as generated are written from the build results by ``make
 integration-tables``, so that they follow the layout.
 
@@ -332,8 +332,9 @@ Port                ``core_rst_n`` low                    ``axi_rst_n`` low
 =================== ===================================== =====================================
 ``prim_ready``      low                                   low (the core side is reset through
                                                           a synchronizer)
-``m_axi_aw*``,      bursts whose address was issued are   ``m_axi_awvalid`` and ``m_axi_wvalid``
-``m_axi_w*``        completed, and no new segment starts  low, every transaction abandoned
+``m_axi_aw*``,      bursts whose address or data it has   ``m_axi_awvalid`` and ``m_axi_wvalid``
+``m_axi_w*``        issued are completed, and no new      low, every transaction abandoned
+                    segment starts
 ``m_axi_bready``    high, responses are collected         low
 =================== ===================================== =====================================
 

@@ -78,7 +78,9 @@ bc_credit        out   1      one-cycle pulse: one packet left the input FIFO
 rec_valid        out   1      record word valid
 rec_data         out   64     record word (section 4)
 rec_last         out   1      last word of a segment
-rec_credit       in    1      one-cycle pulse: one more record word may be sent
+rec_credit       in    1      high for one cycle for each credit, also in
+                              consecutive cycles; at most 16 credits are
+                              outstanding
 scan_en          in    1      scan shift enable, clock gate test enable
 scan_in          in    8      scan chain inputs
 scan_out         out   8      scan chain outputs
@@ -112,11 +114,13 @@ entry (section 5).
 2 Clocks and resets
 ===================
 
-``core_clk`` and ``axi_clk`` are asynchronous. ``core_rst_n`` and
-``axi_rst_n`` are asynchronous inputs, each synchronized on assertion and
-release in its own domain. All flops reset synchronously from the
-synchronized reset. ``axi_rst_n`` is also the AXI interface reset that the
-unit shares with L2, as AXI4 requires.
+``core_clk`` and ``axi_clk`` are asynchronous. Either clock may run at any
+frequency up to its rated one; only the budgets of the specification's
+section 5 assume the rated clocks. ``core_rst_n`` and ``axi_rst_n`` are
+asynchronous inputs, each synchronized on assertion and release in its own
+domain. All flops reset synchronously from the synchronized reset.
+``axi_rst_n`` is also the AXI interface reset that the unit shares with L2,
+as AXI4 requires.
 
 The outcome of each reset is given in the table below.
 
@@ -128,8 +132,9 @@ Reset              Outcome
                    abandoned on both sides. The pass count is cleared.
 ``core_rst_n``     The core side is reset, except the write-buffer write
                    pointers and segment-length entries. The fabric side
-                   stops starting segments, completes every burst whose
-                   address it has issued and collects every response. It
+                   starts no new segment, finishes each segment that it
+                   has started, completes every burst whose address or
+                   data it has issued and collects every response. It
                    then clears the read and write pointers of all eight
                    buffers together through a two-way handshake, and clears
                    every pointer SRAM word. ``prim_ready`` stays low until
@@ -147,16 +152,18 @@ their reset values (section 3.2), so configuration must be sent again.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``prim_ready`` is low in every cycle in which the core side is in reset,
-and ``m_axi_bready``, ``m_axi_awvalid`` and ``m_axi_wvalid`` are low in
-every cycle in which the fabric side is in reset. In the test modes
-(``scan_mode`` high) the reset synchronizers are bypassed.
+and ``m_axi_bready`` in every cycle in which the fabric side is in reset.
+``m_axi_awvalid`` and ``m_axi_wvalid`` are low from the assertion of
+``axi_rst_n`` on, ahead of its synchronizer, as AXI4 requires. In the test
+modes (``scan_mode`` high) the reset synchronizers are bypassed.
 
 3 Packets
 =========
 
 Every packet is 256 bits. Field ``[3:0]`` gives its type, as listed below.
 A packet is accepted in the cycle in which ``prim_valid`` and
-``prim_ready`` are both high.
+``prim_ready`` are both high. Once ``prim_valid`` is high, ``prim_valid``
+and ``prim_data`` hold until the packet is accepted or a reset begins.
 
 ===== ============= ====================================================
 Type  Name          Effect
@@ -302,8 +309,8 @@ Word     Fields
 header   [15:0] primitive ID, [20:16] bin x, [24:21] bin y, [63] 0, others 0
 payload  two items
 trailer  [31:0] row kinds, row r in [2r+1:2r]; others 0 (``rec_last`` high)
-marker   [63] 1, [62:59] packet type (4 to 7), [43:0] packet bits [47:4]; one
-         word with ``rec_last`` high
+marker   [63] 1, [62:59] packet type (4 to 7), [43:0] packet bits [47:4],
+         others 0; one word with ``rec_last`` high
 ======== ============================================================
 
 5 Write buffers
@@ -324,6 +331,8 @@ room for.
 6 L2 formats
 ============
 
+Every word is written at most once in a pass.
+
 6.1 Lists
 ---------
 
@@ -332,7 +341,8 @@ Chunk n lies at ``pool base + 512·n``. Words 0 to 62 of a chunk (8 bytes
 each) hold records, and word 63 is the link, written when the list
 continues: ``[11:0]`` next chunk number, ``[63]`` 1, other bits 0. A list
 begins at word 0 of its head chunk, and its records follow one another
-without gaps, continuing at word 0 of the next chunk after word 62.
+without gaps, continuing at word 0 of the next chunk after word 62. No
+other word of the pool is written.
 
 The drainer drops every segment whose rows are all empty. Each other
 segment becomes one record, given below. A record of n runs and raw rows is
@@ -380,7 +390,8 @@ response of the table has returned. Its fields are given below.
 ======= ===========================================================
 Bits    Field
 ======= ===========================================================
-[15:0]  passes ended since the fabric-side reset, this one included
+[15:0]  passes that wrote a done word since the fabric-side reset,
+        this one included
 [16]    pool overflow: a record of this pass found no chunk left
 [17]    AXI error response in this pass
 [18]    pool used up: no chunk of the pass's pool was left when the
@@ -452,6 +463,8 @@ End of pass against traffic      The table and done word follow every
                                  record of the pass's packets in L2, and
                                  records of later packets follow the done
                                  word.
-Pool exhausted                   Later records of the pass are dropped and
-                                 the overflow flag is set.
+Pool exhausted                   A record that needs a new chunk is
+                                 dropped and the overflow flag is set. A
+                                 record that fits in its bin's tail chunk
+                                 is still written.
 ================================ =========================================

@@ -69,8 +69,8 @@ table settings are staged and become the pass's own at the next start.
 fully covered bin takes 32, 16 or 12 cycles. At 48 the last block row of a
 bin is partly outside it, and the encoder takes two rows a cycle. The
 sample offset of the pattern is defined by the sample's position in the
-bin, so coverage does not depend on the evaluator count. The count chosen
-after the first synthesis is given in section 6.
+bin, so coverage does not depend on the evaluator count. The delivered
+tile has ``EVALUATORS`` = 32.
 
 2 Units
 =======

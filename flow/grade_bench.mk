@@ -1,10 +1,10 @@
 # ============================================================================
 # grade_bench.mk    Top-level testbench at the 1.06 GHz core grade
 # ============================================================================
-# The netlist is signed off at the 1.2 GHz grade. The same RTL at the
-# 1.06 GHz grade runs the whole bench again at 943.4 ps, with every test
-# of the sign-off's list in a folder of its own, and its figures are held
-# to the same goals. A run that stops short or times out fails.
+# The netlist is signed off at the 1.06 GHz grade. This runs the whole
+# bench at that grade's 943.4 ps in the simulator, with every test of the
+# sign-off's list in a folder of its own, and holds its figures to the
+# sign-off's goals. A run that stops short or times out fails.
 
 ifndef sim_check_run
 include tools/tools.mk

@@ -83,8 +83,7 @@ sign_off() {
 # only fail later on the same stage.
 own=(make --no-print-directory -o build/bin_tile/final.def -o build/bin_top/final.def)
 
-# The locked bench at the 1.06 GHz grade's core period. The sign-off's
-# bench runs it at the 1.2 GHz grade's.
+# The locked bench at the 1.06 GHz grade's core period, in the simulator
 step bench_1060 "$step_timeout" make --no-print-directory bench-grade
 
 # Sign-off of the tile, then the top
