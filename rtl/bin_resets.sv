@@ -127,9 +127,9 @@ module bin_resets (
     .q       (acknowledge_sync)
   );
 
-  // A core reset keeps a pending request up. Otherwise the new request
-  // waits in CORE_WAIT until the previous acknowledge has fallen, so that
-  // an answer to an earlier request is never taken for it. A fabric reset
+  // A core reset keeps a pending request up, and raises a new one while
+  // still in reset once the previous acknowledge has fallen, so that an
+  // answer to an earlier request is never taken for it. A fabric reset
   // restarts both sides, and it clears the request.
   // The request falls one cycle after the write pointers are cleared, so
   // their Gray codes have reached zero on the fabric side by the time it
@@ -138,11 +138,14 @@ module bin_resets (
     if (!core_reset_n) begin
       write_clear <= 1'b0;
       core_ready  <= 1'b0;
-      if (request && fabric_reset_core_n) begin
-        core_state <= CORE_REQUEST;
-      end else begin
+      if (!fabric_reset_core_n) begin
         core_state <= CORE_WAIT;
         request    <= 1'b0;
+      end else if (request || !acknowledge_sync) begin
+        core_state <= CORE_REQUEST;
+        request    <= 1'b1;
+      end else begin
+        core_state <= CORE_WAIT;
       end
     end else begin
       case (core_state)
