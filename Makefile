@@ -24,6 +24,7 @@ include flow/bench_delivery.mk
 include flow/bench_reset_terms.mk
 include flow/reader_tail.mk
 include flow/issue_held.mk
+include flow/reset_defects.mk
 include flow/broadcast_check.mk
 include flow/vt_recovery.mk
 include flow/grade_bench.mk
