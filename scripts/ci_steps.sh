@@ -69,6 +69,9 @@ step mutant_proofs make --no-print-directory reader-tail-equivalence reader-tail
 # Taken strobes of the issue stage, and mutant 8 of the top
 step issue_held make --no-print-directory bench-issue-held table-taken-mutant-fault
 
+# Resets of the top at their hazards, and each repair taken back
+step reset_defects make --no-print-directory bench-reset-defects reset-defects-faults
+
 # Scan shift through the tile's chains and reset from unknown
 step sim_checks make --no-print-directory build/bin_tile/final.def sim-scan-tile SCAN_TILE_STAGES="gp final" sim-reset
 step tile_sources make --no-print-directory tile-sources-faults

@@ -117,6 +117,10 @@ step scan_top "$step_timeout" "${own[@]}" sim-scan-top
 step reset_tile "$step_timeout" "${own[@]}" sim-reset-tile
 step reset_top "$step_timeout" "${own[@]}" sim-reset-top-final
 
+# Resets of the top at their hazards, on the RTL at the core and fabric
+# periods
+step reset_defects "$step_timeout" "${own[@]}" bench-reset-defects
+
 # Vt mix, floorplan and scan chains of the final layouts
 step vt_tile "$step_timeout" "${own[@]}" final-vt-tile
 step vt_top "$step_timeout" "${own[@]}" final-vt-top
