@@ -133,12 +133,15 @@ module bin_tb_reset_defects;
   // of the 128 pointer SRAM words, one a fabric cycle, which ends 113 core
   // cycles after the assertion at the earliest. prim_ready high before
   // READY_FLOOR core edges therefore means that a port was opened early.
+  // A core reset lets a table that has started finish first, which takes
+  // over 500 core cycles with responses up to 6 fabric cycles late.
 
-  localparam int RECOVERY_LIMIT = 400;
-  localparam int PASS_LIMIT     = 1500;
-  localparam int RUN_LIMIT      = 6000;
-  localparam int READY_FLOOR    = 100;
-  localparam int LINES_PER_RUN  = 4;
+  localparam int RECOVERY_LIMIT       = 400;
+  localparam int TABLE_RECOVERY_LIMIT = 1500;
+  localparam int PASS_LIMIT           = 1500;
+  localparam int RUN_LIMIT            = 6000;
+  localparam int READY_FLOOR          = 100;
+  localparam int LINES_PER_RUN        = 4;
 
   typedef enum int {
     RESET_CORE,
@@ -510,10 +513,10 @@ module bin_tb_reset_defects;
   endtask
 
   // Core edges from now until prim_ready is seen high
-  task automatic wait_ready(string what, output int cycles, output bit risen);
+  task automatic wait_ready(string what, int limit, output int cycles, output bit risen);
     cycles = 0;
     risen  = 1'b0;
-    while (cycles < RECOVERY_LIMIT) begin
+    while (cycles < limit) begin
       @(posedge core_clk);
       cycles++;
       if (prim_ready === 1'b1) begin
@@ -522,7 +525,7 @@ module bin_tb_reset_defects;
       end
     end
     check_fail($sformatf("prim_ready still low %0d core cycles after the release of %s, %0d bursts, %0d responses",
-                         RECOVERY_LIMIT, what, bursts_accepted, responses_sent));
+                         limit, what, bursts_accepted, responses_sent));
   endtask
 
   // Every queued packet accepted
@@ -657,7 +660,7 @@ module bin_tb_reset_defects;
     core_reset_done  = 1'b0;
     #(0.3);
     release_resets();
-    wait_ready("the resets that start the run", cycles, risen);
+    wait_ready("the resets that start the run", RECOVERY_LIMIT, cycles, risen);
     sender_hold = 1'b0;
   endtask
 
@@ -711,7 +714,7 @@ module bin_tb_reset_defects;
     core_cycles(16);
     #(0.3);
     release_resets();
-    wait_ready("core_rst_n", cycles, risen);
+    wait_ready("core_rst_n", RECOVERY_LIMIT, cycles, risen);
     if (risen) begin
       send_pass(1, 1);
       wait_passes(PASS_LIMIT);
@@ -782,7 +785,7 @@ module bin_tb_reset_defects;
     core_cycles(20);
     #(0.3);
     release_resets();
-    wait_ready(kind_name(first), cycles, risen);
+    wait_ready(kind_name(first), RECOVERY_LIMIT, cycles, risen);
     recovery_cycles[first] = risen ? cycles : RECOVERY_LIMIT;
     $display("INFO: late_reset: prim_ready rises %0d core cycles after the release of %s", cycles, kind_name(first));
     end_run();
@@ -864,7 +867,7 @@ module bin_tb_reset_defects;
     w_hold  = 1'b0;
     #(0.3);
     release_resets();
-    wait_ready(kind_name(kind), cycles, risen);
+    wait_ready(kind_name(kind), RECOVERY_LIMIT, cycles, risen);
     if (risen) begin
       send_pass(1, 4);
       wait_passes(PASS_LIMIT);
@@ -946,7 +949,7 @@ module bin_tb_reset_defects;
     sender_hold = 1'b1;
     send_queue.delete();
     prim_valid = 1'b0;
-    wait_ready(kind_name(kind), cycles, risen);
+    wait_ready(kind_name(kind), (point == POINTS - 1) ? TABLE_RECOVERY_LIMIT : RECOVERY_LIMIT, cycles, risen);
     b_delay_max = 0;
     if (risen) begin
       sender_hold = 1'b0;
