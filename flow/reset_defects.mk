@@ -20,7 +20,7 @@ RESET_DEFECTS_PATCH   := patch -p1 -s -F 0 --no-backup-if-mismatch -r -
 RESET_DEFECTS_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/bin_top.json'))['files']))")
 
 # Runs of each group, as its closing line must count them
-RESET_DEFECTS_GROUPS := segment_hang:804 short_hold:12 late_reset:403 valids_in_reset:12 least_hold:15
+RESET_DEFECTS_GROUPS := segment_hang:1608 short_hold:12 late_reset:403 valids_in_reset:12 least_hold:15
 
 # Packages, kit cells, SRAM models and design, all from SRC, then the bench
 # $(call reset_defects_sources,SRC)
@@ -61,7 +61,7 @@ bench-reset-defects:
 	$(call reset_defects_run,$(RESET_DEFECTS_SRC),$(RESET_DEFECTS_RUN),); \
 	grep -E '^(INFO: (check|late_reset|[0-9]+ runs)|ERROR|BENCH)' $(RESET_DEFECTS_RUN)/sim.log; \
 	tail -n 1 $(RESET_DEFECTS_RUN)/sim.log | grep -qx 'BENCH PASS' || status=1; \
-	grep -qE '^INFO: 1246 runs, [0-9]+ resets, [0-9]+ passes checked, ' $(RESET_DEFECTS_RUN)/sim.log || status=1; \
+	grep -qE '^INFO: 2050 runs, [0-9]+ resets, [0-9]+ passes checked, ' $(RESET_DEFECTS_RUN)/sim.log || status=1; \
 	for group in $(RESET_DEFECTS_GROUPS); do \
 		grep -qx "INFO: check $${group%%:*}, $${group##*:} runs, 0 errors" $(RESET_DEFECTS_RUN)/sim.log || status=1; \
 	done; \
@@ -80,7 +80,7 @@ RESET_DEFECTS_FAULTS := $(RESET_DEFECTS_BUILD)/reset_defects_faults
 
 # Patch, group and the error line that the group must print
 RESET_DEFECTS_CASE_segment_hang    := drain_hold
-RESET_DEFECTS_LINE_segment_hang    := segment_hang: record of [259] words, core_rst_n low [0-9.]+ ns after the primitive: prim_ready still low 400 core cycles after the release of core_rst_n
+RESET_DEFECTS_LINE_segment_hang    := segment_hang: record of [259] words, core_rst_n low (2|16) core edges from [0-9.]+ ns after the primitive: prim_ready still low 400 core cycles after the release of core_rst_n
 RESET_DEFECTS_CASE_short_hold      := ready_mask
 RESET_DEFECTS_LINE_short_hold      := short_hold: .*: prim_ready high at core edge [3-9] after
 RESET_DEFECTS_CASE_late_reset      := request_wait

@@ -690,16 +690,20 @@ module bin_tb_reset_defects;
   // --------------------------------------------------------------------------
   // segment_hang
   // --------------------------------------------------------------------------
-  // A core reset while the drainer takes the only segment of a pass. The
-  // assertion sweeps 40 to 60 ns after the primitive is accepted, in steps
-  // of 0.1 ns, which covers the few ns before its first write.
+  // A core reset while the drainer takes the only segment of a pass, held
+  // 16 core cycles or two core edges. The assertion sweeps 40 to 60 ns
+  // after the primitive is accepted, in steps of 0.1 ns. The fabric side
+  // may hold its readers only after the release, and the reader takes the
+  // segment about 55 ns after the primitive, so only the short reset meets
+  // it there.
 
-  task automatic segment_hang_run(int words, real delay);
+  task automatic segment_hang_run(int words, int hold, real delay);
     realtime accepted;
     int      cycles;
     bit      risen;
 
-    begin_run($sformatf("record of %0d words, core_rst_n low %0.1f ns after the primitive", words, delay));
+    begin_run($sformatf("record of %0d words, core_rst_n low %0d core edges from %0.1f ns after the primitive",
+                        words, hold, delay));
     stage(0, 64);
     send(model.make_start());
     send(record_primitive(0, 0, words));
@@ -711,8 +715,12 @@ module bin_tb_reset_defects;
       #(accepted + delay - $realtime);
 
     assert_reset(RESET_CORE, READY_FLOOR);
-    core_cycles(16);
-    #(0.3);
+    if (hold == 2) begin
+      #(2.0 * core_period_ns + 0.01);
+    end else begin
+      core_cycles(hold);
+      #(0.3);
+    end
     release_resets();
     wait_ready("core_rst_n", RECOVERY_LIMIT, cycles, risen);
     if (risen) begin
@@ -724,11 +732,12 @@ module bin_tb_reset_defects;
 
   task automatic group_segment_hang();
     int lengths [4] = '{1, 2, 5, 9};
+    int holds [2]   = '{16, 2};
     begin_group("segment_hang");
-    foreach (lengths[i]) begin
-      for (int step = 0; step <= 200; step++)
-        segment_hang_run(lengths[i], 40.0 + 0.1 * step);
-    end
+    foreach (holds[h])
+      foreach (lengths[i])
+        for (int step = 0; step <= 200; step++)
+          segment_hang_run(lengths[i], holds[h], 40.0 + 0.1 * step);
     end_group();
   endtask
 
