@@ -162,18 +162,18 @@ module bin_tb_reset_defects;
   // ==========================================================================
 
   bin_ref_model model;
-  string        group_name = "start";
-  string        case_name  = "first reset";
-  longint       core_cycle = 0;
-  int           run_number = 0;
-  longint       run_start_cycle = 0;
-  int           run_errors_base = 0;
-  int           run_lines  = 0;
-  int           group_runs = 0;
+  string        group_name        = "start";
+  string        case_name         = "first reset";
+  longint       core_cycle        = 0;
+  int           run_number        = 0;
+  longint       run_start_cycle   = 0;
+  int           run_errors_base   = 0;
+  int           run_lines         = 0;
+  int           group_runs        = 0;
   int           group_errors_base = 0;
-  int           runs_total = 0;
-  int           resets_applied = 0;
-  int           passes_checked = 0;
+  int           runs_total        = 0;
+  int           resets_applied    = 0;
+  int           passes_checked    = 0;
 
   // Pass bookkeeping beside the model
   typedef struct {
@@ -204,10 +204,10 @@ module bin_tb_reset_defects;
   // ==========================================================================
 
   packet_t      send_queue [$];
-  bit           sender_hold       = 1'b1;
-  longint       packets_accepted  = 0;
-  realtime      last_accept_time  = 0;
-  longint       last_accept_cycle = -1;
+  bit           sender_hold        = 1'b1;
+  longint       packets_accepted   = 0;
+  realtime      last_accept_time   = 0;
+  longint       last_accept_cycle  = -1;
   longint       first_accept_cycle = -1;
 
   function automatic void send(packet_t p);

@@ -190,7 +190,12 @@ the tile's resets in mid-traffic beside the locked testbench.
 seven minutes, outside CI). `make reader-tail-equivalence` proves the top's
 mutant 104 equivalent under the reader proof's assumptions, and
 `make bench-issue-held` checks every taken strobe of the drainer's issue
-stage, which catches the top's mutant 8. Each check of the
+stage, which catches the top's mutant 8. `make bench-reset-defects` drives
+the top's resets at their hazards (a core reset as the drainer takes a
+segment, resets of two core edges, short resets at the end of a recovery
+and fabric resets with a write waiting) and checks the next pass in full,
+and `make reset-defects-faults` shows each of its groups failing on the
+RTL with one reset repair taken back. Each check of the
 project's own has a fault target that shows it failing on a bad input
 (for example `vt-recovery-fault`, `done-lanes-fault`, `broadcast-fault`,
 `done-word-fault`, `reader-tail-proof-fault`, `table-taken-mutant-fault`).
