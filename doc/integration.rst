@@ -287,7 +287,9 @@ the reset of the L2 router's AXI interface as well, because a fabric reset
 abandons outstanding transactions on both sides. A core reset alone may be
 applied at any time. Each reset must be held low for at least two cycles
 of every clock that it reaches, or a synchronizer may miss it. The
-testbench holds each for 16 core cycles.
+testbench holds each for 16 core cycles, and ``make bench-reset-defects``
+also holds each for exactly two core cycles, and asserts one in the last
+cycles of a recovery.
 
 The timing of the ports through each reset is given below, in rising edges
 of the port's clock counted from the change of the reset input. It was
@@ -302,9 +304,10 @@ Reset                   Port                          Assertion               Re
                                                       low from edge 3         core edge 133, in
                                                                               mid-traffic
 ``core_rst_n`` alone    ``m_axi_*``                   keep running            --
-``axi_rst_n`` alone     ``m_axi_awvalid``,            high at edges 1 and 2,  ``m_axi_bready`` high
-                        ``m_axi_wvalid``,             low from edge 3         from axi edge 4
-                        ``m_axi_bready``
+``axi_rst_n`` alone     ``m_axi_awvalid``,            low from the assertion  --
+                        ``m_axi_wvalid``
+``axi_rst_n`` alone     ``m_axi_bready``              high at edges 1 and 2,  high from axi edge 4
+                                                      low from edge 3
 ``axi_rst_n`` alone     ``prim_ready``                high at edges 1 and 2,  first packet taken at
                                                       low from edge 3         core edge 128
 both                    ``prim_ready``                as above                first packet taken at

@@ -215,10 +215,24 @@ asynchronous reset and a synchronous assertion keeps the reset off every D
 pin's setup window. In the shift and capture modes ``scan_mode`` bypasses
 the synchronizers, so the reset ports control the logic directly. Each
 bypass is a kept AO22 cell, so that with ``scan_mode`` low the reset ports
-reach only the synchronizers. The tester holds both resets high while it
-shifts and during at-speed capture, and tests the reset logic behind the
-bypass with patterns at the shift clock, because the reset ports reach
-``prim_ready`` and the AXI handshake outputs without a register.
+reach only the synchronizers and the two gates that hold ``m_axi_awvalid``
+and ``m_axi_wvalid`` low from the assertion of ``axi_rst_n`` on, as AXI4
+requires. The tester holds both resets high while it shifts and during
+at-speed capture, and tests the reset logic behind the bypass with
+patterns at the shift clock, because the reset ports reach ``prim_ready``
+and the AXI handshake outputs without a register. ``prim_ready`` is masked
+from the first synchronized cycle of a core reset until the distributed
+reset has cleared its register, so a reset of two cycles cannot open it.
+
+The pointer-clear handshake is four-phase. A core reset keeps a pending
+request up, and raises a new one only once the acknowledge of the
+previous one has fallen, so an old acknowledge is never taken for it. On
+the request the fabric side holds its readers, lets one cycle pass so
+that its registered idle flag has seen the hold, and waits for idle, so a
+segment chosen at the edge where the hold rises is finished first. It
+then aborts the lists, clears the pointers and acknowledges. The core side
+clears its write pointers, drops the request and raises ``prim_ready``
+once the acknowledge has fallen.
 
 ``axi_rst_n`` is the AXI interface reset that the unit shares with L2. It
 resets the whole unit, the core side through a synchronizer, and every
