@@ -202,7 +202,7 @@ set_false_path -hold -from $reset_inputs
 # AXI4 asks from the assertion on. The L2 samples them at its next fabric
 # edge, so the path gets the fabric period less their output budget.
 set reset_valids [get_ports {m_axi_awvalid m_axi_wvalid}]
-set_max_delay $axi_period -ignore_clock_latency -from [get_ports axi_rst_n] -to $reset_valids
+set_max_delay 833.3 -ignore_clock_latency -from [get_ports axi_rst_n] -to $reset_valids
 
 # The flow's own mode leaves scan_mode free, so the bypass joins each reset
 # port to prim_ready and the AXI handshake outputs without a register. That
