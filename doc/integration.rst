@@ -14,7 +14,7 @@ Heartsease-BIN interface document, and the design in the Heartsease-BIN
 specification.
 
 Every figure below names the run or the check that made it. The last
-whole sign-off of both levels is run 027, which also timed them flat. The
+whole sign-off of both levels is run 029, which also timed them flat. The
 tables marked as generated are written from the build results by ``make
 integration-tables``, so that they follow the layout.
 
@@ -160,20 +160,20 @@ origin and phase, or the block's drop figures do not hold.
 The static drop limit is 3% of the supply on each rail at 1.25 times the
 power-virus power, which is 2.4% at the power-virus power itself
 (Heartsease-BIN specification, section 6.2). The shares of the two levels
-and the drops of run 026 at the 0.7 V typical supply are given below.
+and the drops of run 029 at the 0.7 V typical supply are given below.
 
 =============================== ============= ============ ===================
-Share                           Limit         Run 026      Worst spot
+Share                           Limit         Run 029      Worst spot
 =============================== ============= ============ ===================
 inside a tile, from the top's   0.6%          0.24% VDD,   tile clock buffers
 M7 straps to its cells          (4.2 mV)      0.22% VSS    (1.70 mV)
-top, from the bumps to the      1.8%          1.38% VSS,   pins of pointer
-tiles' pins and its own cells   (12.6 mV)     1.32% VDD    SRAM 1 (VSS,
-                                                           9.68 mV) and of
+top, from the bumps to the      1.8%          1.40% VSS,   pins of pointer
+tiles' pins and its own cells   (12.6 mV)     1.31% VDD    SRAM 1 (VSS,
+                                                           9.83 mV) and of
                                                            write buffer 0
-                                                           (VDD, 9.27 mV)
-block, both shares added        2.4%          1.62%
-the same at 1.25 times power    3.0%          2.03%
+                                                           (VDD, 9.20 mV)
+block, both shares added        2.4%          1.64%
+the same at 1.25 times power    3.0%          2.05%
 =============================== ============= ============ ===================
 
 The analysis takes every bump pad as an ideal source, so the drop of the
@@ -200,12 +200,12 @@ with the clocks stopped.
 =================== =========== ========= ==============================
 Workload            Power (mW)  Run       Note
 =================== =========== ========= ==============================
-power virus         127.1       026       estimate (SRAMs)
-power virus, tile   6.59        026       one tile
+power virus         127.8       029       estimate (SRAMs)
+power virus, tile   6.59        029       one tile
 sustained, tile     7.61        014       one tile, raw-bin pass, before
                                           the clock gates of release 1.3
-mixed, tile         2.79        026       one tile, whole run
-idle, leakage only  1.79        026       estimate (SRAM leakage)
+mixed, tile         2.79        029       one tile, whole run
+idle, leakage only  1.79        029       estimate (SRAM leakage)
 =================== =========== ========= ==============================
 
 4 Clocks
@@ -231,8 +231,8 @@ into the mean as well, and at FF reads it 7 ps earlier than the top's own,
 so the top repairs the primitive stream's inputs with 10 ps of hold in
 hand (run 020). Since run 027, flat timing of the routed levels takes
 each port's reference register from the top's sign-off instead, so both
-judge the ports by one budget, and it found at least +25.1 ps of setup at
-SS and +11.1 ps of hold at FF at every end.
+judge the ports by one budget, and in run 029 it found at least +25.0 ps
+of setup at SS and +11.1 ps of hold at FF at every end.
 
 5 Port budgets and constraints
 ==============================
@@ -480,7 +480,7 @@ device LVS                          the kit has no deck, so the sign-off traced
                                     no device
 DRC                                 the kit's deck ran on sampled windows, 308
                                     of the top's 1,537 and 36 of the tile's 121
-                                    (run 021)
+                                    (run 029)
 SRAM views                          abstracts with typical-only timing and no
                                     layout, whose timing is derated by 10% and
                                     whose power (5 mW each) is an estimate

@@ -3,6 +3,46 @@
 .. ===========================================================================
 
 =============================
+Heartsease-BIN release 1.3.1
+=============================
+
+Release 1.3.1 is release 1.3 with four repairs of the top's reset logic.
+The ports, outlines, clocks, modes and the tile are unchanged. Run 029
+built commit ``da93109`` from a clean checkout, the sign-off command
+passed both levels, and every power goal of release 1.3 and every own
+check passed.
+
+The repairs are listed below with the behaviour that they remove.
+
+==================================== ==========================================
+Repair                               Behaviour removed
+==================================== ==========================================
+the fabric side lets one cycle pass  a core reset as a segment reaches the
+under the hold before it judges its  drainer left a reader inside the segment
+idle flag                            after the flush, and the unit hung
+``prim_ready`` masked until the      a reset of two cycles opened ``prim_ready``
+distributed reset has cleared its    for one cycle, and the packet taken there
+register                             was lost
+a new pointer-clear request waits    a short reset at the end of a recovery
+for the previous acknowledge to      took the old acknowledge, and the fabric
+fall, a pending one stays up         side stayed held while ``prim_ready`` was
+                                     open
+``m_axi_awvalid`` and                both stayed high for two fabric edges
+``m_axi_wvalid`` gated by the        after ``axi_rst_n`` fell
+``axi_rst_n`` port
+==================================== ==========================================
+
+``make bench-reset-defects`` drives each hazard, with the least hold of
+two cycles and with resets in the last cycles of a recovery, and it is a
+step of ``make signoff`` and of CI. The top's layout is new, and its
+figures are given in the README and in run 029. The interface and the
+integration notes now also state the rules that the documents had left
+open (record credits, pool exhaustion, the pass count, the hold of a
+packet before it is taken, the words written in L2 and the clock
+ratios). Release 1.2's ECO scripts and patches are back in the tree,
+outside the build, and run at its commit ``635fd25``.
+
+=============================
 Heartsease-BIN release 1.3
 =============================
 

@@ -69,6 +69,9 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 028   1.3 top at 833.3 ps           final        -85.1    --      +17.2   --          --    --
 028   tile trial at 833.3 ps        global route -35.1    -1150.5 +8.9    --          --    7,062
 028   tile trial at 833.3 ps        final        +6.0     0       +11.3   --          --    --
+029   tile, reset repairs, PASS     final        +25.0    0       +11.1   --          0     6,884
+029   top, reset repairs, PASS      final        +25.1    0       +16.9   --          0     8,955
+029   flat timing, routed           final        +25.0    0       +11.1   --          --    --
 ===== ============================= ============ ======== ======= ======= =========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.

@@ -30,17 +30,17 @@ bin_top,bench_steady_cycles_per_kbin,2000
 bin_top,bench_virus_end_ns,499.5
 bin_top,bench_virus_raw_rows_per_bin,6.2
 bin_top,bench_virus_start_ns,203.1
-bin_top,cell_area_um2,8696.33
+bin_top,cell_area_um2,8955.15
 bin_top,core_area_um2,145274
 bin_top,die_area_um2,148747
-bin_top,excepted_endpoints,1996
-bin_top,exceptions,17
-bin_top,hold_slack_ns,0.017169
+bin_top,excepted_endpoints,2002
+bin_top,exceptions,18
+bin_top,hold_slack_ns,0.016906
 bin_top,max_delays_ns,0.8333
 bin_top,period_ns,0.9434
-bin_top,power_mw,127.062
-bin_top,setup_slack_ns,0.024928
+bin_top,power_mw,127.775
+bin_top,setup_slack_ns,0.025144
 bin_top,sustained_cycles_per_kbin,2000
-bin_top,synth_cells,30281
+bin_top,synth_cells,30148
 bin_top,timed_endpoints,69229
-bin_top,wire_length_um,916224
+bin_top,wire_length_um,942215

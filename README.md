@@ -12,14 +12,22 @@ top level (`bin_top`) that also holds ten SRAMs.
 
 ## Status
 
-Release 1.3, a full-layer respin for power, is signed off. `make signoff`
-on a clean checkout of commit `ebf5514` (run 027) gave `SIGNOFF PASS` for
-`bin_tile` and `bin_top` in every mode at SS, TT and FF, met every power
-goal of the release, and passed every own check, flat timing included.
-The figures below are run 027's and name the check that made each. The
-layouts and sign-off figures are those of run 026 to the last digit.
-Figures that rest on the SRAMs' abstract, typical-only models are
-estimates.
+Release 1.3.1, release 1.3 with four repairs of the top's reset logic,
+is signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
+of commit `da93109` (run 029) gave `SIGNOFF PASS` for `bin_tile` and
+`bin_top` in every mode at SS, TT and FF, met every power goal of
+release 1.3, and passed every own check, flat timing and the reset
+bench included. The figures below are run 029's and name the check that
+made each. The tile is unchanged, and its layout and figures are those
+of run 027 to the last digit. Figures that rest on the SRAMs' abstract,
+typical-only models are estimates.
+
+The repairs keep the ports and the release timings. A core reset as the
+drainer takes a segment no longer hangs the unit, a reset of two cycles
+no longer opens `prim_ready` for one cycle, a short reset at the end of
+a recovery no longer leaves the fabric side held, and `m_axi_awvalid` and
+`m_axi_wvalid` are low from the assertion of `axi_rst_n` on (run 029,
+`make bench-reset-defects`).
 
 Release 1.3 keeps the block's function, ports, outlines and modes. The
 done word's pool fields of release 1.2 are in the RTL, under the locked
@@ -37,36 +45,36 @@ The power goals of release 1.3 are the project's own, measured at TT in
 the same windows, with the same stimulus, as release 1.2's baseline (run
 024), and `make signoff` checks each of them.
 
-| Goal of release 1.3 | Release 1.2 (run 024) | Release 1.3 (run 027) | Change | State |
+| Goal of release 1.3 | Release 1.2 (run 024) | Release 1.3.1 (run 029) | Change | State |
 |---|---|---|---|---|
 | tile, mixed run, at least 20% lower | 4.812 mW | 2.785 mW | -42.1% | met (at most 3.849 mW, mixed run's configuration) |
 | tile, virus window, at least 10% lower | 8.817 mW | 6.591 mW | -25.2% | met (at most 7.935 mW, tile's configuration) |
-| top's own cells, virus window, at least 10% lower | 35.49 mW | 23.03 mW | -35.1% | met (at most 31.94 mW, step `power_top`) |
+| top's own cells, virus window, at least 10% lower | 35.49 mW | 23.73 mW | -33.1% | met (at most 31.94 mW, step `power_top`) |
 | tile leakage, at least 25% lower | 0.1222 mW | 0.0565 mW | -53.7% | met (at most 0.0917 mW, tile's configuration) |
-| top's own leakage, at least 25% lower | 0.1672 mW | 0.0464 mW | -72.3% | met (at most 0.1254 mW, step `power_top`) |
+| top's own leakage, at least 25% lower | 0.1672 mW | 0.0440 mW | -73.7% | met (at most 0.1254 mW, step `power_top`) |
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, tile | 1.06 GHz, slack >= 0 (goal +20 ps) | +25.0 ps, every mode | run 027, sign-off |
-| core_clk and axi_clk setup at SS, top | 1.06 and 1.2 GHz, slack >= 0 (goal +20 ps) | +24.9 ps, every mode | run 027, sign-off |
-| hold at FF | slack >= 0 (goal +10 ps) | +11.1 ps tile, +17.2 ps top | run 027, sign-off |
-| flat timing across the hierarchy | goal +20 ps setup (SS), +10 ps hold (FF) at every end | +25.1 ps setup, +11.1 ps hold | run 027, flat timing |
-| Static IR drop, top (bumps to tile pins) | 1.8% at power-virus power (goal 1.5%) | 1.38% (VSS), 1.32% (VDD) | run 027, sign-off |
-| Static IR drop, tile (from the top's M7 straps) | 0.6% | 0.24% | run 027, sign-off |
-| Both levels at 1.25 times power | 3% | (0.24% + 1.38%) x 1.25 = 2.03% | run 027 |
-| Throughput, normalized to a 16-cycle bin | at most 2,000 cycles a kilobin | 2,000 in the first window and in every steady window | testbench, `sustained`, run 027 |
-| First record latency | at most 16 core cycles | 10 | testbench, `latency`, run 027 |
-| SLVT share of cells | at most 28% | 3.5% tile, 0.5% top | own Vt check, run 027 |
-| Spare cells | 1% to 2% of each level's cells | 418 (1.5%) tile, 572 (1.86%) top | own spare check, run 027 |
-| Outline | tile 10,818 um2, top 148,747 um2 (bounding box) | 10,817.9 and 148,746.8 um2 | run 027, sign-off goals |
-| Scan chain length | at most 1,500 flops | within the limit on every chain of both levels | own floorplan check, run 027 |
-| Clock gates | on the mask buffers and steppers | 77 a tile (12 new, one above the mask's slot gates), 64 at the top | synthesis, run 027 |
-| Cells, tile | 25,000 planned, 1.5 times allowed | 28,192 | run 027, sign-off |
-| Cells, top's own logic | 30,000 planned, 1.5 times allowed | 30,281 | run 027, sign-off |
-| Power, power-virus window, TT | (no limit) | 127.1 mW top, 6.59 mW a tile; estimate | run 027, sign-off |
+| core_clk setup at SS, tile | 1.06 GHz, slack >= 0 (goal +20 ps) | +25.0 ps, every mode | run 029, sign-off |
+| core_clk and axi_clk setup at SS, top | 1.06 and 1.2 GHz, slack >= 0 (goal +20 ps) | +25.1 ps, every mode | run 029, sign-off |
+| hold at FF | slack >= 0 (goal +10 ps) | +11.1 ps tile, +16.9 ps top | run 029, sign-off |
+| flat timing across the hierarchy | goal +20 ps setup (SS), +10 ps hold (FF) at every end | +25.0 ps setup, +11.1 ps hold | run 029, flat timing |
+| Static IR drop, top (bumps to tile pins) | 1.8% at power-virus power (goal 1.5%) | 1.40% (VSS), 1.31% (VDD) | run 029, sign-off |
+| Static IR drop, tile (from the top's M7 straps) | 0.6% | 0.24% | run 029, sign-off |
+| Both levels at 1.25 times power | 3% | (0.24% + 1.40%) x 1.25 = 2.05% | run 029 |
+| Throughput, normalized to a 16-cycle bin | at most 2,000 cycles a kilobin | 2,000 in the first window and in every steady window | testbench, `sustained`, run 029 |
+| First record latency | at most 16 core cycles | 10 | testbench, `latency`, run 029 |
+| SLVT share of cells | at most 28% | 3.5% tile, 0.2% top | own Vt check, run 029 |
+| Spare cells | 1% to 2% of each level's cells | 418 (1.5%) tile, 528 (1.73%) top | own spare check, run 029 |
+| Outline | tile 10,818 um2, top 148,747 um2 (bounding box) | 10,817.9 and 148,746.8 um2 | run 029, sign-off goals |
+| Scan chain length | at most 1,500 flops | within the limit on every chain of both levels | own floorplan check, run 029 |
+| Clock gates | on the mask buffers and steppers | 77 a tile (12 new, one above the mask's slot gates), 64 at the top | synthesis, run 029 |
+| Cells, tile | 25,000 planned, 1.5 times allowed | 28,192 | run 029, sign-off |
+| Cells, top's own logic | 30,000 planned, 1.5 times allowed | 30,148 | run 029, sign-off |
+| Power, power-virus window, TT | (no limit) | 127.8 mW top, 6.59 mW a tile; estimate | run 029, sign-off |
 
 Per-rail IR maps of the power-virus run, with their hot spots, are in
-`doc/images/ir_*.png` (run 026, whose layouts run 027 rebuilt).
+`doc/images/ir_*.png` (run 029).
 
 ### Open
 
@@ -84,9 +92,9 @@ Per-rail IR maps of the power-virus run, with their hot spots, are in
   `u_tile5` read -1.2 ps, against +34.5 ps with each input on its own.
   The report gives that reading apart, and no goal holds it. After
   routing, flat timing takes the top's port references from the top's
-  sign-off. At `m_axi_awaddr` it reads +25.1 ps where the sign-off
-  reads +53.5 ps, because the layout tool takes the reference register's
-  early clock arrival under the derates.
+  sign-off. At `m_axi_awaddr` it read +25.1 ps where the sign-off
+  read +53.5 ps (run 027), because the layout tool takes the reference
+  register's early clock arrival under the derates.
 - Mutants: in the tile, mutant 102 (the packer's `rec_last` without its
   core reset) is caught by `make bench-reset-terms` and
   `rec-last-mutant-fault`, and mutant 27 (the lane gate without its reset
@@ -100,8 +108,10 @@ Per-rail IR maps of the power-virus run, with their hot spots, are in
   `make reader-tail-equivalence` under the reader proof's assumptions on
   the lists, and mutant 13 under written interface assumptions (run 016).
   The sign-off's own bench has none of these cases, so it still counts
-  mutants 102 and 27 in the tile and 8, 13, 14 and 104 at the top as
-  survivors, within its bars (run 027).
+  mutants 102 and 27 in the tile and 8, 14 and 104 at the top as
+  survivors, within its bars (run 029). It set mutant 13 aside in run 029
+  by a proof that takes about a minute, its time limit, so on a loaded
+  machine mutant 13 can count as a survivor as well.
 - The layout tool's extraction and the sign-off's agree on hold within
   1.5 ps on the final layouts, but the layout tool's reads setup 19 to
   27 ps worse, so its own final report is no gate for setup.
@@ -129,7 +139,8 @@ whole sign-off of the tile, then the top, the tile's power over the mixed
 run against its goal, and the top's own cells against their power and
 leakage goals. The project's own checks then run on the
 final layouts of both levels: the routed flat timing and its slack goals,
-the scan shift and reset simulations of the final netlists, the Vt mix,
+the scan shift and reset simulations of the final netlists, the reset
+hazard bench on the RTL, the Vt mix,
 the floorplan and scan checks, and the spare cell check. Every step runs
 even after another has failed, and a step that cannot run fails. The
 design is signed off only when both sign-off runs end in `SIGNOFF PASS`
@@ -207,6 +218,13 @@ equivalence tools, with their versions and the steps they run, are listed
 in [tools/README.rst](tools/README.rst). `build/` holds every result and is
 never committed.
 
+Release 1.2's metal-only ECO of the top stays in the tree, outside the
+build and CI: `eco/`, `flow/eco.mk`, `flow/eco_bench.mk`,
+`flow/top/eco_*.tcl`, its hook in `tools/hooks/`,
+`designs/bin_top_eco.json` and `signoff/bin_top_eco.toml`. No make target
+includes them, because every layout is now built from the RTL, and they
+run at commit `635fd25`.
+
 ## Contents
 
 | Folder | Contents |
@@ -221,3 +239,4 @@ never committed.
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the tool layer: make include, synthesis script, job templates |
+| `eco/` | patches of release 1.2's metal-only ECO |
