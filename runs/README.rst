@@ -72,6 +72,8 @@ Run   Subject                       Stage        WNS      TNS     Hold    Overfl
 029   tile, reset repairs, PASS     final        +25.0    0       +11.1   --          0     6,884
 029   top, reset repairs, PASS      final        +25.1    0       +16.9   --          0     8,955
 029   flat timing, routed           final        +25.0    0       +11.1   --          --    --
+030   tile trial at 833.3 ps        final        +25.0    --      +11.7   --          --    --
+030   top trial, hold margin 13     route        +35.9    --      +9.3    --          --    --
 ===== ============================= ============ ======== ======= ======= =========== ===== ============
 
 .. [1] The synthesis estimate of the layout, not a timing report.

@@ -81,7 +81,10 @@ Per-rail IR maps of the power-virus run, with their hot spots, are in
 - Release 1.4, a speed grade with the core clock at 1.2 GHz from the
   same netlist, is in work and not signed off. Release 1.3's layouts
   read -85 ps at that period in every unit of the tile and on the top's
-  long arm (run 028). The drainer's segment reader must read a raw
+  long arm (run 028). Trial layouts of both levels at 833.3 ps with RTL
+  and flow changes not yet in the repository met setup with +25 ps and
+  more, and the top's scan links missed the hold goal by about 1 ps
+  (run 030). The drainer's segment reader must read a raw
   segment in fewer than 16 fabric cycles, against 19 now, and its change
   is under rework after review (design review, section 5). `make
   bench-grade` already runs the locked bench at 943.4 ps, the period of
